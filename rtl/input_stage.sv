@@ -1,0 +1,460 @@
+// ============================================================================
+// input_stage.sv : front-end port, symbol checks and impulse blanking
+// ============================================================================
+
+module input_stage (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // Front end
+  input  logic            fe_valid,
+  input  logic [15:0]     fe_i,
+  input  logic [15:0]     fe_q,
+  input  logic [1:0]      fe_chan,
+  input  logic [1:0]      fe_type,
+  input  logic            fe_first,
+  input  logic            fe_last,
+  output logic            fe_ready,
+
+  // Configuration and status
+  input  logic [3:0]      cfg_fft512,
+  input  logic [3:0][7:0] cfg_blank_thr,
+  output logic [3:0][15:0] noise_level,
+  output logic            ev_sym_dropped,
+  output logic            ev_sample_blanked,
+
+  // Samples to the FFT
+  output logic            ld_valid,
+  input  logic            ld_ready,
+  output logic [8:0]      ld_index,
+  output logic [31:0]     ld_data,
+  output logic            ld_last,
+  output logic            ld_good,
+  output logic [1:0]      ld_chan,
+  output logic [1:0]      ld_type,
+  output logic            ld_size512,
+  output logic            ld_resync
+);
+
+  localparam logic [1:0] TYPE_UNUSED = 2'd3;
+
+  // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+  logic        pin_valid;
+  logic [15:0] pin_i;
+  logic [15:0] pin_q;
+  logic [1:0]  pin_chan;
+  logic [1:0]  pin_type;
+  logic        pin_first;
+  logic        pin_last;
+  logic        accept;
+
+  assign accept = fe_valid && fe_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pin_valid <= 1'b0;
+    else
+      pin_valid <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    pin_i     <= fe_i;
+    pin_q     <= fe_q;
+    pin_chan  <= fe_chan;
+    pin_type  <= fe_type;
+    pin_first <= fe_first;
+    pin_last  <= fe_last;
+  end
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+  // fe_ready is a register and the pins are registered, so two beats can
+  // still arrive after a stall is seen. Entry 0 is the head, and a beat goes
+  // straight through when the buffer is empty.
+  typedef struct packed {
+    logic [15:0] i;
+    logic [15:0] q;
+    logic [1:0]  chan;
+    logic [1:0]  kind;
+    logic        first;
+    logic        last;
+  } beat_t;
+
+  beat_t       pin_beat;
+  beat_t       skid_entry0;
+  beat_t       skid_entry1;
+  beat_t       head;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        head_valid;
+  logic        take;
+  logic        write_entry0;
+  logic        write_entry1;
+  logic        shift_entries;
+  logic        skid_clk;
+  logic        skid_clock_enable;
+
+  assign pin_beat = '{i: pin_i, q: pin_q, chan: pin_chan, kind: pin_type, first: pin_first, last: pin_last};
+
+  assign head_valid = (skid_count != 2'd0) || pin_valid;
+  assign head       = (skid_count != 2'd0) ? skid_entry0 : pin_beat;
+
+  assign skid_count_next = skid_count + {1'b0, pin_valid} - {1'b0, take};
+  assign shift_entries   = (skid_count == 2'd2) && take;
+  assign write_entry0    = pin_valid && (((skid_count == 2'd0) && !take) || ((skid_count == 2'd1) && take));
+  assign write_entry1    = pin_valid && (skid_count == 2'd1) && !take;
+
+  assign skid_clock_enable = write_entry0 || write_entry1 || shift_entries;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (shift_entries)
+      skid_entry0 <= skid_entry1;
+    else if (write_entry0)
+      skid_entry0 <= pin_beat;
+    if (write_entry1)
+      skid_entry1 <= pin_beat;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      fe_ready   <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      fe_ready   <= (skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !accept);
+    end
+  end
+
+  // ==========================================================================
+  // Symbol checks
+  // ==========================================================================
+  logic       advance;
+  logic       in_symbol;
+  logic       in_tail;
+  logic       in_orphan_run;
+  logic [1:0] symbol_chan;
+  logic [1:0] symbol_type;
+  logic       symbol_size512;
+  logic       symbol_bad;
+  logic [8:0] symbol_count;
+  logic [3:0] resync;
+
+  // Pipeline moves when the output register is empty or being taken
+  assign advance = !ld_valid || ld_ready;
+
+  logic       restart;
+  logic       start;
+  logic       continuing;
+  logic       tags_differ;
+  logic [9:0] count_after;
+  logic       size_reached;
+  logic       start_size512;
+  logic       emit;
+  logic       emit_sample;
+  logic       emit_last;
+  logic       emit_good;
+  logic [1:0] emit_chan;
+  logic [1:0] emit_type;
+  logic       emit_size512;
+  logic [8:0] emit_index;
+  logic       emit_resync;
+  logic       drop;
+  logic [1:0] drop_chan;
+  logic       orphan_drop;
+
+  // A first sample inside a symbol ends it with an empty beat, and the first
+  // sample waits one cycle in the skid buffer.
+  assign restart    = head_valid && head.first && in_symbol;
+  assign start      = head_valid && head.first && !in_symbol;
+  assign continuing = head_valid && !head.first && in_symbol;
+  assign take       = advance && head_valid && !restart;
+
+  assign start_size512 = cfg_fft512[head.chan];
+  assign tags_differ   = (head.chan != symbol_chan) || (head.kind != symbol_type);
+  assign count_after   = start ? 10'd1 : ({1'b0, symbol_count} + 10'd1);
+  assign size_reached  = (start ? start_size512 : symbol_size512) ? (count_after == 10'd512) : (count_after == 10'd256);
+  assign orphan_drop   = head_valid && !head.first && !in_symbol && !in_tail && !in_orphan_run;
+
+  always_comb begin
+    emit         = 1'b0;
+    emit_sample  = 1'b0;
+    emit_last    = 1'b0;
+    emit_good    = 1'b0;
+    emit_chan    = symbol_chan;
+    emit_type    = symbol_type;
+    emit_size512 = symbol_size512;
+    emit_index   = symbol_count;
+    emit_resync  = 1'b0;
+    drop         = 1'b0;
+    drop_chan    = symbol_chan;
+    if (restart) begin
+      emit      = 1'b1;
+      emit_last = 1'b1;
+      drop      = 1'b1;
+    end else if (start) begin
+      emit         = 1'b1;
+      emit_sample  = 1'b1;
+      emit_chan    = head.chan;
+      emit_type    = head.kind;
+      emit_size512 = start_size512;
+      emit_index   = 9'd0;
+      emit_last    = head.last;
+      drop         = head.last;
+      drop_chan    = head.chan;
+    end else if (continuing) begin
+      emit        = 1'b1;
+      emit_sample = 1'b1;
+      emit_last   = head.last || size_reached;
+      emit_good   = head.last && size_reached && !symbol_bad && !tags_differ;
+      emit_resync = resync[symbol_chan];
+      drop        = emit_last && !emit_good;
+    end else if (orphan_drop) begin
+      drop      = 1'b1;
+      drop_chan = head.chan;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_symbol      <= 1'b0;
+      in_tail        <= 1'b0;
+      in_orphan_run  <= 1'b0;
+      symbol_chan    <= 2'd0;
+      symbol_type    <= 2'd0;
+      symbol_size512 <= 1'b0;
+      symbol_bad     <= 1'b0;
+      symbol_count   <= 9'd0;
+    end else if (advance) begin
+      if (restart) begin
+        in_symbol <= 1'b0;
+      end else if (start) begin
+        in_symbol      <= !head.last;
+        in_tail        <= 1'b0;
+        in_orphan_run  <= 1'b0;
+        symbol_chan    <= head.chan;
+        symbol_type    <= head.kind;
+        symbol_size512 <= start_size512;
+        symbol_bad     <= (head.kind == TYPE_UNUSED);
+        symbol_count   <= 9'd1;
+      end else if (continuing) begin
+        in_symbol    <= !emit_last;
+        in_tail      <= !head.last && size_reached;
+        symbol_bad   <= symbol_bad || tags_differ;
+        symbol_count <= count_after[8:0];
+      end else if (head_valid && in_tail) begin
+        in_tail <= !head.last;
+      end else if (orphan_drop) begin
+        in_orphan_run <= 1'b1;
+      end
+    end
+  end
+
+  // A dropped symbol marks its channel, and the next good symbol carries it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync         <= 4'd0;
+      ev_sym_dropped <= 1'b0;
+    end else begin
+      ev_sym_dropped <= advance && drop;
+      if (advance && drop)
+        resync[drop_chan] <= 1'b1;
+      else if (advance && emit_good)
+        resync[symbol_chan] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Magnitude
+  // ==========================================================================
+  logic        pipe_clk;
+  logic        check_valid;
+  logic        check_sample;
+  logic [15:0] check_i;
+  logic [15:0] check_q;
+  logic [15:0] check_abs_i;
+  logic [15:0] check_abs_q;
+  logic        check_last;
+  logic        check_good;
+  logic [1:0]  check_chan;
+  logic [1:0]  check_type;
+  logic        check_size512;
+  logic [8:0]  check_index;
+  logic        check_resync;
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid  <= 1'b0;
+      check_sample <= 1'b0;
+    end else if (advance) begin
+      check_valid  <= emit;
+      check_sample <= emit_sample;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    check_i       <= head.i;
+    check_q       <= head.q;
+    check_abs_i   <= head.i[15] ? (16'd0 - head.i) : head.i;
+    check_abs_q   <= head.q[15] ? (16'd0 - head.q) : head.q;
+    check_last    <= emit_last;
+    check_good    <= emit_good;
+    check_chan    <= emit_chan;
+    check_type    <= emit_type;
+    check_size512 <= emit_size512;
+    check_index   <= emit_index;
+    check_resync  <= emit_resync;
+  end
+
+  // mag = max(|I|, |Q|) + min(|I|, |Q|) / 2, at most 49152
+  logic        magnitude_valid;
+  logic        magnitude_sample;
+  logic [15:0] magnitude;
+  logic [7:0]  magnitude_threshold;
+  logic [15:0] magnitude_i;
+  logic [15:0] magnitude_q;
+  logic        magnitude_last;
+  logic        magnitude_good;
+  logic [1:0]  magnitude_chan;
+  logic [1:0]  magnitude_type;
+  logic        magnitude_size512;
+  logic [8:0]  magnitude_index;
+  logic        magnitude_resync;
+  logic [15:0] larger;
+  logic [15:0] smaller;
+
+  assign larger  = (check_abs_i > check_abs_q) ? check_abs_i : check_abs_q;
+  assign smaller = (check_abs_i > check_abs_q) ? check_abs_q : check_abs_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid  <= 1'b0;
+      magnitude_sample <= 1'b0;
+    end else if (advance) begin
+      magnitude_valid  <= check_valid;
+      magnitude_sample <= check_sample;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    magnitude           <= larger + {1'b0, smaller[15:1]};
+    magnitude_threshold <= cfg_blank_thr[check_chan];
+    magnitude_i         <= check_i;
+    magnitude_q         <= check_q;
+    magnitude_last      <= check_last;
+    magnitude_good      <= check_good;
+    magnitude_chan      <= check_chan;
+    magnitude_type      <= check_type;
+    magnitude_size512   <= check_size512;
+    magnitude_index     <= check_index;
+    magnitude_resync    <= check_resync;
+  end
+
+  // ==========================================================================
+  // Impulse blanking
+  // ==========================================================================
+  logic [3:0][15:0] level;
+  logic [3:0][5:0]  seen;
+  logic [15:0]      channel_level;
+  logic [5:0]       channel_seen;
+  logic [23:0]      magnitude_scaled;
+  logic [23:0]      level_scaled;
+  logic             blanked;
+  logic [21:0]      level_sum;
+  logic             track;
+  logic             noise_clk;
+
+  assign channel_level = level[magnitude_chan];
+  assign channel_seen  = seen[magnitude_chan];
+  assign track         = advance && magnitude_valid && magnitude_sample;
+
+  // mag > (level * thr) >> 3 is the same test as 8 * mag > level * thr
+  assign magnitude_scaled = {5'd0, magnitude, 3'd0};
+  assign level_scaled     = channel_level * magnitude_threshold;
+  assign blanked          = (magnitude_threshold != 8'd0) && (channel_seen == 6'd63) && (magnitude_scaled > level_scaled);
+
+  // level + floor((mag - level) / 64) = floor((63 * level + mag) / 64)
+  assign level_sum = {channel_level, 6'd0} - {6'd0, channel_level} + {6'd0, magnitude};
+
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (track),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+      seen  <= '0;
+    end else if (!blanked) begin
+      level[magnitude_chan] <= level_sum[21:6];
+      if (channel_seen != 6'd63)
+        seen[magnitude_chan] <= channel_seen + 6'd1;
+    end
+  end
+
+  assign noise_level = level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ev_sample_blanked <= 1'b0;
+    else
+      ev_sample_blanked <= track && blanked;
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ld_valid <= 1'b0;
+    else if (advance)
+      ld_valid <= magnitude_valid;
+  end
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_index   <= 9'd0;
+      ld_last    <= 1'b0;
+      ld_good    <= 1'b0;
+      ld_chan    <= 2'd0;
+      ld_type    <= 2'd0;
+      ld_size512 <= 1'b0;
+      ld_resync  <= 1'b0;
+    end else begin
+      ld_index   <= magnitude_index;
+      ld_last    <= magnitude_last;
+      ld_good    <= magnitude_good;
+      ld_chan    <= magnitude_chan;
+      ld_type    <= magnitude_type;
+      ld_size512 <= magnitude_size512;
+      ld_resync  <= magnitude_resync;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (magnitude_sample && blanked)
+      ld_data <= 32'd0;
+    else
+      ld_data <= {magnitude_i, magnitude_q};
+  end
+
+endmodule
