@@ -1,0 +1,219 @@
+// ============================================================================
+// ahb_bridge.sv : AHB-Lite slave to register file handshake bridge
+// ============================================================================
+
+module ahb_bridge (
+  // AHB-Lite
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic        hready,
+  input  logic [31:0] hwdata,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+
+  // Register access
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [11:2] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  // Handshake and held data between the domains
+  logic        req;
+  logic        ack;
+  logic [11:2] address_held;
+  logic        write_held;
+  logic [31:0] wdata_held;
+  logic [31:0] rdata_held;
+
+  // ==========================================================================
+  // hclk side
+  // ==========================================================================
+
+  // Synchronizers into hclk
+  logic ack_seen;
+  logic clk_ready;
+
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_reset_status_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (clk_ready)
+  );
+
+  // Address phase decode
+  logic transfer;
+  logic transfer_error;
+
+  assign transfer       = hsel & hready & htrans[1] & hreadyout;
+  assign transfer_error = (hsize != 3'b010) | ~clk_ready;
+
+  // Request hold-off after hresetn.
+  // A request cut short by hresetn may still be served by the clk side, and
+  // its acknowledge can reach ack_seen until about 105 ns after hresetn falls.
+  // The first new request waits four cycles after release, which is one
+  // cycle of each synchronizer more than needed, to avoid taking that
+  // acknowledge as its own.
+  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
+
+  logic [2:0] holdoff;
+  logic       holdoff_done;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      holdoff <= HOLDOFF_CYCLES;
+    end else if (!holdoff_done) begin
+      holdoff <= holdoff - 3'd1;
+    end
+  end
+
+  assign holdoff_done = (holdoff == 3'd0);
+
+  // Response and request
+  logic busy;
+  logic first_data;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreadyout  <= 1'b1;
+      hresp      <= 1'b0;
+      busy       <= 1'b0;
+      first_data <= 1'b0;
+      req        <= 1'b0;
+    end else if (busy) begin
+      first_data <= 1'b0;
+      if (!clk_ready) begin
+        hresp <= 1'b1;
+        busy  <= 1'b0;
+        req   <= 1'b0;
+      end else if (req && ack_seen) begin
+        hreadyout <= 1'b1;
+        busy      <= 1'b0;
+        req       <= 1'b0;
+      end else if (!req && !ack_seen && holdoff_done) begin
+        req <= 1'b1;
+      end
+    end else if (!hreadyout) begin
+      hreadyout <= 1'b1;
+    end else if (transfer) begin
+      hreadyout  <= 1'b0;
+      hresp      <= transfer_error;
+      busy       <= ~transfer_error;
+      first_data <= ~transfer_error;
+    end else begin
+      hresp <= 1'b0;
+    end
+  end
+
+  // Held address, write flag and write data
+  always_ff @(posedge hclk) begin
+    if (transfer) begin
+      address_held <= haddr[11:2];
+      write_held   <= hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (first_data && write_held) begin
+      wdata_held <= hwdata;
+    end
+  end
+
+  // Read data at the pins
+  logic read_done;
+
+  assign read_done = busy & req & ack_seen & ~write_held;
+
+  always_ff @(posedge hclk) begin
+    if (read_done) begin
+      hrdata <= rdata_held;
+    end
+  end
+
+  // ==========================================================================
+  // clk side
+  // ==========================================================================
+
+  logic req_seen;
+
+  sync_bit #(
+    .RESET (1'b1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  // Access sequence.
+  // After reset req_seen shows the real request only from the second edge,
+  // so the side arms once it has seen the request low after that point.
+  // A request left over from before the reset is then never replayed.
+  logic [1:0] settle;
+  logic       armed;
+  logic       serving;
+  logic       start;
+
+  assign start = armed & ~serving & ~ack & req_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle    <= 2'b00;
+      armed     <= 1'b0;
+      serving   <= 1'b0;
+      ack       <= 1'b0;
+      reg_valid <= 1'b0;
+    end else begin
+      settle    <= {settle[0], 1'b1};
+      reg_valid <= start;
+      if (!armed) begin
+        armed <= settle[1] & ~req_seen;
+      end else if (ack) begin
+        ack <= req_seen;
+      end else if (serving) begin
+        serving <= ~reg_ack;
+        ack     <= reg_ack;
+      end else if (req_seen) begin
+        serving <= 1'b1;
+      end
+    end
+  end
+
+  // Captured access
+  always_ff @(posedge clk) begin
+    if (start) begin
+      reg_addr  <= address_held;
+      reg_write <= write_held;
+      reg_wdata <= wdata_held;
+    end
+  end
+
+  // Held read data
+  always_ff @(posedge clk) begin
+    if (serving && reg_ack && !reg_write) begin
+      rdata_held <= reg_rdata;
+    end
+  end
+
+endmodule
