@@ -477,6 +477,7 @@ module plcrx_lane #(
   logic [7:0]  blk_length;
 
   logic        rd_step;
+  logic        rd_last;
   logic        ds_valid;
   logic [3:0]  ds_value;
   logic        ds_first;
@@ -485,6 +486,7 @@ module plcrx_lane #(
 
   logic            bm_valid;
   logic [3:0][3:0] bm_value;
+  logic [3:0][4:0] bm_delta;
 
   deinterleaver u_deinterleaver (
     .clk          (clk),
@@ -511,6 +513,7 @@ module plcrx_lane #(
     .blk_rs       (blk_rs),
     .blk_length   (blk_length),
     .rd_step      (rd_step),
+    .rd_last      (rd_last),
     .ds_valid     (ds_valid),
     .ds_value     (ds_value),
     .ds_first     (ds_first),
@@ -577,7 +580,8 @@ module plcrx_lane #(
     .ds_last  (ds_last),
     .ds_bit   (ds_bit),
     .bm_valid (bm_valid),
-    .bm_value (bm_value)
+    .bm_value (bm_value),
+    .bm_delta (bm_delta)
   );
 
   logic        surv_wr_en;
@@ -613,8 +617,10 @@ module plcrx_lane #(
     .blk_rs       (blk_rs),
     .blk_length   (blk_length),
     .rd_step      (rd_step),
+    .rd_last      (rd_last),
     .bm_valid     (bm_valid),
     .bm_value     (bm_value),
+    .bm_delta     (bm_delta),
     .vb_valid     (vb_valid),
     .vb_ready     (vb_ready),
     .vb_data      (vb_data),
