@@ -25,7 +25,10 @@ module ahb_bridge (
   output logic [11:2] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+
+  // Test
+  input  logic        scan_en
 );
 
   // Handshake and held data between the domains
@@ -126,29 +129,50 @@ module ahb_bridge (
     end
   end
 
-  // Held address, write flag and write data
-  always_ff @(posedge hclk) begin
-    if (transfer) begin
-      address_held <= haddr[11:2];
-      write_held   <= hwrite;
-    end
+  // Held address and write flag
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (hclk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_held <= haddr[11:2];
+    write_held   <= hwrite;
   end
 
-  always_ff @(posedge hclk) begin
-    if (first_data && write_held) begin
-      wdata_held <= hwdata;
-    end
+  // Held write data
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (hclk),
+    .enable      (first_data & write_held),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata_held <= hwdata;
   end
 
   // Read data at the pins
   logic read_done;
+  logic hrdata_clk;
 
   assign read_done = busy & req & ack_seen & ~write_held;
 
-  always_ff @(posedge hclk) begin
-    if (read_done) begin
-      hrdata <= rdata_held;
-    end
+  clock_gate u_hrdata_gate (
+    .clk         (hclk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (hrdata_clk)
+  );
+
+  always_ff @(posedge hrdata_clk) begin
+    hrdata <= rdata_held;
   end
 
   // ==========================================================================
@@ -201,19 +225,33 @@ module ahb_bridge (
   end
 
   // Captured access
-  always_ff @(posedge clk) begin
-    if (start) begin
-      reg_addr  <= address_held;
-      reg_write <= write_held;
-      reg_wdata <= wdata_held;
-    end
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    reg_addr  <= address_held;
+    reg_write <= write_held;
+    reg_wdata <= wdata_held;
   end
 
   // Held read data
-  always_ff @(posedge clk) begin
-    if (serving && reg_ack && !reg_write) begin
-      rdata_held <= reg_rdata;
-    end
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (serving & reg_ack & ~reg_write),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_held <= reg_rdata;
   end
 
 endmodule

@@ -114,6 +114,7 @@ module plcrx_lane #(
     .hresp      (hresp),
     .clk        (clk),
     .rst_n      (rst_n_sync),
+    .scan_en    (scan_en),
     .reg_valid  (reg_valid),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -574,6 +575,7 @@ module plcrx_lane #(
   robo_combiner u_robo_combiner (
     .clk      (clk),
     .rst_n    (rst_n_sync),
+    .scan_en  (scan_en),
     .ds_valid (ds_valid),
     .ds_value (ds_value),
     .ds_first (ds_first),

@@ -5,6 +5,7 @@
 module robo_combiner (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // Soft values in read order
   input  logic            ds_valid,
@@ -40,10 +41,17 @@ module robo_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ds_valid) begin
-      partial_sum <= sum_total;
-    end
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (ds_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    partial_sum <= sum_total;
   end
 
   // --------------------------------------------------------------------------
@@ -53,6 +61,8 @@ module robo_combiner (
   logic              combined_bit;
   logic signed [3:0] combined;
   logic signed [3:0] first_combined;
+  logic              combined_clk;
+  logic              first_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,18 +72,28 @@ module robo_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ds_valid && ds_last) begin
-      combined     <= sum_saturated;
-      combined_bit <= ds_bit;
-    end
+  clock_gate u_combined_gate (
+    .clk         (clk),
+    .enable      (ds_valid & ds_last),
+    .test_enable (scan_en),
+    .gated_clk   (combined_clk)
+  );
+
+  always_ff @(posedge combined_clk) begin
+    combined     <= sum_saturated;
+    combined_bit <= ds_bit;
   end
 
   // First coded bit of the step waits for the second
-  always_ff @(posedge clk) begin
-    if (combined_valid && !combined_bit) begin
-      first_combined <= combined;
-    end
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (combined_valid & ~combined_bit),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_combined <= combined;
   end
 
   // --------------------------------------------------------------------------
@@ -84,6 +104,7 @@ module robo_combiner (
   logic signed [4:0] sum_both;
   logic signed [4:0] diff_both;
   logic              load_metrics;
+  logic              metric_clk;
 
   // Hypothesis 0 costs the value when it is positive, hypothesis 1 when negative
   assign distance0[0] = first_combined[3] ? 4'd0 : 4'(first_combined);
@@ -104,18 +125,23 @@ module robo_combiner (
     end
   end
 
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (load_metrics),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
   // Index {h0, h1}; delta[e] is bm[e] - bm[~e]
-  always_ff @(posedge clk) begin
-    if (load_metrics) begin
-      bm_value[0] <= distance0[0] + distance1[0];
-      bm_value[1] <= distance0[0] + distance1[1];
-      bm_value[2] <= distance0[1] + distance1[0];
-      bm_value[3] <= distance0[1] + distance1[1];
-      bm_delta[0] <= sum_both;
-      bm_delta[1] <= diff_both;
-      bm_delta[2] <= -diff_both;
-      bm_delta[3] <= -sum_both;
-    end
+  always_ff @(posedge metric_clk) begin
+    bm_value[0] <= distance0[0] + distance1[0];
+    bm_value[1] <= distance0[0] + distance1[1];
+    bm_value[2] <= distance0[1] + distance1[0];
+    bm_value[3] <= distance0[1] + distance1[1];
+    bm_delta[0] <= sum_both;
+    bm_delta[1] <= diff_both;
+    bm_delta[2] <= -diff_both;
+    bm_delta[3] <= -sum_both;
   end
 
 endmodule
