@@ -1,0 +1,17 @@
+# ============================================================================
+# tools.mk : synthesis, layout and proof tools of the flow
+# ============================================================================
+
+# Synthesis script, with its settings in the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN    := gatesyn $(SYNTH_SCRIPT)
+
+# Layout scripts in a batch session
+LAYOUT_RUN := laypnr -exit -no_init -threads $(THREADS)
+
+# Equivalence of the placed netlist and the RTL, also as make eqcheck
+PROOF_FILES := tools/eqcheck.sh tools/proof_netlist.tcl
+PROOF_RUN   := sh tools/eqcheck.sh
+
+.PHONY: eqcheck
+eqcheck: equivalence
