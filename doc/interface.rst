@@ -1,0 +1,144 @@
+======================================
+plcrx_lane: interface and integration
+======================================
+
+1 Front-end stream
+==================
+
+The front end offers one sample a cycle on ``fe_*`` and the lane takes it in a
+cycle where ``fe_valid`` and ``fe_ready`` are both high. ``fe_ready`` is a
+register output, so it may stay high for one cycle after the lane has become
+full; the lane's own buffer absorbs that sample. The front end may hold
+``fe_valid`` low between any two samples, including inside a symbol.
+
+.. table:: Front-end signals
+
+   ===============  =====  ===================================================
+   Signal           Width  Meaning
+   ===============  =====  ===================================================
+   ``fe_valid``     1      a sample is offered
+   ``fe_i``         16     in-phase sample, two's complement
+   ``fe_q``         16     quadrature sample, two's complement
+   ``fe_chan``      2      channel 0 to 3
+   ``fe_type``      2      0 preamble, 1 header, 2 payload, 3 unused
+   ``fe_first``     1      first sample of a symbol
+   ``fe_last``      1      last sample of a symbol
+   ``fe_ready``     1      the lane takes the sample in this cycle
+   ===============  =====  ===================================================
+
+A symbol must be offered whole, without samples of another channel inside it.
+The symbol rules and the outcome of every violation are in section 4.1 of the
+specification. ``fe_ready`` is low while the clk domain is in reset and for the
+length of each transform once the FFT memory is full.
+
+2 Byte stream
+=============
+
+The lane offers one decoded byte a cycle on ``dec_*``, and a byte moves in a
+cycle where ``dec_valid`` and ``dec_ready`` are both high. While ``dec_valid``
+is high and ``dec_ready`` low, every ``dec_*`` output holds its value. All
+outputs are registers, and ``dec_ready`` reaches only their load enables, so the
+host may drop ``dec_ready`` for any number of cycles, and may hold it low
+indefinitely: the lane then stops taking samples once its buffers are full, and
+nothing is lost or repeated.
+
+.. table:: Byte-stream signals
+
+   ================  =====  ====================================================
+   Signal            Width  Meaning
+   ================  =====  ====================================================
+   ``dec_valid``     1      a byte is offered
+   ``dec_data``      8      decoded byte
+   ``dec_chan``      2      channel of the block
+   ``dec_first``     1      first byte of a block
+   ``dec_last``      1      last byte of a block
+   ``dec_status``    4      {result, kind} of the block, constant over it
+   ``dec_ready``     1      the host takes the byte in this cycle
+   ================  =====  ====================================================
+
+Blocks of one channel leave in the order in which their frames arrived. Blocks
+of different channels leave in the order of the decoder queue: a complete
+header block is decoded before complete payload blocks, and otherwise blocks go
+in order of completion. The order between channels is therefore free for the
+host, which must sort the stream by ``dec_chan``.
+
+3 AHB-Lite slave
+================
+
+3.1 Transfers
+-------------
+
+The slave follows AHB-Lite with these limits: transfers are 32 bits
+(``hsize`` = 2), bursts are taken as single transfers, and ``hprot`` and
+``hmastlock`` are not connected. A transfer is seen in a cycle with ``hsel``,
+``hready`` and ``htrans[1]`` high.
+
+.. table:: Responses
+
+   ==========================================  ==========================================
+   Transfer                                    Response
+   ==========================================  ==========================================
+   IDLE or BUSY, or ``hsel`` low               OKAY with no wait state
+   read or write of a mapped register          wait states until the clk domain answers,
+                                               then OKAY (read data with the last cycle)
+   unmapped address                            as above; a read returns 0, a write is lost
+   ``hsize`` other than 2                      two-cycle ERROR, no access
+   any transfer while the clk domain is in     two-cycle ERROR, no access
+   reset
+   transfer waiting when the clk domain        two-cycle ERROR; a write may have been done
+   enters reset                                before the reset cleared the register
+   ==========================================  ==========================================
+
+A transfer takes about two ``hclk`` cycles plus four ``clk`` cycles for the
+handshake. The slave answers one transfer at a time; a transfer in the address
+phase during the wait states of another is taken when ``hready`` rises.
+
+3.2 Registers that can meet an event
+------------------------------------
+
+.. table:: Collisions on one register
+
+   ====================================  ===================================================
+   Case                                  Outcome
+   ====================================  ===================================================
+   counter write and counted event in    the write wins: the counter reads 0 afterwards and
+   one cycle                             the event is not counted
+   counter at 0xFFFF and an event        the counter stays at 0xFFFF
+   configuration write while the         a unit takes a channel's settings when it starts a
+   channel carries traffic               symbol or a block; a change in the middle of a
+                                         frame may mix old and new settings in that frame, so
+                                         the host changes a channel only while it is idle
+   tone map write while a block uses it  the same: tone maps are read carrier by carrier, so
+                                         a map must not change while a channel uses it
+   ====================================  ===================================================
+
+4 Resets
+========
+
+Each domain has its own reset, and the lengths and effects are in section 3.2
+of the specification. In short, for integration:
+
+- Hold ``rst_n`` low for at least 8 ``clk`` and 4 ``hclk`` cycles, and
+  ``hresetn`` for at least 2 ``hclk`` cycles, released synchronously to
+  ``hclk``. At power-up both are low together.
+- After ``rst_n`` the configuration registers, which are in the ``clk``
+  domain, are back at their reset values, so the host writes them again. Every
+  channel waits for a preamble.
+- After ``hresetn`` alone the configuration is kept.
+
+5 Test ports
+============
+
+``test_mode`` = 1 bypasses the reset synchronizer, so ``rst_n`` resets the clk
+domain directly, and ``scan_en`` = 1 shifts the eight scan chains. Chains 0 to
+6 hold the ``clk`` flops and chain 7 the ``hclk`` flops. ``scan_in`` and
+``scan_out`` have 10 ns of input and output delay against their chain's clock
+in both modes, and shift runs at 20 MHz.
+
+6 Hand-off views
+================
+
+The block is delivered as its routed GDS, an abstract LEF with the pin order of
+section 2 of the specification, Liberty timing models at ss_100C_1v60 and
+ff_n40C_1v95, the final netlist, SPEF and the SDC by mode. ``make views``
+builds them from the checkout.

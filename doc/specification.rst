@@ -1,0 +1,655 @@
+=================================================
+plcrx_lane: G3-PLC/PRIME receive lane, datasheet
+=================================================
+
+.. This document is the specification of the block. The architecture and the
+   results of its design review are folded into it.
+
+1 Design
+========
+
+``plcrx_lane`` is one receive lane of a substation data concentrator. It serves
+four coupling channels. Cyclic-prefix-stripped OFDM symbols arrive from the
+front end's timing block, and decoded bytes leave with a status for every block.
+The lane is built in sky130 with the ``sky130_fd_sc_hd`` cells and ten SRAM
+macros of the current memory release, and closes at 78 MHz at the slow corner.
+
+Samples enter at the front-end port, are checked against the symbol rules and
+for impulsive noise, and are written into the FFT working memory. The FFT
+transforms one symbol at a time in place. The 128 carriers of the channel's
+window are then read out in carrier order, through the channel estimator for
+preamble symbols and through the demapper for header and payload symbols. The
+demapper writes 4-bit soft values into the channel's deinterleaver buffer. A
+complete block is read back in deinterleaved order, its repetitions are
+combined, and it is decoded by a Viterbi decoder and, for payloads with
+Reed-Solomon coding, by the RS decoder. The decoded header is checked in the
+lane, and it sets the payload's demodulation. The host configures the lane
+through a 32-bit AHB-Lite slave on its own clock.
+
+The lane is implemented flat, as one level. Its units are listed below, one
+module each.
+
+.. table:: Units
+
+   ====================  ==========================================================  ===================
+   Unit                  Function                                                    Memories
+   ====================  ==========================================================  ===================
+   ``input_stage``       Symbol checks, impulsive-noise level, blanking              none
+   ``fft_engine``        256/512-point radix-2 DIF FFT, load and readout             FFT (2)
+   ``channel_estimator`` Preamble averaging, SNR weight, reference phase             Estimates (2)
+   ``demapper``          Frame sequencer, coherent and differential demapping        none
+   ``deinterleaver``     Block buffers, queue, 2-D read addresses, bank mux          Deinterleaver (4)
+   ``robo_combiner``     Combining of 1, 4 or 6 repetitions, branch metrics          none
+   ``viterbi_decoder``   K=7 rate-1/2 Viterbi decoder with traceback                 Survivor (1)
+   ``rs_decoder``        RS(255,239)/RS(255,247) decoder, codeword buffer            Codeword (1)
+   ``header_parser``     Header CRC and payload settings                             none
+   ``byte_output``       Byte stream with block status                               none
+   ``register_file``     Configuration, tone maps, counters                          none
+   ``ahb_bridge``        AHB-Lite slave on ``hclk``, handshake to ``clk``            none
+   ====================  ==========================================================  ===================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_256x32``,
+``sram_1024x8``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. The sizing
+parameter ``ACS_UNITS`` (8, 16 or 32) sets the number of add-compare-select
+units; a trellis step takes 64/``ACS_UNITS`` cycles.
+
+2 Ports
+=======
+
+All 166 pins sit on the south edge. The groups run from west to east in the
+order of the table, and bit 0 of every bus is its westmost pin.
+
+.. table:: Ports
+
+   ============  =========================================================================  =========  =======
+   Group         Signals                                                                    Direction  Clock
+   ============  =========================================================================  =========  =======
+   Front end     ``fe_valid``, ``fe_i[15:0]``, ``fe_q[15:0]``, ``fe_chan[1:0]``,            in         clk
+                 ``fe_type[1:0]``, ``fe_first``, ``fe_last``
+   Front end     ``fe_ready``                                                               out        clk
+   Clock, reset  ``clk``, ``rst_n``                                                         in
+   Byte stream   ``dec_ready``                                                              in         clk
+   Byte stream   ``dec_valid``, ``dec_data[7:0]``, ``dec_chan[1:0]``, ``dec_first``,        out        clk
+                 ``dec_last``, ``dec_status[3:0]``
+   AHB-Lite      ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,         in         hclk
+                 ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+   AHB-Lite      ``hrdata[31:0]``, ``hreadyout``, ``hresp``                                 out        hclk
+   Test          ``scan_en``, ``test_mode``, ``scan_in[7:0]``                               in
+   Test          ``scan_out[7:0]``                                                          out
+   ============  =========================================================================  =========  =======
+
+The first or last register of every interface port stands next to its pin. The
+exceptions are the handshake responses: the ``hreadyout`` and ``hresp``
+registers decode ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize`` and ``hready``
+straight from the pins, and ``dec_ready`` drives the load enables of the
+``dec_*`` output registers directly.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   =======  ======  ==================  ==================  ==================
+   Clock    Source  Functional (func)   Scan shift (shift)  Uncertainty
+                                                            (hold, setup)
+   =======  ======  ==================  ==================  ==================
+   ``clk``  clk     78 MHz (12.82 ns)   20 MHz (50 ns)      0.05 ns, 0.4 ns
+   ``hclk`` hclk    50 MHz (20 ns)      20 MHz (50 ns)      0.05 ns, 0.6 ns
+   =======  ======  ==================  ==================  ==================
+
+The mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0, and the mode
+``shift`` has both at 1. Setup is met at ss_100C_1v60 with 5% OCV, and hold at
+ss_100C_1v60 and ff_n40C_1v95.
+
+The only crossings are the AHB handshake in ``ahb_bridge`` and the status of
+the ``clk`` reset seen from ``hclk``. Every crossing passes through a two-flop
+``sync_bit``, and the data that goes with it is held stable while the request or
+acknowledge is up.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and released
+through a two-flop ``reset_sync``, which ``test_mode`` = 1 bypasses.
+``hresetn`` resets every ``hclk`` flop directly. AHB-Lite releases it
+synchronously to ``hclk``, so its release is timed as recovery and removal
+against ``hclk``, and the first transfer after it is seen (section 11.2). The
+synchronizers into the ``hclk`` domain have no reset, so they follow the
+``clk`` side through a reset of ``hclk`` alone.
+
+.. table:: Minimum reset lengths
+
+   ==============  ==========================================  ===========================================
+   Reset           Minimum low time                            Reason
+   ==============  ==========================================  ===========================================
+   ``rst_n``       8 ``clk`` cycles and 4 ``hclk`` cycles      two synchronizer flops and the pipeline
+                                                               clear, the bridge sees the reset status
+   ``hresetn``     2 ``hclk`` cycles                           direct asynchronous reset
+   both            ``rst_n`` 8 ``clk`` and 4 ``hclk`` cycles,  power-up
+                   ``hresetn`` 4 ``hclk`` cycles
+   ==============  ==========================================  ===========================================
+
+A reset of one domain alone returns that domain to idle and leaves the other
+running.
+
+- While the ``clk`` domain is in reset, ``fe_ready`` and ``dec_valid`` are low.
+  The bridge sees the reset at most 3 ``hclk`` cycles after ``rst_n`` falls and
+  until 3 ``hclk`` cycles after the internal reset is released, and every AHB
+  transfer in that time ends with ERROR. A transfer that waits for the ``clk``
+  side when its reset asserts ends with ERROR; a write may then have been done
+  before the reset, which clears it anyway.
+- After a ``clk`` reset every channel starts in the discarding state of the
+  frame sequencer (section 8), so a frame cut by the reset is not decoded.
+- After ``hresetn`` the ``clk`` side completes a request that it had already
+  seen, with its original address and data, and the bridge raises its next
+  request only when it sees the acknowledge low. A NONSEQ transfer in the first
+  cycle after ``hresetn`` is released completes normally.
+
+4 Input stage
+=============
+
+4.1 Symbols
+-----------
+
+A sample is accepted in a cycle when ``fe_valid`` and ``fe_ready`` are both high.
+A symbol is N consecutive samples of one channel, with N = 256 or 512 as the
+channel's ``BAND.fft512`` sets. ``fe_first`` marks sample 0 and ``fe_last``
+sample N-1, and ``fe_chan`` and ``fe_type`` are the same on every sample.
+
+.. table:: Symbol kinds
+
+   ===========  ===========
+   ``fe_type``  Kind
+   ===========  ===========
+   0            preamble
+   1            header
+   2            payload
+   3            unused
+   ===========  ===========
+
+The input stage drops a symbol, and counts it in ``SYM_DROPPED``, when its
+length is not N, when its channel or kind changes within it, when its kind is
+3, or when ``fe_first`` comes inside it (the new symbol then starts). Samples
+outside any symbol are discarded and counted once for each run of them. A
+dropped symbol sets its channel's resync flag, and the next good symbol of that
+channel makes the sequencer close the channel's open block (section 8).
+
+``fe_ready`` is a register. It falls while the FFT cannot take a symbol, which
+is at most the 1,044 cycles of a transform (section 13).
+
+4.2 Impulsive noise
+-------------------
+
+The input stage keeps, for each channel, a noise level (16 bits) and a count of
+samples seen (saturating at 63). For a sample of magnitude
+mag = max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|)/2 (the division truncates), the sample
+is blanked (written as zero, counted in ``SAMPLES_BLANKED``) when the channel's
+``BLANKING.threshold`` is not 0, the count is 63, and
+mag > (level x threshold) / 8. Otherwise the level becomes
+level + floor((min(mag, 65535) - level) / 64), and the count advances. Both
+start at 0 after reset. The level is readable in ``NOISE``.
+
+5 FFT
+=====
+
+The FFT is radix-2 decimation in frequency, in place, with one butterfly each
+cycle. Samples and results are 16-bit signed I and Q. The twiddle factor of
+index k is W = round(32767 cos(2 pi k/N)) - j round(32767 sin(2 pi k/N)), and a
+butterfly of stage s computes
+
+  a' = (a + b) >> s_bit,  b' = ((a - b) W) >> (15 + s_bit)
+
+where s_bit is bit s of the channel's ``BAND.fft_shift`` (stage 0 first, with a
+span of N/2), shifts are arithmetic (floor), and results saturate to 16 bits.
+A 256-point transform has stages 0 to 7 and a 512-point transform stages 0 to 8.
+
+The FFT memory is two 256x32 banks. A sample is 16-bit I (bits 31:16) and
+16-bit Q (bits 15:0). The bank of sample address a is the XOR of all bits of a,
+so both operands of every butterfly lie in different banks. A transform owns
+both ports of both banks, so loading and readout wait while it runs. In
+256-point mode the two halves of each bank hold alternate symbols, so that a
+load overlaps the previous symbol's readout. A load never starts on words whose
+carriers have not been read out.
+
+The readout reads the 128 carriers of the channel's window in order,
+j = 0 to 127, from bin k = (``BAND.first_bin`` + j) mod N.
+
+6 Channel estimation
+====================
+
+A preamble symbol carries X_j = A s_j on all 128 window carriers, with s_j = +1
+or -1 from this generator (r is 7 bits, initially all ones)::
+
+   for j = 0 .. 127:
+       b   = r[6] xor r[5]
+       s_j = (b == 1) ? -1 : +1
+       r   = {r[5:0], b}
+
+The estimate memory holds one 32-bit word per channel and carrier, in bank
+``chan[1]`` at word {``chan[0]``, j}.
+
+.. table:: Estimate word
+
+   =======  ======  ===================================================
+   Bits     Name    Meaning
+   =======  ======  ===================================================
+   11:0     H_I     channel estimate, real part (signed)
+   23:12    H_Q     channel estimate, imaginary part (signed)
+   28:24    w       SNR weight (unsigned)
+   31:29    phi     phase of the carrier in the channel's last data
+                    symbol, in steps of 45 degrees
+   =======  ======  ===================================================
+
+The first preamble symbol of a frame sets H = sat12((s_j Y_j) >> est_shift) and
+each further one adds (s_j Y_j) >> est_shift with saturation, per component,
+where ``est_shift`` is the channel's ``ESTIMATE.est_shift``. With each update
+w = min(31, mag(H) >> weight_shift) and phi = 0, with
+mag(H) = max(\|H_I\|, \|H_Q\|) + min(\|H_I\|, \|H_Q\|)/2. Only preamble symbols write H.
+
+After every header or payload symbol, phi of each used carrier becomes the
+angle of Y conj(H) rounded to the nearest multiple of 45 degrees. A coherent
+payload therefore finds H unchanged after a time-differential header, and a
+time-differential payload finds the phase of the header's last symbol.
+
+7 Demapping
+===========
+
+7.1 Constellations
+------------------
+
+A used carrier of a header or payload symbol carries X = A exp(j pi theta/4),
+theta = 0 to 7, and an unused carrier of the window carries 0. The bits of one
+carrier (b0 first) form v with b0 as its most significant bit, and
+p = gray^-1(v) selects the point, delta = p x 8/M for M = 2, 4 or 8 points.
+
+.. table:: Gray labels
+
+   ===  =====  ====  ====
+   p    8PSK   QPSK  BPSK
+   ===  =====  ====  ====
+   0    000    00    0
+   1    001    01    1
+   2    011    11
+   3    010    10
+   4    110
+   5    111
+   6    101
+   7    100
+   ===  =====  ====  ====
+
+.. table:: Phase of a carrier
+
+   ==========================  ====================================================================
+   Reference                   theta
+   ==========================  ====================================================================
+   coherent                    delta
+   time-differential           theta of the carrier in the channel's last data symbol + delta
+                               (0 after a preamble), modulo 8
+   frequency-differential      first used carrier of the symbol: 0, with no bits; each later used
+                               carrier: theta of the previous used carrier + delta, modulo 8
+   ==========================  ====================================================================
+
+The differential reference is chosen per channel by ``BAND.freq_diff``. The
+modulation, the choice of coherent or differential and the tone map come from
+the ``HEADER`` register for header symbols and from the decoded header for
+payload symbols. Bit j of the tone map marks window carrier j as used.
+
+7.2 Soft values
+---------------
+
+For a used carrier the demapper forms z = Y conj(R), with R = H (coherent),
+R = H exp(j pi phi/4) (time-differential) or R = Y of the previous used carrier
+(frequency-differential). For time-differential symbols z is rotated by
+exp(-j pi phi/4), in 90-degree steps exactly and a 45-degree step by
+(1 - j) x 23170/32768. Its bit metrics, positive for a 1, are:
+
+.. table:: Bit metrics
+
+   ==========  ==================================================================
+   Modulation  Metrics
+   ==========  ==================================================================
+   BPSK        m0 = -Re z
+   QPSK        m0 = -(Re z + Im z), m1 = Im z - Re z
+   8PSK        m0 = -(c Re z + s Im z), m1 = c Im z - s Re z,
+               m2 = \|c Re z + s Im z\| - \|c Im z - s Re z\|,
+               with c = 12540/32768 and s = 30274/32768
+   ==========  ==================================================================
+
+Each soft value is sign(m) x min(7, (\|m\| x w) >> soft_shift), a 4-bit signed
+value from -7 to +7 in which 0 is an erasure, with the carrier's weight w and
+the channel's ``ESTIMATE.soft_shift``.
+
+8 Frame sequencing
+==================
+
+A frame on one channel is a run of preamble symbols, a header block of
+``HEADER.symbols`` symbols and a payload block of the symbol count that the
+header announces. The demapper keeps the frame state of each channel and decides,
+for every transformed symbol, whether it is read out and how.
+
+.. table:: Sequencer states
+
+   ===============  ===================================================================
+   State            Meaning
+   ===============  ===================================================================
+   DISCARD          waiting for a preamble; the state after reset
+   PREAMBLE         preamble symbols are being averaged
+   HEADER           header block open
+   WAIT_HEADER      header block complete, decoded header not yet known
+   PAYLOAD          payload block open
+   IDLE             frame complete
+   ===============  ===================================================================
+
+- A preamble symbol closes any open block with an aborted record and enters
+  PREAMBLE. The first preamble symbol after another kind restarts the estimate.
+- A header symbol in PREAMBLE opens a header block (it waits while the
+  channel's buffer still holds a block); in HEADER it continues the block. The
+  block closes after its last symbol, and the state becomes WAIT_HEADER.
+- The first payload symbol in WAIT_HEADER waits until the header is decoded.
+  A failed header drops it and enters DISCARD. A header that announces more than
+  2,048 soft values gives an aborted payload record, and the frame's symbols are
+  dropped. Otherwise it opens the payload block, which closes after the
+  announced number of symbols, and the state becomes IDLE.
+- Any other symbol, a symbol whose channel had a dropped symbol before it, and a
+  block that reaches 2,048 soft values before its last symbol close the open
+  block with an aborted record and enter DISCARD. Symbols dropped by the
+  sequencer are counted in ``SYM_DISCARDED``.
+
+No input leaves a block open for ever: a lost symbol closes the block at the
+channel's next symbol, and a payload never waits for a header that was not
+completed. The payload wait and the wait for a busy buffer stall the readout and,
+once the FFT memory is full, ``fe_ready``. Because a channel's next symbol comes
+16,640 cycles after its previous one at the real-time rate, these stalls do not
+occur in real-time traffic (section 13).
+
+9 Blocks and coding
+===================
+
+9.1 Coding chain
+----------------
+
+A block is one codeword of B bytes, sent most significant bit first. The header
+has B = 6. A payload has B = L, or L + 16 with RS(255,239) and L + 8 with
+RS(255,247). The convolutional code has K = 7 and rate 1/2. With
+v = {u_t, u_t-1, ..., u_t-6} (u_t as bit 6), c0 = parity(v & 171 octal) and
+c1 = parity(v & 133 octal) are sent in that order. The encoder starts in state
+0 and ends with 6 zero tail bits, so a block has T = 8B + 6 trellis steps and
+Lc = 2T coded bits. With r repetitions (1, 4 or 6) each coded bit is sent r
+times in a row, and the stream is padded with zeros to N = R x C soft values,
+where R is the block's symbol count and C the number of soft values a symbol
+(bit-carrying carriers times bits a carrier).
+
+9.2 Interleaving
+----------------
+
+Stream index n = 0 to N-1 is carried by symbol n mod R of the block, at position
+((n div R) + (n mod R)) mod C within it. A position counts the soft values of
+the symbol in demapper order (carrier by carrier, b0 first). The deinterleaver
+writes soft values in arrival order, eight to a 32-bit word, and reads value n
+from address (n mod R) x C + position for n = 0 to r x Lc - 1.
+
+9.3 Header
+----------
+
+.. table:: Header bytes
+
+   ======  ======  =============================================================
+   Byte    Bits    Field
+   ======  ======  =============================================================
+   0       1:0     payload modulation: 0 BPSK, 1 QPSK, 2 8PSK (3 is invalid)
+   0       2       differential (1) or coherent (0)
+   0       3       payload repetitions: 0 for 1, 1 for 4
+   0       5:4     RS mode: 0 none, 1 RS(255,239), 2 RS(255,247) (3 is invalid)
+   0       7:6     tone map index
+   1       7:0     payload symbols (0 is invalid)
+   2       7:0     payload length L in bytes (0 is invalid)
+   3       7:0     frame tag
+   4       7:0     CRC bits 15:8
+   5       7:0     CRC bits 7:0
+   ======  ======  =============================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, most
+significant bit first, no final XOR) over bytes 0 to 3. A header is good when
+the CRC matches and no field is invalid.
+
+9.4 Reed-Solomon code
+---------------------
+
+The RS code is over GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
+and alpha = 0x02, with generator polynomial g(x) = (x - alpha)(x - alpha^2) ...
+(x - alpha^2t), t = 8 or 4. It is systematic and shortened: the L message bytes
+are followed by the 2t parity bytes, and byte 0 is the coefficient of the
+highest power. Up to t byte errors are corrected.
+
+9.5 Block sizes
+---------------
+
+A block holds at most 2,048 soft values, so r x 2 x (8B + 6) <= 2,048. The
+largest payload length L of each mode follows.
+
+.. table:: Largest payload, in bytes
+
+   ===========  =======  ============  ============
+   Repetitions  No RS    RS(255,239)   RS(255,247)
+   ===========  =======  ============  ============
+   1            127      111           119
+   4            31       15            23
+   ===========  =======  ============  ============
+
+A header block needs 108 x r soft values (432 with r = 4, 648 with r = 6). The
+smallest legal block is a payload of 1 byte without RS and with r = 1, which
+needs 28 soft values. A block whose symbols carry fewer soft values than it
+needs, or none, is delivered as an aborted record.
+
+10 Decoder
+==========
+
+10.1 Queue and read path
+------------------------
+
+Each channel owns one deinterleaver buffer of 2,048 soft values. Complete blocks
+wait in a queue of four entries, header blocks first and otherwise in order of
+completion. The decoder reads a block one soft value a cycle. The path from the
+read address register to the ACS input register is exactly five cycles.
+
+.. table:: Deinterleaver read path
+
+   ======  ===========================================================
+   Edge    Register loaded
+   ======  ===========================================================
+   0       read address, beside the bank
+   1       the macro captures the address; data after the falling edge
+   2       selected soft value (4 bits of the word), beside the bank
+   3       bank multiplexer output, in the decoder
+   4       combined repetitions, saturated to -7 .. +7
+   5       branch metrics of the four hypotheses, at the ACS inputs
+   ======  ===========================================================
+
+10.2 Viterbi decoder
+--------------------
+
+The branch metric of hypothesis (h0, h1) is the sum, over both coded bits, of
+the magnitude of the combined soft value when its sign disagrees with the
+hypothesis (0 to 14). Path metrics are 8 bits with modulo normalization: the
+spread of the metrics of this code is at most 6 x 14 = 84, and 84 + 14 = 98 is
+below 128, so the modulo compare is exact. The survivor memory holds two words
+(64 decisions) a step and 128 steps. Blocks are terminated, so the last
+traceback starts from state 0. The 8B data bits leave as bytes, most
+significant bit first.
+
+10.3 Byte stream
+----------------
+
+A block's bytes leave contiguously on ``dec_*``: ``dec_first`` on the first,
+``dec_last`` on the last, with ``dec_chan`` and ``dec_status`` constant over the
+block. Blocks of one channel leave in order; the order between channels follows
+the queue. A byte moves when ``dec_valid`` and ``dec_ready`` are both high.
+
+.. table:: Block status (dec_status)
+
+   ======  ======  ==========================================================
+   Bits    Value   Meaning
+   ======  ======  ==========================================================
+   1:0     0       header block (6 bytes)
+   1:0     1       payload block (L bytes, RS parity removed)
+   3:2     0       ok
+   3:2     1       corrected: RS corrected at least one byte
+   3:2     2       failed: header CRC or field invalid, or RS uncorrectable
+                   (bytes sent uncorrected)
+   3:2     3       aborted: one byte 0x00 with ``dec_first`` and ``dec_last``
+   ======  ======  ==========================================================
+
+11 Host interface
+=================
+
+11.1 AHB-Lite
+-------------
+
+The slave takes 32-bit transfers only. A NONSEQ or SEQ transfer (``hsel``,
+``hready`` and ``htrans[1]`` high) gets wait states from its first data-phase
+cycle until the ``clk`` side answers; IDLE and BUSY get none and end OKAY. A
+transfer with ``hsize`` other than 2, or one made while the ``clk`` domain is
+in reset, ends with a two-cycle ERROR response. Write data is taken in the
+first data-phase cycle. Unmapped addresses read 0, ignore writes and end OKAY.
+
+11.2 Register map
+-----------------
+
+Every read/write field resets to 0 and unused bits read 0.
+
+.. table:: Registers
+
+   ===============  ===========  ======  ==============================================
+   Offset           Name         Access  Fields
+   ===============  ===========  ======  ==============================================
+   0x000            ID           RO      0x504C5258
+   0x004            PARAMS       RO      [7:0] ACS_UNITS
+   0x020            SYM_DROPPED  RO/W    [15:0] symbols dropped by the input stage
+   0x024            SYM_DISCARD  RO/W    [15:0] symbols dropped by the sequencer
+   0x028            BLANKED      RO/W    [15:0] samples blanked
+   0x02C            BLOCKS_OK    RO/W    [15:0] blocks delivered ok
+   0x030            BLOCKS_CORR  RO/W    [15:0] blocks delivered corrected
+   0x034            BLOCKS_FAIL  RO/W    [15:0] blocks delivered failed
+   0x038            BLOCKS_ABORT RO/W    [15:0] aborted records delivered
+   0x03C            BYTES_CORR   RO/W    [15:0] bytes corrected by RS
+   0x100 + 0x20 c   BAND         RW      [0] fft512, [1] freq_diff, [12:4] first_bin,
+                                         [24:16] fft_shift
+   0x104 + 0x20 c   HEADER       RW      [1:0] mod, [2] diff, [5:4] reps (0: 1, 1: 4,
+                                         2: 6), [9:8] tone map, [23:16] symbols
+   0x108 + 0x20 c   ESTIMATE     RW      [2:0] est_shift, [11:8] weight_shift,
+                                         [20:16] soft_shift
+   0x10C + 0x20 c   BLANKING     RW      [7:0] threshold (0 turns blanking off)
+   0x110 + 0x20 c   NOISE        RO      [15:0] noise level
+   0x200 + 0x10 m   TONEMAP      RW      tone map m = 0..3, words w = 0..3 at
+   + 4 w                                 + 4 w; bit b is carrier 32 w + b
+   ===============  ===========  ======  ==============================================
+
+The counters saturate at 0xFFFF, and a write of any value clears one. The
+block counters count a block when its first byte enters the byte output. A
+channel c is 0 to 3.
+
+12 Memories
+===========
+
+Every memory is a kit macro behind a wrapper. Port 0 (read-write) is used for
+writes and port 1 (read-only) for reads. Read data appears after the falling
+edge of the read cycle and is captured in the next cycle.
+
+.. table:: Memories
+
+   ============================  ====================================  =======================================
+   Instances                     Macro                                 Organization
+   ============================  ====================================  =======================================
+   ``u_fft_mem0``, ``u_fft_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8   one 512-point symbol or two 256-point
+   ``u_est_mem0``, ``u_est_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8   4 channels x 128 carriers
+   ``u_deint_mem0`` .. ``3``       sky130_sram_1kbyte_1rw1r_32x256_8   one bank a channel, 2,048 soft values
+   ``u_surv_mem``                  sky130_sram_1kbyte_1rw1r_32x256_8   128 trellis steps of 64 decisions
+   ``u_rs_mem``                    sky130_sram_1kbyte_1rw1r_8x1024_8   two halves of 512 bytes
+   ============================  ====================================  =======================================
+
+The 512x32 macro of earlier releases is withdrawn. The technology set-up makes
+the run-time macro set without it, and every stage fails if a netlist holds an
+instance of it.
+
+13 Latency and throughput
+=========================
+
+At 78 MHz a channel of the FCC band gives one sample every 65 cycles, so the
+four channels together deliver a 256-point symbol every 4,160 cycles at most.
+Loading takes 256 cycles and a 256-point transform at most 1,044 (1,024
+butterflies, a pipeline of at most 12 cycles and at most 8 cycles of start and
+finish), and the readout of 128 carriers overlaps the next load, so a symbol
+uses about 1,300 cycles. The requirement is at most 1,100 cycles for the
+transform. ``fe_ready`` is low for the length of a transform, about 64
+samples at the line rate.
+
+A block of 2,048 soft values needs 1,024 trellis steps, 8,192 cycles at 8 ACS
+units, and the longest payload block of a D8PSK FCC frame (216 soft values a
+symbol) arrives over 9.5 symbols of its channel, about 158,000 cycles. The
+decoder is therefore busy for under a quarter of the time even when all four
+channels finish a block together.
+
+The top-level workload offers symbols of four interleaved FCC-band channels
+with no gaps and holds ``dec_ready`` high. Its figure ``sample_rate_msps`` is
+the number of samples accepted times 78 divided by the cycles from the first
+accepted sample to the last decoded byte, and must be at least 4.8 (four
+channels at 1.2 MS/s).
+
+14 Floorplan
+============
+
+The outline is a rectangle of 1.5:1 with its long edge south, and its core
+gives 45% starting utilization, counted as the area of the synthesized netlist's
+instances, macros included, over the core area. The macros stand in two rows of
+five across the north of the die with a logic channel between the rows. The
+lower row is in orientation R0 and the upper row in MX, so the read-data edge
+of all ten faces the middle channel.
+
+.. table:: Macro placement
+
+   ======  ================  ================
+   Column  Upper row (MX)    Lower row (R0)
+   ======  ================  ================
+   1       ``u_est_mem0``    ``u_fft_mem0``
+   2       ``u_est_mem1``    ``u_fft_mem1``
+   3       ``u_deint_mem0``  ``u_deint_mem2``
+   4       ``u_deint_mem1``  ``u_deint_mem3``
+   5       ``u_surv_mem``    ``u_rs_mem``
+   ======  ================  ================
+
+Signals route on met1 to met4. The grid has met1 rails, met4 straps and
+horizontal met5 straps 1.6 um wide, a VPWR and VGND pair every 27.2 um with the
+first VPWR centre 13.6 um above the south edge, on the chip's 27.2 um grid. The
+supply is fed where the chip's met5 straps enter at the west and east edges,
+and the static IR drop must stay within 3% of the supply on each rail. For IR
+drop each macro counts as 8 mW.
+
+15 Timing budgets
+=================
+
+.. table:: Port budgets
+
+   =====================================  ========  ===========  ============
+   Ports                                  Clock     Input delay  Output delay
+   =====================================  ========  ===========  ============
+   ``fe_*`` inputs, ``dec_ready``         clk       5.1 ns
+   ``dec_*`` outputs, ``fe_ready``        clk                    5.8 ns
+   AHB inputs, ``hresetn``                hclk      11 ns
+   ``hrdata``, ``hreadyout``, ``hresp``   hclk                   10 ns
+   ``scan_in``, ``scan_out``              chain's   10 ns        10 ns
+   =====================================  ========  ===========  ============
+
+Budgets count from the mean clock arrival at the registers, and the minimum
+input and output delay is 0 ns. Inputs are driven by sky130_fd_sc_hd__buf_4,
+clocks by sky130_fd_sc_hd__clkbuf_8, and every output drives 20 fF. At the slow
+corner a register-to-register path has about 10.8 ns for logic and wire after
+0.4 ns of uncertainty, 5% OCV, clock-to-output and setup. A macro's read data is
+ready about 6.9 ns after the rising edge (the falling edge plus the typical-only
+delay with its 10% derate), so the stage that captures it has about 5 ns and
+holds only a 4-bit select or a small multiplexer. Figures that rest on the
+macros' typical-only timing are estimates.

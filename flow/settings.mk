@@ -1,0 +1,55 @@
+# ============================================================================
+# settings.mk : flow settings by stage
+# ============================================================================
+
+DESIGN_TOP := plcrx_lane
+THREADS    := 6
+BUILD      := build/flow
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+PDK_ROOT ?= /opt/pdk
+TECH_DIR := $(BUILD)/tech
+TECH_TCL := $(TECH_DIR)/tech.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SDC_FUNC  := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/lane.sdc
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# Flops other than dfxtp, dfrtp and dfstp have no scan twin that the scan
+# swap uses, and the clock gates come only from the clock_gate wrapper
+DONT_USE := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+            sky130_fd_sc_hd__macro_sparecell \
+            sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfrbp_* \
+            sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* \
+            sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_* \
+            sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlclkp_* \
+            sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_*
+
+# Scan flops come from the scan swap and delay cells from hold repair, so
+# synthesis uses neither
+DONT_USE_SYNTH := $(DONT_USE) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+                  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 45% of the core holds the synthesized cells and macros, on an outline of
+# 1.5:1 with the long edge south
+CORE_UTILIZATION := 45
+CORE_ASPECT      := 0.6667
+CORE_MARGIN      := 10
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Cells take about 12% of the room beside the macros. At 0.45 the clusters
+# spread along the middle channel and the south region with no overflow.
+PLACE_DENSITY := 0.45
+PLACE_SEED    := 1
