@@ -3,7 +3,7 @@
 // ============================================================================
 
 module plcrx_lane #(
-  parameter int ACS_UNITS = 16
+  parameter int ACS_UNITS = 8
 ) (
   // Front end
   input  logic        fe_valid,
