@@ -101,8 +101,8 @@ phase during the wait states of another is taken when ``hready`` rises.
    ====================================  ===================================================
    Case                                  Outcome
    ====================================  ===================================================
-   counter write and counted event in    the write wins: the counter reads 0 afterwards and
-   one cycle                             the event is not counted
+   counter write and counted event in    the event is kept: the counter reads 1 afterwards
+   one cycle
    counter at 0xFFFF and an event        the counter stays at 0xFFFF
    configuration write while the         a unit takes a channel's settings when it starts a
    channel carries traffic               symbol or a block; a change in the middle of a

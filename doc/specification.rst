@@ -252,7 +252,11 @@ w = min(31, mag(H) >> weight_shift) and phi = 0, with
 mag(H) = max(\|H_I\|, \|H_Q\|) + min(\|H_I\|, \|H_Q\|)/2. Only preamble symbols write H.
 
 After every header or payload symbol, phi of each used carrier becomes the
-angle of Y conj(H) rounded to the nearest multiple of 45 degrees. A coherent
+angle of Y conj(H) rounded to the nearest multiple of 45 degrees. It is formed
+as the 8PSK hard decision on z plus, for time-differential symbols, the stored
+phi, which differs from rounding the angle only within about 1e-4 rad of a
+sector boundary. Frequency-differential symbols never read phi and do not
+write it. A coherent
 payload therefore finds H unchanged after a time-differential header, and a
 time-differential payload finds the phase of the header's last symbol.
 
@@ -357,7 +361,11 @@ for every transformed symbol, whether it is read out and how.
   announced number of symbols, and the state becomes IDLE.
 - Any other symbol, a symbol whose channel had a dropped symbol before it, and a
   block that reaches 2,048 soft values before its last symbol close the open
-  block with an aborted record and enter DISCARD. Symbols dropped by the
+  block with an aborted record and enter DISCARD. A header block that closes
+  with fewer soft values than it needs is delivered as an aborted record, and
+  its channel enters DISCARD too, so that no payload waits for it.
+- Only the result of the channel's latest closed header is used; an older
+  result that arrives later is taken and dropped. Symbols dropped by the
   sequencer are counted in ``SYM_DISCARDED``.
 
 No input leaves a block open for ever: a lost symbol closes the block at the
@@ -477,10 +485,26 @@ The branch metric of hypothesis (h0, h1) is the sum, over both coded bits, of
 the magnitude of the combined soft value when its sign disagrees with the
 hypothesis (0 to 14). Path metrics are 8 bits with modulo normalization: the
 spread of the metrics of this code is at most 6 x 14 = 84, and 84 + 14 = 98 is
-below 128, so the modulo compare is exact. The survivor memory holds two words
-(64 decisions) a step and 128 steps. Blocks are terminated, so the last
-traceback starts from state 0. The 8B data bits leave as bytes, most
-significant bit first.
+below 128, so the modulo compare is exact. Path metrics start at 0 for state 0
+and 40 for every other state, and a tie selects the even predecessor. The
+survivor memory holds two words (64 decisions) a step and 128 steps. A regular
+traceback starts from state 0 at step low + 79 and decodes steps low to
+low + 39, so the traceback depth and the decode window are both 40 steps, and a
+new step is written only while fewer than 127 steps are held that a current or
+pending traceback still needs. Blocks are terminated, so the last tracebacks
+start from state 0 at the block's last step. The 8B data bits leave as bytes,
+most significant bit first. One block is decoded at a time.
+
+A trellis step takes max(64/ACS_UNITS, 2r) cycles, because the 2r reads of a
+step come one a cycle: 8 cycles at 8 ACS units without repetition or with 4
+repetitions, and 12 cycles with 6.
+
+The RS decoder computes the syndromes as the bytes arrive, then runs an
+inversionless Berlekamp-Massey algorithm, a Chien search of two positions a
+cycle and Forney's formula, and corrects the bytes as they are read out. A
+255-byte RS(255,239) codeword with 8 errors is corrected 194 cycles after its
+last byte arrives. The corrected count covers every corrected byte of the
+codeword, parity bytes included.
 
 10.3 Byte stream
 ----------------
@@ -516,6 +540,14 @@ cycle until the ``clk`` side answers; IDLE and BUSY get none and end OKAY. A
 transfer with ``hsize`` other than 2, or one made while the ``clk`` domain is
 in reset, ends with a two-cycle ERROR response. Write data is taken in the
 first data-phase cycle. Unmapped addresses read 0, ignore writes and end OKAY.
+Writes to the read-only registers are ignored. ``hrdata`` is a register without
+reset, valid in the last cycle of a read.
+
+The request and acknowledge cross through two-flop synchronizers. After
+``hresetn`` the bridge raises no request for 4 ``hclk`` cycles, because an
+acknowledge for a request that the reset cut short can reach it up to about
+105 ns after the reset asserted; only the first transfer after the reset waits
+longer for it.
 
 11.2 Register map
 -----------------
@@ -581,11 +613,13 @@ instance of it.
 
 At 78 MHz a channel of the FCC band gives one sample every 65 cycles, so the
 four channels together deliver a 256-point symbol every 4,160 cycles at most.
-Loading takes 256 cycles and a 256-point transform at most 1,044 (1,024
-butterflies, a pipeline of at most 12 cycles and at most 8 cycles of start and
-finish), and the readout of 128 carriers overlaps the next load, so a symbol
-uses about 1,300 cycles. The requirement is at most 1,100 cycles for the
-transform. ``fe_ready`` is low for the length of a transform, about 64
+Loading takes 256 cycles and a 256-point transform takes exactly 1,032 cycles
+(1,024 butterflies, a butterfly pipeline P of 6 cycles from read address to
+write, and C = 2 cycles of start), measured from the cycle after the last sample
+is taken to the cycle in which the last result is written. The plan allowed
+P <= 12 and C <= 8 (1,044 cycles), and the requirement is at most 1,100. A
+512-point transform takes 2,312 cycles. The readout of 128 carriers overlaps
+the next load, so a 256-point symbol uses about 1,300 cycles. ``fe_ready`` is low for the length of a transform, about 64
 samples at the line rate.
 
 A block of 2,048 soft values needs 1,024 trellis steps, 8,192 cycles at 8 ACS
