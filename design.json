@@ -67,7 +67,8 @@
       "+test=backpressure +case=g3_modes +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=reset_clk +case=bad_header +seed=10",
-      "+test=reset_ahb +case=diff_switch +seed=11"
+      "+test=reset_ahb +case=diff_switch +seed=11",
+      "+test=backpressure +case=low_margin +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,8 @@ WEIGHT_TARGET = 12.0
 ERASURE_LIMIT = 0.02
 SATURATION_RANGE = (0.2, 0.95)
 ESTIMATE_LIMIT = 1800
+# steps after which the survivors of all states must agree on a bit
+MERGE_DEPTH = 40
 
 
 # ----------------------------------------------------------------------------
@@ -64,6 +66,10 @@ ESTIMATE_LIMIT = 1800
 # ----------------------------------------------------------------------------
 
 class Case:
+    soft_target = SOFT_TARGET
+    erasure_limit = ERASURE_LIMIT
+    saturation_range = SATURATION_RANGE
+
     def __init__(self, name, seed, tonemaps=TONEMAPS):
         self.name = name
         self.seed = seed
@@ -76,9 +82,10 @@ class Case:
         self.outcomes = {chan: [] for chan in range(4)}
         self.uses_time_diff = set()
         self.next_tag = 1
+        self.hard_errors = []
 
     def channel(self, chan, band, hdr_mod, hdr_diff, hdr_reps, hdr_tonemap=0, preambles=2,
-                notch=None):
+                notch=None, noise=NOISE):
         config = self.lane.channels[chan]
         for key, value in band.items():
             setattr(config, key, value)
@@ -98,7 +105,7 @@ class Case:
         typical = 1.2 * preambles * nominal * float(np.median(np.abs(gain))) / (1 << config.est_shift)
         config.weight_shift = max(0, int(math.floor(math.log2(typical / WEIGHT_TARGET))))
         self.tx[chan] = transmitter.ChannelTx(chan, config, self.lane.tonemaps, gain, AMPLITUDE,
-                                              NOISE, self.seed * 16 + 8 + chan)
+                                              noise, self.seed * 16 + 8 + chan)
         self.preambles[chan] = preambles
         if hdr_diff and not config.freq_diff:
             self.uses_time_diff.add(chan)
@@ -167,7 +174,7 @@ class Case:
             products = [p for p in model.channels[chan].stats.products if p]
             if products:
                 median = float(np.median(products))
-                shift = int(round(math.log2(median / SOFT_TARGET)))
+                shift = int(round(math.log2(median / self.soft_target)))
                 self.lane.channels[chan].soft_shift = max(0, min(31, shift))
         model = receiver.Receiver(self.lane)
         delivered, counters = model.run(samples)
@@ -194,8 +201,8 @@ class Case:
         # soft values of every channel neither mostly erased nor all at the limit
         for chan in self.tx:
             soft = soft_summary([item for item in delivered if item.chan == chan])
-            if soft and (soft["erasures"] > ERASURE_LIMIT or not
-                         SATURATION_RANGE[0] <= soft["saturated"] <= SATURATION_RANGE[1]):
+            if soft and (soft["erasures"] > self.erasure_limit or not
+                         self.saturation_range[0] <= soft["saturated"] <= self.saturation_range[1]):
                 problems.append("channel %d: soft values badly scaled %s" % (chan, soft))
 
         # a decode that a tie or one step of a soft value decides is not a safe expectation
@@ -212,6 +219,16 @@ class Case:
                         coding.viterbi_decode(stronger, block_bytes)[0]]
             if any(variant != decoded for variant in variants):
                 problems.append("channel %d: decode depends on ties or soft value steps" % item.chan)
+            unmerged = coding.unmerged_steps(item.combined, block_bytes, MERGE_DEPTH)
+            if unmerged:
+                problems.append("channel %d: %d steps not merged after %d steps" %
+                                (item.chan, len(unmerged), MERGE_DEPTH))
+
+            # hard decisions of the combined values against the code of the decode
+            coded = coding.conv_encode(decoded)
+            wrong = sum(1 for value, bit in zip(item.combined, coded) if value and (value > 0) != bit)
+            erased = item.combined[:len(coded)].count(0)
+            self.hard_errors.append((item.chan, item.kind, wrong, erased, len(coded)))
 
         # delivered blocks against the intended outcome of every frame
         codes = {"ok": 0, "corrected": 1, "failed": 2, "aborted": 3}
@@ -423,6 +440,31 @@ def case_bad_header():
     return case
 
 
+def case_low_margin(seed=26):
+    case = Case("low_margin", seed)
+    case.soft_target = 8.0
+    case.erasure_limit = 0.25
+    case.saturation_range = (0.2, 0.8)
+
+    # noise per component in the samples, against 20 in the other cases
+    case.channel(0, G3_BAND, QPSK, 0, 4, preambles=4, noise=700.0)
+    case.channel(1, G3_BAND, QPSK, 0, 6, preambles=4, noise=650.0)
+    case.channel(2, PRIME_BAND, BPSK, 1, 1, hdr_tonemap=1, preambles=2, noise=1200.0)
+    case.channel(3, G3_BAND, PSK8, 1, 4, preambles=2, noise=250.0)
+
+    # constant payloads put every 8PSK carrier on one point, or walk the
+    # trellis through the same few states in every byte
+    case.send(0, PSK8, 0, 1, RS_239, 0, 40, payload=[0xFF] * 40)
+    case.send(1, PSK8, 0, 1, RS_247, 0, 40, payload=[0xD5] * 40)
+    case.send(1, BPSK, 0, 4, RS_NONE, 0, 6, noise=2500.0)
+    case.send(2, QPSK, 1, 1, RS_NONE, 1, 40)
+
+    # an oversize announcement leaves an aborted record just behind its header
+    case.send(3, PSK8, 1, 1, RS_239, 0, 200, expect=("ok", "aborted"), symbols=1)
+    case.send(3, PSK8, 1, 1, RS_247, 0, 30, expect=("ok", "corrected"), rs_errors=2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "g3_modes": case_g3_modes,
@@ -431,6 +473,7 @@ CASES = {
     "oversize": case_oversize,
     "diff_switch": case_diff_switch,
     "bad_header": case_bad_header,
+    "low_margin": case_low_margin,
 }
 
 
@@ -446,6 +489,7 @@ def generate(name, out_dir):
         "blocks": len(model.delivered),
         "cycles": symbol_cycles(receiver.Receiver(case.lane), samples),
         "soft": soft,
+        "hard": [sum(entry[k] for entry in case.hard_errors) for k in (2, 3, 4)],
         "counters": counters,
         "shifts": {chan: (case.lane.channels[chan].est_shift, case.lane.channels[chan].weight_shift,
                           case.lane.channels[chan].soft_shift) for chan in sorted(case.tx)},
@@ -467,6 +511,8 @@ def main():
         print("%-12s soft |v| median %.1f  erasures %.3f  at 7 %.2f  shifts %s" %
               ("", soft.get("median", 0), soft.get("erasures", 0), soft.get("saturated", 0),
                summary["shifts"]))
+        print("%-12s combined values %d, wrong sign %d, zero %d" %
+              ("", summary["hard"][2], summary["hard"][0], summary["hard"][1]))
         print("%-12s counters %s" % ("", summary["counters"]))
 
 

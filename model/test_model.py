@@ -80,6 +80,20 @@ def test_viterbi_clean_and_with_errors():
     assert coding.viterbi_decode(soft, 50)[0] == data
 
 
+def test_survivors_merge():
+    rng = np.random.default_rng(8)
+    data = [int(b) for b in rng.integers(0, 256, 30)]
+    coded = coding.conv_encode(data)
+    clean = [6 if bit else -6 for bit in coded]
+    assert coding.unmerged_steps(clean, 30, 40) == []
+
+    # a long run of values without information keeps the survivors apart
+    blurred = list(clean)
+    blurred[100:300] = [int(v) for v in rng.integers(-7, 8, 200)]
+    unmerged = coding.unmerged_steps(blurred, 30, 40)
+    assert unmerged and min(unmerged) >= 10 and max(unmerged) < 150
+
+
 def test_interleaver_inverse():
     rng = np.random.default_rng(3)
     for reps, symbols, per_symbol, block_bytes in [(1, 9, 216, 100), (4, 3, 144, 6), (6, 5, 144, 6)]:
@@ -327,6 +341,52 @@ def test_overflow_at_2049_values():
     assert counters["blocks_aborted"] == 1
     assert counters["sym_discarded"] == 1
     assert model.delivered[1].reason == "overflow"
+
+
+def test_frame_noise_is_restored():
+    lane = registers.LaneConfig()
+    lane.tonemaps = list(gen_cases.TONEMAPS)
+    config = lane.channels[0]
+    config.first_bin, config.fft_shift = 33, 0x1F
+    config.hdr_mod, config.hdr_reps, config.hdr_symbols = 1, 1, 3
+    tx = transmitter.ChannelTx(0, config, lane.tonemaps, np.ones(ofdm.WINDOW), 250, 20.0, 5)
+    frame = transmitter.Frame(0, 0, 0, 1, 0, 0, 4, noise=0.0)
+    symbols, _, _ = tx.frame(frame, np.random.default_rng(5))
+    assert tx.noise == 20.0
+
+    # without noise a preamble leaves the FFT at the nominal 2,000 on every carrier
+    y_i, y_q = ofdm.fft_fixed(symbols[0].i, symbols[0].q, config.fft_shift)
+    bins = ofdm.window_bins(config.first_bin, config.size)
+    assert all(abs(y_i[k] - 2000 * sign) < 8 and abs(y_q[k]) < 8
+               for k, sign in zip(bins, ofdm.PREAMBLE_SIGNS))
+
+
+# ----------------------------------------------------------------------------
+# Low-margin case
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def low_margin():
+    case = gen_cases.case_low_margin()
+    _, _, _, counters, model = case.build()
+    return case, counters, model
+
+
+def test_low_margin_decodes_through_errors(low_margin):
+    case, counters, model = low_margin
+    wrong = sum(entry[2] for entry in case.hard_errors)
+    assert wrong >= 15
+    assert sum(1 for entry in case.hard_errors if entry[2] and entry[1] == 1) >= 3
+    assert counters["blocks_failed"] == 0 and counters["blocks_aborted"] == 1
+    assert counters["bytes_corrected"] == 2
+
+
+def test_low_margin_soft_values_spread(low_margin):
+    _, _, model = low_margin
+    magnitudes = np.abs(np.concatenate([item.values for item in model.delivered if item.values]))
+    histogram = np.bincount(magnitudes, minlength=8)
+    assert histogram[7] < 0.7 * len(magnitudes)
+    assert all(count > 0.02 * len(magnitudes) for count in histogram[:7])
 
 
 # ----------------------------------------------------------------------------

@@ -247,12 +247,8 @@ def branch_metric(h0, h1, s0, s1):
     return (max(-s0, 0) if h0 else max(s0, 0)) + (max(-s1, 0) if h1 else max(s1, 0))
 
 
-def viterbi_decode(soft, block_bytes, prefer_upper=False):
-    """Terminated decode of combined soft values (positive means 1).
-
-    prefer_upper picks the other predecessor on equal metrics, so that two
-    decodes show whether a tie decided the result.
-    """
+def viterbi_decisions(soft, block_bytes, prefer_upper=False):
+    """Forward pass: survivor decisions of every step and the final metrics."""
     steps = 8 * block_bytes + 6
     soft = np.asarray(soft[:2 * steps], dtype=np.int64).reshape(steps, 2)
     big = 1 << 40
@@ -269,12 +265,38 @@ def viterbi_decode(soft, block_bytes, prefer_upper=False):
             choice = (candidate[1] < candidate[0]).astype(np.int8)
         decisions[t] = choice
         metric = np.where(choice == 1, candidate[1], candidate[0])
+    return decisions, metric
+
+
+def viterbi_decode(soft, block_bytes, prefer_upper=False):
+    """Terminated decode of combined soft values (positive means 1).
+
+    prefer_upper picks the other predecessor on equal metrics, so that two
+    decodes show whether a tie decided the result.
+    """
+    steps = 8 * block_bytes + 6
+    decisions, metric = viterbi_decisions(soft, block_bytes, prefer_upper)
     state = 0
     bits = [0] * steps
     for t in range(steps - 1, -1, -1):
         bits[t] = state >> 5
         state = ((state & 31) << 1) | int(decisions[t, state])
     return bits_to_bytes(bits[:8 * block_bytes]), int(metric[0])
+
+
+def unmerged_steps(soft, block_bytes, depth):
+    """Steps whose bit still differs between the survivors of the 64 states
+    depth steps later, where a traceback of that depth may go astray."""
+    steps = 8 * block_bytes + 6
+    decisions, _ = viterbi_decisions(soft, block_bytes)
+    unmerged = []
+    for first in range(steps - depth):
+        states = np.arange(64)
+        for t in range(first + depth - 1, first, -1):
+            states = ((states & 31) << 1) | decisions[t, states]
+        if np.any((states >> 5) != (states[0] >> 5)):
+            unmerged.append(first)
+    return unmerged
 
 
 # ----------------------------------------------------------------------------

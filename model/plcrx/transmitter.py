@@ -32,6 +32,7 @@ class Frame:
     header_bytes: list = None      # raw header, overrides the fields
     lost_header_symbol: int = None
     expect: tuple = ("ok", "ok")   # header and payload outcome, None if not delivered
+    noise: float = None            # noise of this frame's symbols, the channel's if None
 
 
 @dataclass
@@ -172,6 +173,16 @@ class ChannelTx:
         return [self.data(kind, table[r], mod, reference, tonemap) for r in range(symbols)]
 
     def frame(self, frame, rng):
+        if frame.noise is None:
+            return self._frame(frame, rng)
+        channel_noise = self.noise
+        self.noise = frame.noise
+        try:
+            return self._frame(frame, rng)
+        finally:
+            self.noise = channel_noise
+
+    def _frame(self, frame, rng):
         config = self.config
         symbols = [self.preamble() for _ in range(frame.preambles)]
 
