@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : plcrx_lane from RTL through placement, with its checks
+# Makefile : plcrx_lane from RTL to GDS, with its checks and sign-off
 # ============================================================================
 
 include flow/settings.mk
@@ -8,15 +8,23 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EXTRA_RTL ?=
 SIGNOFF   := signoff/$(DESIGN_TOP).toml
+# Such as --record, to renew runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 STAMP     := python3 scripts/stamp.py
 
 export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_DENSITY PLACE_SEED
+export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN
 export FLOW_DIR := $(BUILD)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all tech synth floorplan place picture early equivalence check ci clean
-all: place check
+# A layout stage: its script, with the log kept in the build folder
+layout_stage = $(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
+
+.PHONY: all tech synth floorplan place picture drivers cts groute droute eco antenna gds final-picture layout-picture
+.PHONY: early equivalence check quick signoff ci clean
+all: gds final-picture check
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -74,7 +82,128 @@ place: export DONT_USE := $(DONT_USE)
 picture:
 	@$(STAMP) $(BUILD)/picture.stamp --inputs $(BUILD)/placed.def flow/picture.tcl \
 	    --outputs $(BUILD)/placed.png -- \
-	    "openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }"
+	    "PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(BUILD)/placed.png PICTURE_WIDTH=1600 \
+	     openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }"
+
+# ----------------------------------------------------------------------------
+# Port buffers, port registers and SRAM pin drivers
+# ----------------------------------------------------------------------------
+DRIVERS_INPUTS := $(BUILD)/placed.odb flow/drivers.tcl flow/libraries.tcl flow/checks.tcl $(SDC_FILES)
+
+drivers: place
+	@$(STAMP) $(BUILD)/drivers.stamp --inputs $(DRIVERS_INPUTS) \
+	    --values $(SRAM_DRIVER) $(PORT_REGISTERS_MAX) "$(DONT_USE)" \
+	    --outputs $(BUILD)/drivers.odb -- "$(call layout_stage,drivers)"
+
+drivers: export DONT_USE := $(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+CTS_INPUTS := $(BUILD)/drivers.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+
+cts: drivers
+	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
+	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --outputs $(BUILD)/cts.odb -- "$(call layout_stage,cts)"
+
+cts: export DONT_USE := $(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+GROUTE_INPUTS := $(BUILD)/cts.odb flow/groute.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+DROUTE_INPUTS := $(BUILD)/groute.odb flow/droute.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+
+groute: cts
+	@$(STAMP) $(BUILD)/groute.stamp --inputs $(GROUTE_INPUTS) \
+	    --values $(GRT_ADJUST_MET1) $(GRT_ADJUST_UPPER) $(GRT_MAX_MISS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --outputs $(BUILD)/groute.odb -- "$(call layout_stage,groute)"
+
+droute: groute
+	@$(STAMP) $(BUILD)/droute.stamp --inputs $(DROUTE_INPUTS) --values "$(DONT_USE)" \
+	    --outputs $(BUILD)/routed.odb $(BUILD)/routed.def -- "$(call layout_stage,droute)"
+
+groute droute: export DONT_USE := $(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Each round extracts the layout at both RC corners and repairs it only where
+# that shows a miss. Rounds stop at the first that changes nothing.
+ECO_INPUTS := $(BUILD)/routed.odb flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/corners.tcl \
+              flow/checks.tcl $(SDC_FILES)
+ECO_DIR    := $(BUILD)/eco
+
+eco: droute
+	@$(STAMP) $(BUILD)/eco.stamp --inputs $(ECO_INPUTS) \
+	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --outputs $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v -- \
+	    "rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
+	     for ext in odb def v; do cp $(BUILD)/routed.\$$ext $(ECO_DIR)/round0.\$$ext; done && \
+	     round=0; while [ \$$round -lt $(ECO_ROUNDS) ]; do \
+	         next=\$$((round + 1)); \
+	         EXTRACT_ODB=$(ECO_DIR)/round\$$round.odb $(call layout_stage,extract) && \
+	         ECO_IN=$(ECO_DIR)/round\$$round ECO_OUT=$(ECO_DIR)/round\$$next $(call layout_stage,eco) && \
+	         cp $(BUILD)/eco.log $(ECO_DIR)/round\$$next.log || exit 1; \
+	         round=\$$next; \
+	         grep -q 1 $(ECO_DIR)/round\$$round.changed || break; \
+	     done && \
+	     for ext in odb def v; do cp $(ECO_DIR)/round\$$round.\$$ext $(BUILD)/eco.\$$ext; done"
+
+eco: export DONT_USE := $(DONT_USE)
+eco: export EXTRACT_DIR := $(ECO_DIR)
+
+# ----------------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------------
+# The layout is checked as sign-off checks it, and each gate on a violating
+# net gets diodes, until the check is clean or the rounds run out
+ANTENNA_INPUTS := $(BUILD)/eco.odb flow/antenna_check.tcl flow/antenna_fix.tcl flow/repair.tcl \
+                  flow/corners.tcl flow/checks.tcl
+ANTENNA_DIR    := $(BUILD)/antenna
+
+antenna: eco
+	@$(STAMP) $(BUILD)/antenna.stamp --inputs $(ANTENNA_INPUTS) --values $(ANTENNA_ROUNDS) $(ANTENNA_DIODES) \
+	    --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v -- \
+	    "rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR) && \
+	     for ext in odb def v; do cp $(BUILD)/eco.\$$ext $(ANTENNA_DIR)/round0.\$$ext; done && \
+	     round=0; while :; do \
+	         ANTENNA_DEF=$(ANTENNA_DIR)/round\$$round.def ANTENNA_REPORT=$(ANTENNA_DIR)/round\$$round.rpt \
+	             openroad -no_init -exit flow/antenna_check.tcl > $(ANTENNA_DIR)/check\$$round.log 2>&1 || exit 1; \
+	         grep -q VIOLATED $(ANTENNA_DIR)/round\$$round.rpt || break; \
+	         [ \$$round -lt $(ANTENNA_ROUNDS) ] || { echo 'antenna: violations left after the last round'; exit 1; }; \
+	         next=\$$((round + 1)); \
+	         ANTENNA_IN=$(ANTENNA_DIR)/round\$$round ANTENNA_OUT=$(ANTENNA_DIR)/round\$$next \
+	         ANTENNA_REPORT=$(ANTENNA_DIR)/round\$$round.rpt ANTENNA_ROUND=\$$next \
+	             $(call layout_stage,antenna_fix) && cp $(BUILD)/antenna_fix.log $(ANTENNA_DIR)/fix\$$next.log || exit 1; \
+	         round=\$$next; \
+	     done && \
+	     for ext in odb def v; do cp $(ANTENNA_DIR)/round\$$round.\$$ext $(BUILD)/final.\$$ext; done"
+
+antenna: export ANTENNA_DIODES := $(ANTENNA_DIODES)
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+gds: antenna
+	@$(STAMP) $(BUILD)/gds.stamp --inputs $(BUILD)/final.def scripts/merge_gds.py $(BUILD)/tech.stamp \
+	    --outputs $(BUILD)/$(DESIGN_TOP).gds -- \
+	    "$(GDS_PYTHON) scripts/merge_gds.py --tech $(TECH_DIR)/tech.mk --def $(BUILD)/final.def \
+	     --top $(DESIGN_TOP) --out $(BUILD)/$(DESIGN_TOP).gds > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }"
+	python3 scripts/check_no_512x32.py $(BUILD)/final.v $(BUILD)/final.def
+
+final-picture: antenna
+	@$(STAMP) $(BUILD)/final_picture.stamp --inputs $(BUILD)/final.def flow/picture.tcl \
+	    --outputs $(BUILD)/final.png -- \
+	    "PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=1600 \
+	     openroad -no_init -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }"
+
+# The small picture of the documents, written to doc/ only on request
+layout-picture: antenna
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/layout_full.png PICTURE_WIDTH=1000 \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1
+	magick $(BUILD)/layout_full.png -strip -colors 64 -define png:compression-level=9 doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Early sign-off and equivalence of the placed netlist with the RTL
@@ -111,11 +240,39 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Slack and limits alone, between layouts
+quick: gds
+	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/quick
+
+# The whole sign-off in both modes at every corner, then the project's own
+# checks. Every part runs, and the target fails if any of them failed.
+signoff: gds final-picture
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
+	    --tech $(TECH_DIR)/tech.mk || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The flow through placement with its proof, checks and early sign-off, the
 # unit testbenches and the sign-off bench run
-ci: check equivalence early unit xprop
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/bench
+ci: check equivalence early unit xprop verif-tests model-tests
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
+
+model-tests:
+	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m pytest model/test_model.py -q \
+	    -o cache_dir=$(BUILD)/pytest_cache --basetemp=$(BUILD)/pytest_tmp
 
 include tb/sim.mk
+include tb/scan.mk
+include flow/views.mk
+
+.DEFAULT_GOAL := all

@@ -73,16 +73,18 @@ proc top_edge_below {limit} {
     expr {floor(($limit - 1.0) / 6.9) * 6.9 + 1.0}
 }
 
-# Westmost and eastmost macros lie flush with the core edge, since rows
-# narrower than 14 um beside a macro would get no tap
+# The outer columns stand 30 um inside the core edge. The strip left beside
+# them holds rows of 20 um outside the halo, wide enough for taps, where the
+# drivers of the macro pins on the outer edges are placed.
+set edge_inset 30.0
 set macro_w [macro_width [dict get $macros u_est_mem0]]
-set gap     [expr {($core_w - 5 * $macro_w) / 4.0}]
+set gap     [expr {($core_w - 2 * $edge_inset - 5 * $macro_w) / 4.0}]
 if {$gap < 60.0} {
     error "floorplan: macro gap [format %.1f $gap] um is below 60 um"
 }
 set column_x {}
 for {set column 0} {$column < 5} {incr column} {
-    set x [expr {$core_x0 + $column * ($macro_w + $gap)}]
+    set x [expr {$core_x0 + $edge_inset + $column * ($macro_w + $gap)}]
     lappend column_x [expr {$core_x0 + round(($x - $core_x0) / 0.46) * 0.46}]
 }
 
@@ -101,7 +103,7 @@ foreach name $upper_row x $column_x {
 foreach name $lower_row x $column_x {
     set inst [dict get $macros $name]
     if {$name eq "u_rs_mem"} {
-        set x [expr {$core_x1 - [macro_width $inst]}]
+        set x [expr {$core_x0 + round(($core_x1 - $edge_inset - [macro_width $inst] - $core_x0) / 0.46) * 0.46}]
     }
     set y [expr {$lower_top - [macro_height $inst]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture of a placed or routed design
 # ============================================================================
 
 source $::env(TECH_TCL)
@@ -8,10 +8,10 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, without the power grid
-save_image -width 1600 \
+# Cells, macros and signal wires, without the power grid
+save_image -width $::env(PICTURE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(FLOW_DIR)/placed.png
+    $::env(PICTURE_PNG)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 DESIGN_TOP := plcrx_lane
-THREADS    := 6
+THREADS    := 8
 BUILD      := build/flow
 
 # ----------------------------------------------------------------------------
@@ -53,3 +53,54 @@ CORE_MARGIN      := 10
 # spread along the middle channel and the south region with no overflow.
 PLACE_DENSITY := 0.45
 PLACE_SEED    := 1
+
+# ----------------------------------------------------------------------------
+# Port registers and SRAM pin drivers
+# ----------------------------------------------------------------------------
+# A port whose cone holds more registers than this is an enable or a decode,
+# and its registers stay where placement put them
+PORT_REGISTERS_MAX := 4
+SRAM_DRIVER        := sky130_fd_sc_hd__buf_8
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+CTS_MAX_SKEW        := 0.2
+CTS_BUFFER_DISTANCE := 1000
+# Leaf slew at the slow corner, in ns
+CTS_MAX_SLEW        := 0.12
+HOLD_MARGIN         := 0.05
+# Percent of the slew and load limits kept for what extraction adds to the
+# placement and global route estimates
+SLEW_MARGIN         := 20
+CAP_MARGIN          := 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+GRT_ADJUST_MET1  := 0.1
+GRT_ADJUST_UPPER := 0.0
+# Detailed routing starts only within this setup miss, in ns
+GRT_MAX_MISS     := 0.15
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Repair rounds on the extracted layout, and the setup slack that a round aims
+# for above 0, in ns, to cover the wires that it lays again
+ECO_ROUNDS       := 3
+ECO_SETUP_MARGIN := 0.05
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Rounds of the antenna check, and the diodes that each round puts beside a
+# gate on a violating net
+ANTENNA_ROUNDS := 5
+ANTENNA_DIODES := 2
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The Python that carries the klayout module
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)

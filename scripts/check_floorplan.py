@@ -17,6 +17,7 @@ from pathlib import Path
 UTILIZATION_PCT = 45.0
 ASPECT = 1.5
 MACRO_GAP_UM = 60.0
+EDGE_INSET_UM = 30.0
 NORTH_SHARE = 0.60
 SRAM_GRID_UM = 6.9
 SRAM_TOP_ABOVE_GRID_UM = (0.8, 1.5)
@@ -225,12 +226,14 @@ def check_macros(design, sizes, core):
         if gap < MACRO_GAP_UM:
             fail(f"{lower} and {upper} are {gap:.1f} um apart")
 
-    if abs(macros[UPPER_ROW[0]][1] - core[0]) > 0.5 or abs(macros[LOWER_ROW[0]][1] - core[0]) > 0.5:
-        fail("west column is not flush with the core edge")
-    if abs(macros[UPPER_ROW[-1]][3] - core[2]) > 0.5 or abs(macros[LOWER_ROW[-1]][3] - core[2]) > 0.5:
-        fail("east column is not flush with the core edge")
+    for wrapper in (UPPER_ROW[0], LOWER_ROW[0]):
+        if abs(macros[wrapper][1] - core[0] - EDGE_INSET_UM) > 0.5:
+            fail(f"{wrapper} is {macros[wrapper][1] - core[0]:.1f} um from the west core edge, not {EDGE_INSET_UM:.0f} um")
+    for wrapper in (UPPER_ROW[-1], LOWER_ROW[-1]):
+        if abs(core[2] - macros[wrapper][3] - EDGE_INSET_UM) > 0.5:
+            fail(f"{wrapper} is {core[2] - macros[wrapper][3]:.1f} um from the east core edge, not {EDGE_INSET_UM:.0f} um")
     if len(failures) == before:
-        note(f"macros at least {MACRO_GAP_UM:.0f} um apart, outer columns flush with the core")
+        note(f"macros at least {MACRO_GAP_UM:.0f} um apart, outer columns {EDGE_INSET_UM:.0f} um inside the core")
 
     die_height = design["die"][3] - design["die"][1]
     lowest = min(macro[2] for macro in macros.values())

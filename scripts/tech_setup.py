@@ -83,6 +83,7 @@ def main():
     parser = argparse.ArgumentParser(description="Make the run-time macro set.")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
 
     kit = Path(args.pdk_root) / KIT / "libs.ref"
@@ -131,6 +132,24 @@ def main():
 
     gds = [macros / "gds" / f"{macro}.gds" for macro in RELEASED]
 
+    # Extraction rules by RC corner, the cell layouts and the layer map
+    tech = Path(args.pdk_root) / KIT / "libs.tech"
+    rcx = {corner: tech / "openlane" / f"rules.openrcx.{KIT}.{corner}.calibre" for corner in ("max", "nom", "min")}
+    cell_gds = cells / "gds" / f"{CELLS}.gds"
+    layer_map = tech / "klayout" / "tech" / f"{KIT}.map"
+    for path in [*rcx.values(), cell_gds, layer_map]:
+        if not path.is_file():
+            fail(f"missing kit file {path}")
+
+    # Sign-off judges antennas on the flow platform's views of the cells,
+    # whose diffusion areas differ from the kit's LEF, so the flow's own
+    # antenna check reads those too
+    platform = Path(args.flow_home) / "platforms" / "sky130hd" / "lef"
+    check_lefs = [platform / f"{CELLS}.tlef", platform / f"{CELLS}_merged.lef"]
+    for path in check_lefs:
+        if not path.is_file():
+            fail(f"missing platform file {path}")
+
     # Make include
     lines = [
         f"TECH_LEF      := {tech_lef}",
@@ -142,6 +161,10 @@ def main():
         f"MACRO_LIB     := {' '.join(map(str, macro_libs))}",
         f"MACRO_GDS     := {' '.join(map(str, gds))}",
         f"MACRO_NAMES   := {' '.join(RELEASED)}",
+        f"CELL_GDS      := {cell_gds}",
+        f"LAYER_MAP     := {layer_map}",
+        f"RCX_MAX       := {rcx['max']}",
+        f"RCX_MIN       := {rcx['min']}",
     ]
     (out / "tech.mk").write_text("\n".join(lines) + "\n")
 
@@ -155,6 +178,9 @@ def main():
         f"set lib_fast    {{{cell_libs['fast']}}}",
         f"set macro_libs  {{{' '.join(map(str, macro_libs))}}}",
         f"set macro_names {{{' '.join(RELEASED)}}}",
+        f"set rcx_max     {{{rcx['max']}}}",
+        f"set rcx_min     {{{rcx['min']}}}",
+        f"set check_lefs  {{{' '.join(map(str, check_lefs))}}}",
     ]
     (out / "tech.tcl").write_text("\n".join(tcl) + "\n")
     print(f"tech_setup: run-time set in {out}")

@@ -1,0 +1,68 @@
+# ============================================================================
+# cts.tcl : clock trees, timing repair at both corners
+# ============================================================================
+
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/repair.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set reports  $flow_dir/reports
+read_db $flow_dir/drivers.odb
+read_constraints $::env(SDC_FUNC)
+
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met3
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use $::env(DONT_USE)
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# clk reaches the flops, the clock gates and both clock pins of every macro,
+# hclk the bridge and chain 7. Skew is bounded, or the tree builder would
+# spend it on data paths and move the port registers off the mean arrival.
+# The trunk across the die is buffered at a bounded distance, or its first
+# branches see a slew near the limit after extraction. Leaves aim at a slew
+# well below the clock pin limit at the typical corner, since extraction adds
+# about a third to the estimate.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+report_cts -out_file $reports/cts.rpt
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Limits keep a margin for what extraction adds to the estimates
+estimate_parasitics -placement
+repair_limits
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_limits
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db  $flow_dir/cts.odb
+write_def $flow_dir/cts.def
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
