@@ -687,3 +687,47 @@ ready about 6.9 ns after the rising edge (the falling edge plus the typical-only
 delay with its 10% derate), so the stage that captures it has about 5 ns and
 holds only a 4-bit select or a small multiplexer. Figures that rest on the
 macros' typical-only timing are estimates.
+
+16 Size
+=======
+
+``ACS_UNITS`` is 8, the value that comes nearest the planned 35,000 cells: the
+first synthesis gave 37,032 cells at 16 units, and the decoder is about 930
+cells smaller at 8. The table gives the synthesized cells of each unit at 8
+units, before scan, with the combinational cells counted in the unit of the
+register they feed (``make synth``, ``build/flow/synth/cells_by_unit.txt``).
+
+.. table:: Cells by unit (ACS_UNITS = 8)
+
+   =====================  ======  ==============  ==========
+   Unit                   Cells   Area (um2)      Plan
+   =====================  ======  ==============  ==========
+   ``demapper``           10,592  104,070         4,500
+   ``rs_decoder``         6,715   57,958          6,500
+   ``fft_engine``         6,034   59,069          7,500
+   ``viterbi_decoder``    3,507   40,863          5,000
+   ``deinterleaver``      2,679   25,043          2,500
+   ``input_stage``        1,670   18,778          1,800
+   ``channel_estimator``  1,629   20,014          3,500
+   ``register_file``      1,480   25,348          2,400
+   ``ahb_bridge``         951     9,378           400
+   ``header_parser``      364     5,007           300
+   ``byte_output``        210     2,530           400
+   ``robo_combiner``      173     2,158           700
+   top level              59      392
+   ten SRAM macros        31      1,919,686
+   total                  36,094  2,290,373       35,000
+   =====================  ======  ==============  ==========
+
+The demapper holds the frame sequencer and four pipelined multipliers, so it is
+larger than planned, while the FFT, the estimator and the decoder came out
+smaller. The total lies within 4% of the plan, so the planned size stands.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at the commit that declares it in the README. The outline
+that 45% starting utilization gives at 1.5:1 from the measured area is a die
+of 2783.0 um by 1862.1 um (5.18 mm2) with a core of 2762.8 um by 1838.7 um,
+long edge south. After freeze an RTL change needs a reason from a report, a
+review or a failing test.
