@@ -371,7 +371,11 @@ for every transformed symbol, whether it is read out and how.
 No input leaves a block open for ever: a lost symbol closes the block at the
 channel's next symbol, and a payload never waits for a header that was not
 completed. The payload wait and the wait for a busy buffer stall the readout and,
-once the FFT memory is full, ``fe_ready``. Because a channel's next symbol comes
+once the FFT memory is full, ``fe_ready``. The longest such stall is a block of
+2,048 soft values already in the decoder (1,024 trellis steps of 8 cycles at 8
+ACS units, 8,192 cycles) followed by four header blocks with 6 repetitions (54
+steps of 12 cycles, 648 cycles each), about 11,000 cycles with the traceback and
+RS tails. Because a channel's next symbol comes
 16,640 cycles after its previous one at the real-time rate, these stalls do not
 occur in real-time traffic (section 13).
 
