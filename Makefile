@@ -13,7 +13,7 @@ SIGNOFF_OPTIONS ?=
 STAMP     := python3 scripts/stamp.py
 
 export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_DENSITY PLACE_SEED
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN
 export FLOW_DIR := $(BUILD)
@@ -71,7 +71,7 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
 
 place: floorplan
 	@$(STAMP) $(BUILD)/place.stamp --inputs $(PLACE_INPUTS) \
-	    --values $(PLACE_DENSITY) $(PLACE_SEED) "$(DONT_USE)" \
+	    --values $(PLACE_DENSITY) $(PLACE_SEED) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/placed.def -- \
 	    "$(LAYOUT_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }"
 	python3 scripts/check_no_512x32.py $(BUILD)/placed.def
@@ -92,7 +92,7 @@ DRIVERS_INPUTS := $(BUILD)/placed.odb flow/drivers.tcl flow/libraries.tcl flow/c
 
 drivers: place
 	@$(STAMP) $(BUILD)/drivers.stamp --inputs $(DRIVERS_INPUTS) \
-	    --values $(SRAM_DRIVER) $(PORT_REGISTERS_MAX) "$(DONT_USE)" \
+	    --values $(SRAM_DRIVER) $(PORT_REGISTERS_MAX) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/drivers.odb -- "$(call layout_stage,drivers)"
 
 drivers: export DONT_USE := $(DONT_USE)
@@ -104,7 +104,7 @@ CTS_INPUTS := $(BUILD)/drivers.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl
 
 cts: drivers
 	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
-	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/cts.odb -- "$(call layout_stage,cts)"
 
 cts: export DONT_USE := $(DONT_USE)
@@ -117,7 +117,7 @@ DROUTE_INPUTS := $(BUILD)/groute.odb flow/droute.tcl flow/repair.tcl flow/corner
 
 groute: cts
 	@$(STAMP) $(BUILD)/groute.stamp --inputs $(GROUTE_INPUTS) \
-	    --values $(GRT_ADJUST_MET1) $(GRT_ADJUST_UPPER) $(GRT_MAX_MISS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --values $(GRT_ADJUST_MET1) $(GRT_ADJUST_UPPER) $(GRT_MAX_MISS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/groute.odb -- "$(call layout_stage,groute)"
 
 droute: groute
@@ -137,7 +137,7 @@ ECO_DIR    := $(BUILD)/eco
 
 eco: droute
 	@$(STAMP) $(BUILD)/eco.stamp --inputs $(ECO_INPUTS) \
-	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(DONT_USE)" \
+	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v -- \
 	    "rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
 	     for ext in odb def v; do cp $(BUILD)/routed.\$$ext $(ECO_DIR)/round0.\$$ext; done && \
@@ -164,7 +164,7 @@ ANTENNA_INPUTS := $(BUILD)/eco.odb flow/antenna_check.tcl flow/antenna_fix.tcl f
 ANTENNA_DIR    := $(BUILD)/antenna
 
 antenna: eco
-	@$(STAMP) $(BUILD)/antenna.stamp --inputs $(ANTENNA_INPUTS) --values $(ANTENNA_ROUNDS) $(ANTENNA_DIODES) \
+	@$(STAMP) $(BUILD)/antenna.stamp --inputs $(ANTENNA_INPUTS) --values $(ANTENNA_ROUNDS) $(ANTENNA_DIODES) "$(NPC_PADDED)" \
 	    --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v -- \
 	    "rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR) && \
 	     for ext in odb def v; do cp $(BUILD)/eco.\$$ext $(ANTENNA_DIR)/round0.\$$ext; done && \
@@ -254,6 +254,7 @@ signoff: gds final-picture
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory scan || status=1; \
 	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
 	    --tech $(TECH_DIR)/tech.mk || status=1; \

@@ -62,7 +62,7 @@ dict for {pin net_name} $pins {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "antenna: $count diodes placed"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 detailed_placement
 global_connect
 global_route -end_incremental

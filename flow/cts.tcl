@@ -26,7 +26,7 @@ set_dont_use $::env(DONT_USE)
 # branches see a slew near the limit after extraction. Leaves aim at a slew
 # well below the clock pin limit at the typical corner, since extraction adds
 # about a third to the estimate.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

@@ -154,7 +154,7 @@ puts "drivers: $driven SRAM pins driven by $driver_cell"
 # Legal placement
 # ============================================================================
 global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 require_connected_supplies

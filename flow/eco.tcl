@@ -54,7 +54,7 @@ if {[misses before] == 0} {
     global_route -start_incremental
     repair_limits
     repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
     detailed_placement
 
     set touched [dict create]

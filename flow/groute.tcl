@@ -36,7 +36,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 repair_limits
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

@@ -43,8 +43,9 @@ repair_design
 global_connect
 save_stage repair_design
 
-# conb_1 beside some cells breaks the npc.2 spacing rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Cells with their nitride poly cut at the edge break the npc.2 spacing rule
+# beside some neighbours, so they keep a free site on each side
+set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 save_stage placed

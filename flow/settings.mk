@@ -53,6 +53,9 @@ CORE_MARGIN      := 10
 # spread along the middle channel and the south region with no overflow.
 PLACE_DENSITY := 0.45
 PLACE_SEED    := 1
+# conb_1 and and2_0 beside some cells break the npc.2 spacing rule, so every
+# legalization keeps a free site on each side of them
+NPC_PADDED    := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
 # ----------------------------------------------------------------------------
 # Port registers and SRAM pin drivers
