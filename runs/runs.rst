@@ -1,0 +1,31 @@
+===========
+Layout runs
+===========
+
+Each run of the layout flow that decided something is listed below, with its
+record in this folder. Slack and DRC figures are those of the sign-off command
+wherever it was run (setup at ss_100C_1v60 with extracted parasitics and 5%
+OCV, hold at the worst of all corners), otherwise those of the flow at the
+stage named. Figures that involve the SRAM macros rest on their typical-only
+timing views and are estimates.
+
+.. table:: Runs of the layout flow
+
+   ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
+   Run  Record                      Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area
+   ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
+   01   ``01_trial_placement``      placement      +0.81     0         -0.54      0         not run     48% placed
+   02   ``02_first_route``          GDS            +0.633    0         +0.029     0         0 (router)  2.451 mm2 [1]_
+   03   ``03_limit_margins``        GDS, ECO       -0.019    -0.032    +0.063     0         0 (router)  2.446 mm2 [1]_
+   04   ``04_held_nets_trunk``      GDS, ECO       +0.348    0         +0.046     0         0 (router)  0.485 mm2 [2]_
+   05   ``05_clock_slew_antennas``  GDS, antennas  +0.584    0         +0.089     0         0 (router)  0.498 mm2 [2]_
+   06   ``06_full_signoff``         full sign-off  +0.584    0         +0.089     0         16 (npc.2)  0.498 mm2 [2]_
+   07   ``07_npc_padding``          full sign-off  +0.264    0         +0.102     0         0           0.494 mm2 [2]_
+   ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
+
+.. [1] Cells and macros at global route, by the layout tool
+.. [2] Standard cells without fill and taps, by the sign-off command
+
+Run 01 timed ideal clocks on placement estimates. Runs 02 to 05 ran only some
+sign-off checks between layouts, which each record lists. Runs 06 and 07 ran
+the whole sign-off, and run 07 gave SIGNOFF PASS.
