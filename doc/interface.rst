@@ -139,6 +139,8 @@ in both modes, and shift runs at 20 MHz.
 ================
 
 The block is delivered as its routed GDS, an abstract LEF with the pin order of
-section 2 of the specification, Liberty timing models at ss_100C_1v60 and
-ff_n40C_1v95, the final netlist, SPEF and the SDC by mode. ``make views``
-builds them from the checkout.
+section 2 of the specification, Liberty timing models of each mode (``func``
+and ``shift``) at ss_100C_1v60 and ff_n40C_1v95, the final netlist, SPEF at
+maximum and minimum RC and the SDC of each mode. ``make views`` builds them from
+the checkout into ``build/views``. The models leave out the crossing bounds
+between ``clk`` and ``hclk``, which are internal paths.
