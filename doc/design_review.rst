@@ -15,55 +15,55 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
 
 .. table:: Review findings
 
-   =====  ========  ===============================================  ==============================================  =================================
-   No.    Severity  Failing case                                     Fix                                             Covered by
-   =====  ========  ===============================================  ==============================================  =================================
-   1      serious   With ``dec_ready`` low while a header completes,  The lane decodes the header itself and loads    ``tb:backpressure``,
-                    the payload was demapped with the previous        the payload settings from it; the first         ``tb:g3_modes``
-                    frame's host-written settings.                    payload symbol waits for its header
-                                                                      (specification, section 8).
-   2      serious   A missing ``fe_last`` or an oversized payload     The header gives the payload length, a block    ``tb:oversize``
-                    filled the 2,048-value buffer and stalled all     closes at 2,048 values with an aborted
-                    channels, or a wrap overwrote the block.          record, the rest of the frame is dropped and
-                                                                      counted (sections 8 and 9.5).
-   3      serious   After a 255-sample symbol every later symbol      ``fe_first`` and ``fe_last`` mark every         ``tb:malformed``
-                    was one sample off, and ``fe_type`` = 3 was       symbol, and the input stage drops and counts
-                    undefined.                                        inconsistent symbols (section 4.1).
-   4      serious   Loading during a transform stretched a            The transform owns both ports of both banks,    ``unit:fft_tb``
-                    256-point transform to 1,300 cycles, and the      the bank is the XOR of all address bits         (``fft256_cycles``),
-                    address LSB as bank put 896 of 1,024              (section 5).                                    ``tb:prime_mixed``
-                    butterflies in one bank.
-   5      serious   ``hresetn`` in mid-handshake changed the held     The held address, data, write flag and read     ``unit:ahb_bridge_tb``,
-                    address and data under the ``clk`` side, which    data have no reset, and an access already       ``tb:resets``
-                    then wrote reset values.                          seen by the ``clk`` side completes
-                                                                      (section 3.2).
-   6      serious   A registered ``hreadyout`` was a cycle late, and  ``hreadyout``/``hresp`` decode the address      ``unit:ahb_bridge_tb``,
-                    a late ``dec_ready`` sent a byte twice or lost    phase from the pins, ``dec_ready`` drives the   ``tb:backpressure``
-                    one.                                              output registers' load enables (section 2).
-   7      serious   The scan ports had no delays in ``func``, so      ``scan_in`` and ``scan_out`` have 10 ns in      ``signoff run --early``
-                    16 paths into scan data pins were                 both modes against their chain's clock.         (CI)
-                    unconstrained.
-   8      serious   The SRAM address pins cannot meet their 40 ps     A strong driver beside each pin; any pin still  sign-off ``electrical``
-                    slew limit at the slow corner.                    over the limit is listed with its measured      after routing (run 07: a
-                                                                      slew and held to the SDC's limit.               buf_8 beside each pin gives
-                                                                                                                      62 to 76 ps, listed)
-   9      minor     With 24 ACS units one cycle's decisions fell in   ``ACS_UNITS`` is 8, 16 or 32.                   ``unit:viterbi_tb`` at 8, 16
-                    both survivor words of a step.                                                                    and 32
-   10     minor     The west end of the middle channel was 77%        The FFT arithmetic moves south of the lower     first placement's density map
-                    full with FFT, estimator and demapper.            row beside the FFT write pins.                  and picture (``runs/``)
-   R2-1   serious   A lost header symbol left the header block open,  A dropped symbol or a kind out of sequence      ``tb:malformed``
-                    the payload waited for ever and ``fe_ready``      closes the channel's open block with an
-                    stayed low on every channel.                      aborted record and discards up to the next
-                                                                      preamble; every channel starts discarding
-                                                                      after reset (section 8).
-   R2-2   serious   A time-differential header overwrote the          The estimate keeps H from the preamble only     ``tb:diff_switch``
-                    channel estimate that a coherent payload needs,   and stores the last symbol's phase beside it
-                    and a coherent header left no reference for a     (sections 6 and 7).
-                    differential payload.
-   R2-3   serious   A two-flop synchronizer on ``hresetn`` lost a     ``hresetn`` resets the ``hclk`` flops           ``unit:ahb_bridge_tb``,
-                    NONSEQ transfer in the first cycle after the      directly; its release is timed as recovery      ``tb:resets``
-                    reset.                                            and removal (section 3.2).
-   =====  ========  ===============================================  ==============================================  =================================
+   ====  ========  ================================================  ==============================================  =============================
+   No.   Severity  Failing case                                      Fix                                             Covered by
+   ====  ========  ================================================  ==============================================  =============================
+   1     serious   With ``dec_ready`` low while a header completes,  The lane decodes the header itself and loads    ``tb:backpressure``,
+                   the payload was demapped with the previous        the payload settings from it; the first         ``tb:g3_modes``
+                   frame's host-written settings.                    payload symbol waits for its header
+                                                                     (specification, section 8).
+   2     serious   A missing ``fe_last`` or an oversized payload     The header gives the payload length, a block    ``tb:oversize``
+                   filled the 2,048-value buffer and stalled all     closes at 2,048 values with an aborted
+                   channels, or a wrap overwrote the block.          record, the rest of the frame is dropped and
+                                                                     counted (sections 8 and 9.5).
+   3     serious   After a 255-sample symbol every later symbol      ``fe_first`` and ``fe_last`` mark every         ``tb:malformed``
+                   was one sample off, and ``fe_type`` = 3 was       symbol, and the input stage drops and counts
+                   undefined.                                        inconsistent symbols (section 4.1).
+   4     serious   Loading during a transform stretched a            The transform owns both ports of both banks,    ``unit:fft_tb``
+                   256-point transform to 1,300 cycles, and the      the bank is the XOR of all address bits         (``fft256_cycles``),
+                   address LSB as bank put 896 of 1,024              (section 5).                                    ``tb:prime_mixed``
+                   butterflies in one bank.
+   5     serious   ``hresetn`` in mid-handshake changed the held     The held address, data, write flag and read     ``unit:ahb_bridge_tb``,
+                   address and data under the ``clk`` side, which    data have no reset, and an access already       ``tb:reset_sweep``
+                   then wrote reset values.                          seen by the ``clk`` side completes
+                                                                     (section 3.2).
+   6     serious   A registered ``hreadyout`` was a cycle late, and  ``hreadyout``/``hresp`` decode the address      ``unit:ahb_bridge_tb``,
+                   a late ``dec_ready`` sent a byte twice or lost    phase from the pins, ``dec_ready`` drives the   ``tb:backpressure``
+                   one.                                              output registers' load enables (section 2).
+   7     serious   The scan ports had no delays in ``func``, so      ``scan_in`` and ``scan_out`` have 10 ns in      ``signoff run --early``
+                   16 paths into scan data pins were                 both modes against their chain's clock.         (CI)
+                   unconstrained.
+   8     serious   The SRAM address pins cannot meet their 40 ps     A strong driver beside each pin; any pin still  sign-off ``electrical``
+                   slew limit at the slow corner.                    over the limit is listed with its measured      after routing (run 07: a
+                                                                     slew and held to the SDC's limit.               buf_8 beside each pin gives
+                                                                                                                     62 to 76 ps, listed)
+   9     minor     With 24 ACS units one cycle's decisions fell in   ``ACS_UNITS`` is 8, 16 or 32.                   ``unit:viterbi_tb`` at 8, 16
+                   both survivor words of a step.                                                                    and 32
+   10    minor     The west end of the middle channel was 77%        The FFT arithmetic moves south of the lower     first placement's density map
+                   full with FFT, estimator and demapper.            row beside the FFT write pins.                  and picture (``runs/``)
+   R2-1  serious   A lost header symbol left the header block open,  A dropped symbol or a kind out of sequence      ``tb:malformed``
+                   the payload waited for ever and ``fe_ready``      closes the channel's open block with an
+                   stayed low on every channel.                      aborted record and discards up to the next
+                                                                     preamble; every channel starts discarding
+                                                                     after reset (section 8).
+   R2-2  serious   A time-differential header overwrote the          The estimate keeps H from the preamble only     ``tb:diff_switch``
+                   channel estimate that a coherent payload needs,   and stores the last symbol's phase beside it
+                   and a coherent header left no reference for a     (sections 6 and 7).
+                   differential payload.
+   R2-3  serious   A two-flop synchronizer on ``hresetn`` lost a     ``hresetn`` resets the ``hclk`` flops           ``unit:ahb_bridge_tb``,
+                   NONSEQ transfer in the first cycle after the      directly; its release is timed as recovery      ``tb:reset_sweep``
+                   reset.                                            and removal (section 3.2).
+   ====  ========  ================================================  ==============================================  =============================
 
 2 Checked and found to hold
 ===========================

@@ -31,22 +31,22 @@ module each.
 
 .. table:: Units
 
-   ====================  ==========================================================  ===================
-   Unit                  Function                                                    Memories
-   ====================  ==========================================================  ===================
-   ``input_stage``       Symbol checks, impulsive-noise level, blanking              none
-   ``fft_engine``        256/512-point radix-2 DIF FFT, load and readout             FFT (2)
-   ``channel_estimator`` Preamble averaging, SNR weight, reference phase             Estimates (2)
-   ``demapper``          Frame sequencer, coherent and differential demapping        none
-   ``deinterleaver``     Block buffers, queue, 2-D read addresses, bank mux          Deinterleaver (4)
-   ``robo_combiner``     Combining of 1, 4 or 6 repetitions, branch metrics          none
-   ``viterbi_decoder``   K=7 rate-1/2 Viterbi decoder with traceback                 Survivor (1)
-   ``rs_decoder``        RS(255,239)/RS(255,247) decoder, codeword buffer            Codeword (1)
-   ``header_parser``     Header CRC and payload settings                             none
-   ``byte_output``       Byte stream with block status                               none
-   ``register_file``     Configuration, tone maps, counters                          none
-   ``ahb_bridge``        AHB-Lite slave on ``hclk``, handshake to ``clk``            none
-   ====================  ==========================================================  ===================
+   =====================  ====================================================  =================
+   Unit                   Function                                              Memories
+   =====================  ====================================================  =================
+   ``input_stage``        Symbol checks, impulsive-noise level, blanking        none
+   ``fft_engine``         256/512-point radix-2 DIF FFT, load and readout       FFT (2)
+   ``channel_estimator``  Preamble averaging, SNR weight, reference phase       Estimates (2)
+   ``demapper``           Frame sequencer, coherent and differential demapping  none
+   ``deinterleaver``      Block buffers, queue, 2-D read addresses, bank mux    Deinterleaver (4)
+   ``robo_combiner``      Combining of 1, 4 or 6 repetitions, branch metrics    none
+   ``viterbi_decoder``    K=7 rate-1/2 Viterbi decoder with traceback           Survivor (1)
+   ``rs_decoder``         RS(255,239)/RS(255,247) decoder, codeword buffer      Codeword (1)
+   ``header_parser``      Header CRC and payload settings                       none
+   ``byte_output``        Byte stream with block status                         none
+   ``register_file``      Configuration, tone maps, counters                    none
+   ``ahb_bridge``         AHB-Lite slave on ``hclk``, handshake to ``clk``      none
+   =====================  ====================================================  =================
 
 SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_256x32``,
 ``sram_1024x8``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. The sizing
@@ -61,22 +61,22 @@ order of the table, and bit 0 of every bus is its westmost pin.
 
 .. table:: Ports
 
-   ============  =========================================================================  =========  =======
-   Group         Signals                                                                    Direction  Clock
-   ============  =========================================================================  =========  =======
-   Front end     ``fe_valid``, ``fe_i[15:0]``, ``fe_q[15:0]``, ``fe_chan[1:0]``,            in         clk
+   ============  ===================================================================  =========  =====
+   Group         Signals                                                              Direction  Clock
+   ============  ===================================================================  =========  =====
+   Front end     ``fe_valid``, ``fe_i[15:0]``, ``fe_q[15:0]``, ``fe_chan[1:0]``,      in         clk
                  ``fe_type[1:0]``, ``fe_first``, ``fe_last``
-   Front end     ``fe_ready``                                                               out        clk
-   Clock, reset  ``clk``, ``rst_n``                                                         in
-   Byte stream   ``dec_ready``                                                              in         clk
-   Byte stream   ``dec_valid``, ``dec_data[7:0]``, ``dec_chan[1:0]``, ``dec_first``,        out        clk
+   Front end     ``fe_ready``                                                         out        clk
+   Clock, reset  ``clk``, ``rst_n``                                                   in
+   Byte stream   ``dec_ready``                                                        in         clk
+   Byte stream   ``dec_valid``, ``dec_data[7:0]``, ``dec_chan[1:0]``, ``dec_first``,  out        clk
                  ``dec_last``, ``dec_status[3:0]``
-   AHB-Lite      ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,         in         hclk
+   AHB-Lite      ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,   in         hclk
                  ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
-   AHB-Lite      ``hrdata[31:0]``, ``hreadyout``, ``hresp``                                 out        hclk
-   Test          ``scan_en``, ``test_mode``, ``scan_in[7:0]``                               in
-   Test          ``scan_out[7:0]``                                                          out
-   ============  =========================================================================  =========  =======
+   AHB-Lite      ``hrdata[31:0]``, ``hreadyout``, ``hresp``                           out        hclk
+   Test          ``scan_en``, ``test_mode``, ``scan_in[7:0]``                         in
+   Test          ``scan_out[7:0]``                                                    out
+   ============  ===================================================================  =========  =====
 
 The first or last register of every interface port stands next to its pin. The
 exceptions are the handshake responses: the ``hreadyout`` and ``hresp``
@@ -94,13 +94,13 @@ The clocks are asynchronous to each other.
 
 .. table:: Clocks
 
-   =======  ======  ==================  ==================  ==================
-   Clock    Source  Functional (func)   Scan shift (shift)  Uncertainty
+   ========  ======  =================  ==================  ===============
+   Clock     Source  Functional (func)  Scan shift (shift)  Uncertainty
                                                             (hold, setup)
-   =======  ======  ==================  ==================  ==================
-   ``clk``  clk     78 MHz (12.82 ns)   20 MHz (50 ns)      0.05 ns, 0.4 ns
-   ``hclk`` hclk    50 MHz (20 ns)      20 MHz (50 ns)      0.05 ns, 0.6 ns
-   =======  ======  ==================  ==================  ==================
+   ========  ======  =================  ==================  ===============
+   ``clk``   clk     78 MHz (12.82 ns)  20 MHz (50 ns)      0.05 ns, 0.4 ns
+   ``hclk``  hclk    50 MHz (20 ns)     20 MHz (50 ns)      0.05 ns, 0.6 ns
+   ========  ======  =================  ==================  ===============
 
 The mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0, and the mode
 ``shift`` has both at 1. Setup is met at ss_100C_1v60 with 5% OCV, and hold at
@@ -124,15 +124,15 @@ synchronizers into the ``hclk`` domain have no reset, so they follow the
 
 .. table:: Minimum reset lengths
 
-   ==============  ==========================================  ===========================================
-   Reset           Minimum low time                            Reason
-   ==============  ==========================================  ===========================================
-   ``rst_n``       8 ``clk`` cycles and 4 ``hclk`` cycles      two synchronizer flops and the pipeline
-                                                               clear, the bridge sees the reset status
-   ``hresetn``     2 ``hclk`` cycles                           direct asynchronous reset
-   both            ``rst_n`` 8 ``clk`` and 4 ``hclk`` cycles,  power-up
-                   ``hresetn`` 4 ``hclk`` cycles
-   ==============  ==========================================  ===========================================
+   ===========  ==========================================  =======================================
+   Reset        Minimum low time                            Reason
+   ===========  ==========================================  =======================================
+   ``rst_n``    8 ``clk`` cycles and 4 ``hclk`` cycles      two synchronizer flops and the pipeline
+                                                            clear, the bridge sees the reset status
+   ``hresetn``  2 ``hclk`` cycles                           direct asynchronous reset
+   both         ``rst_n`` 8 ``clk`` and 4 ``hclk`` cycles,  power-up
+                ``hresetn`` 4 ``hclk`` cycles
+   ===========  ==========================================  =======================================
 
 A reset of one domain alone returns that domain to idle and leaves the other
 running.
@@ -163,14 +163,14 @@ sample N-1, and ``fe_chan`` and ``fe_type`` are the same on every sample.
 
 .. table:: Symbol kinds
 
-   ===========  ===========
+   ===========  ========
    ``fe_type``  Kind
-   ===========  ===========
+   ===========  ========
    0            preamble
    1            header
    2            payload
    3            unused
-   ===========  ===========
+   ===========  ========
 
 The input stage drops a symbol, and counts it in ``SYM_DROPPED``, when its
 length is not N, when its channel or kind changes within it, when its kind is
@@ -235,15 +235,15 @@ The estimate memory holds one 32-bit word per channel and carrier, in bank
 
 .. table:: Estimate word
 
-   =======  ======  ===================================================
-   Bits     Name    Meaning
-   =======  ======  ===================================================
-   11:0     H_I     channel estimate, real part (signed)
-   23:12    H_Q     channel estimate, imaginary part (signed)
-   28:24    w       SNR weight (unsigned)
-   31:29    phi     phase of the carrier in the channel's last data
-                    symbol, in steps of 45 degrees
-   =======  ======  ===================================================
+   =====  ====  ===============================================
+   Bits   Name  Meaning
+   =====  ====  ===============================================
+   11:0   H_I   channel estimate, real part (signed)
+   23:12  H_Q   channel estimate, imaginary part (signed)
+   28:24  w     SNR weight (unsigned)
+   31:29  phi   phase of the carrier in the channel's last data
+                symbol, in steps of 45 degrees
+   =====  ====  ===============================================
 
 The first preamble symbol of a frame sets H = sat12((s_j Y_j) >> est_shift) and
 each further one adds (s_j Y_j) >> est_shift with saturation, per component,
@@ -273,30 +273,30 @@ p = gray^-1(v) selects the point, delta = p x 8/M for M = 2, 4 or 8 points.
 
 .. table:: Gray labels
 
-   ===  =====  ====  ====
-   p    8PSK   QPSK  BPSK
-   ===  =====  ====  ====
-   0    000    00    0
-   1    001    01    1
-   2    011    11
-   3    010    10
-   4    110
-   5    111
-   6    101
-   7    100
-   ===  =====  ====  ====
+   =  ====  ====  ====
+   p  8PSK  QPSK  BPSK
+   =  ====  ====  ====
+   0  000   00    0
+   1  001   01    1
+   2  011   11
+   3  010   10
+   4  110
+   5  111
+   6  101
+   7  100
+   =  ====  ====  ====
 
 .. table:: Phase of a carrier
 
-   ==========================  ====================================================================
-   Reference                   theta
-   ==========================  ====================================================================
-   coherent                    delta
-   time-differential           theta of the carrier in the channel's last data symbol + delta
-                               (0 after a preamble), modulo 8
-   frequency-differential      first used carrier of the symbol: 0, with no bits; each later used
-                               carrier: theta of the previous used carrier + delta, modulo 8
-   ==========================  ====================================================================
+   ======================  ==================================================================
+   Reference               theta
+   ======================  ==================================================================
+   coherent                delta
+   time-differential       theta of the carrier in the channel's last data symbol + delta
+                           (0 after a preamble), modulo 8
+   frequency-differential  first used carrier of the symbol: 0, with no bits; each later used
+                           carrier: theta of the previous used carrier + delta, modulo 8
+   ======================  ==================================================================
 
 The differential reference is chosen per channel by ``BAND.freq_diff``. The
 modulation, the choice of coherent or differential and the tone map come from
@@ -314,15 +314,15 @@ exp(-j pi phi/4), in 90-degree steps exactly and a 45-degree step by
 
 .. table:: Bit metrics
 
-   ==========  ==================================================================
+   ==========  ===============================================
    Modulation  Metrics
-   ==========  ==================================================================
+   ==========  ===============================================
    BPSK        m0 = -Re z
    QPSK        m0 = -(Re z + Im z), m1 = Im z - Re z
    8PSK        m0 = -(c Re z + s Im z), m1 = c Im z - s Re z,
                m2 = \|c Re z + s Im z\| - \|c Im z - s Re z\|,
                with c = 12540/32768 and s = 30274/32768
-   ==========  ==================================================================
+   ==========  ===============================================
 
 Each soft value is sign(m) x min(7, (\|m\| x w) >> soft_shift), a 4-bit signed
 value from -7 to +7 in which 0 is an erasure, with the carrier's weight w and
@@ -338,16 +338,16 @@ for every transformed symbol, whether it is read out and how.
 
 .. table:: Sequencer states
 
-   ===============  ===================================================================
-   State            Meaning
-   ===============  ===================================================================
-   DISCARD          waiting for a preamble; the state after reset
-   PREAMBLE         preamble symbols are being averaged
-   HEADER           header block open
-   WAIT_HEADER      header block complete, decoded header not yet known
-   PAYLOAD          payload block open
-   IDLE             frame complete
-   ===============  ===================================================================
+   ===========  ===================================================
+   State        Meaning
+   ===========  ===================================================
+   DISCARD      waiting for a preamble; the state after reset
+   PREAMBLE     preamble symbols are being averaged
+   HEADER       header block open
+   WAIT_HEADER  header block complete, decoded header not yet known
+   PAYLOAD      payload block open
+   IDLE         frame complete
+   ===========  ===================================================
 
 - A preamble symbol closes any open block with an aborted record and enters
   PREAMBLE. The first preamble symbol after another kind restarts the estimate.
@@ -410,20 +410,20 @@ from address (n mod R) x C + position for n = 0 to r x Lc - 1.
 
 .. table:: Header bytes
 
-   ======  ======  =============================================================
-   Byte    Bits    Field
-   ======  ======  =============================================================
-   0       1:0     payload modulation: 0 BPSK, 1 QPSK, 2 8PSK (3 is invalid)
-   0       2       differential (1) or coherent (0)
-   0       3       payload repetitions: 0 for 1, 1 for 4
-   0       5:4     RS mode: 0 none, 1 RS(255,239), 2 RS(255,247) (3 is invalid)
-   0       7:6     tone map index
-   1       7:0     payload symbols (0 is invalid)
-   2       7:0     payload length L in bytes (0 is invalid)
-   3       7:0     frame tag
-   4       7:0     CRC bits 15:8
-   5       7:0     CRC bits 7:0
-   ======  ======  =============================================================
+   ====  ====  ============================================================
+   Byte  Bits  Field
+   ====  ====  ============================================================
+   0     1:0   payload modulation: 0 BPSK, 1 QPSK, 2 8PSK (3 is invalid)
+   0     2     differential (1) or coherent (0)
+   0     3     payload repetitions: 0 for 1, 1 for 4
+   0     5:4   RS mode: 0 none, 1 RS(255,239), 2 RS(255,247) (3 is invalid)
+   0     7:6   tone map index
+   1     7:0   payload symbols (0 is invalid)
+   2     7:0   payload length L in bytes (0 is invalid)
+   3     7:0   frame tag
+   4     7:0   CRC bits 15:8
+   5     7:0   CRC bits 7:0
+   ====  ====  ============================================================
 
 The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, most
 significant bit first, no final XOR) over bytes 0 to 3. A header is good when
@@ -446,12 +446,12 @@ largest payload length L of each mode follows.
 
 .. table:: Largest payload, in bytes
 
-   ===========  =======  ============  ============
-   Repetitions  No RS    RS(255,239)   RS(255,247)
-   ===========  =======  ============  ============
-   1            127      111           119
-   4            31       15            23
-   ===========  =======  ============  ============
+   ===========  =====  ===========  ===========
+   Repetitions  No RS  RS(255,239)  RS(255,247)
+   ===========  =====  ===========  ===========
+   1            127    111          119
+   4            31     15           23
+   ===========  =====  ===========  ===========
 
 A header block needs 108 x r soft values (432 with r = 4, 648 with r = 6). The
 smallest legal block is a payload of 1 byte without RS and with r = 1, which
@@ -471,16 +471,16 @@ read address register to the ACS input register is exactly five cycles.
 
 .. table:: Deinterleaver read path
 
-   ======  ===========================================================
-   Edge    Register loaded
-   ======  ===========================================================
-   0       read address, beside the bank
-   1       the macro captures the address; data after the falling edge
-   2       selected soft value (4 bits of the word), beside the bank
-   3       bank multiplexer output, in the decoder
-   4       combined repetitions, saturated to -7 .. +7
-   5       branch metrics of the four hypotheses, at the ACS inputs
-   ======  ===========================================================
+   ====  ===========================================================
+   Edge  Register loaded
+   ====  ===========================================================
+   0     read address, beside the bank
+   1     the macro captures the address; data after the falling edge
+   2     selected soft value (4 bits of the word), beside the bank
+   3     bank multiplexer output, in the decoder
+   4     combined repetitions, saturated to -7 .. +7
+   5     branch metrics of the four hypotheses, at the ACS inputs
+   ====  ===========================================================
 
 10.2 Viterbi decoder
 --------------------
@@ -520,17 +520,17 @@ the queue. A byte moves when ``dec_valid`` and ``dec_ready`` are both high.
 
 .. table:: Block status (dec_status)
 
-   ======  ======  ==========================================================
-   Bits    Value   Meaning
-   ======  ======  ==========================================================
-   1:0     0       header block (6 bytes)
-   1:0     1       payload block (L bytes, RS parity removed)
-   3:2     0       ok
-   3:2     1       corrected: RS corrected at least one byte
-   3:2     2       failed: header CRC or field invalid, or RS uncorrectable
-                   (bytes sent uncorrected)
-   3:2     3       aborted: one byte 0x00 with ``dec_first`` and ``dec_last``
-   ======  ======  ==========================================================
+   ====  =====  ==========================================================
+   Bits  Value  Meaning
+   ====  =====  ==========================================================
+   1:0   0      header block (6 bytes)
+   1:0   1      payload block (L bytes, RS parity removed)
+   3:2   0      ok
+   3:2   1      corrected: RS corrected at least one byte
+   3:2   2      failed: header CRC or field invalid, or RS uncorrectable
+                (bytes sent uncorrected)
+   3:2   3      aborted: one byte 0x00 with ``dec_first`` and ``dec_last``
+   ====  =====  ==========================================================
 
 11 Host interface
 =================
@@ -560,30 +560,30 @@ Every read/write field resets to 0 and unused bits read 0.
 
 .. table:: Registers
 
-   ===============  ===========  ======  ==============================================
-   Offset           Name         Access  Fields
-   ===============  ===========  ======  ==============================================
-   0x000            ID           RO      0x504C5258
-   0x004            PARAMS       RO      [7:0] ACS_UNITS
-   0x020            SYM_DROPPED  RO/W    [15:0] symbols dropped by the input stage
-   0x024            SYM_DISCARD  RO/W    [15:0] symbols dropped by the sequencer
-   0x028            BLANKED      RO/W    [15:0] samples blanked
-   0x02C            BLOCKS_OK    RO/W    [15:0] blocks delivered ok
-   0x030            BLOCKS_CORR  RO/W    [15:0] blocks delivered corrected
-   0x034            BLOCKS_FAIL  RO/W    [15:0] blocks delivered failed
-   0x038            BLOCKS_ABORT RO/W    [15:0] aborted records delivered
-   0x03C            BYTES_CORR   RO/W    [15:0] bytes corrected by RS
-   0x100 + 0x20 c   BAND         RW      [0] fft512, [1] freq_diff, [12:4] first_bin,
+   ==============  ============  ======  ============================================
+   Offset          Name          Access  Fields
+   ==============  ============  ======  ============================================
+   0x000           ID            RO      0x504C5258
+   0x004           PARAMS        RO      [7:0] ACS_UNITS
+   0x020           SYM_DROPPED   RO/W    [15:0] symbols dropped by the input stage
+   0x024           SYM_DISCARD   RO/W    [15:0] symbols dropped by the sequencer
+   0x028           BLANKED       RO/W    [15:0] samples blanked
+   0x02C           BLOCKS_OK     RO/W    [15:0] blocks delivered ok
+   0x030           BLOCKS_CORR   RO/W    [15:0] blocks delivered corrected
+   0x034           BLOCKS_FAIL   RO/W    [15:0] blocks delivered failed
+   0x038           BLOCKS_ABORT  RO/W    [15:0] aborted records delivered
+   0x03C           BYTES_CORR    RO/W    [15:0] bytes corrected by RS
+   0x100 + 0x20 c  BAND          RW      [0] fft512, [1] freq_diff, [12:4] first_bin,
                                          [24:16] fft_shift
-   0x104 + 0x20 c   HEADER       RW      [1:0] mod, [2] diff, [5:4] reps (0: 1, 1: 4,
+   0x104 + 0x20 c  HEADER        RW      [1:0] mod, [2] diff, [5:4] reps (0: 1, 1: 4,
                                          2: 6), [9:8] tone map, [23:16] symbols
-   0x108 + 0x20 c   ESTIMATE     RW      [2:0] est_shift, [11:8] weight_shift,
+   0x108 + 0x20 c  ESTIMATE      RW      [2:0] est_shift, [11:8] weight_shift,
                                          [20:16] soft_shift
-   0x10C + 0x20 c   BLANKING     RW      [7:0] threshold (0 turns blanking off)
-   0x110 + 0x20 c   NOISE        RO      [15:0] noise level
-   0x200 + 0x10 m   TONEMAP      RW      tone map m = 0..3, words w = 0..3 at
+   0x10C + 0x20 c  BLANKING      RW      [7:0] threshold (0 turns blanking off)
+   0x110 + 0x20 c  NOISE         RO      [15:0] noise level
+   0x200 + 0x10 m  TONEMAP       RW      tone map m = 0..3, words w = 0..3 at
    + 4 w                                 + 4 w; bit b is carrier 32 w + b
-   ===============  ===========  ======  ==============================================
+   ==============  ============  ======  ============================================
 
 The counters saturate at 0xFFFF, and a write of any value clears one. The
 block counters count a block when its first byte enters the byte output. A
@@ -598,15 +598,15 @@ edge of the read cycle and is captured in the next cycle.
 
 .. table:: Memories
 
-   ============================  ====================================  =======================================
-   Instances                     Macro                                 Organization
-   ============================  ====================================  =======================================
-   ``u_fft_mem0``, ``u_fft_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8   one 512-point symbol or two 256-point
-   ``u_est_mem0``, ``u_est_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8   4 channels x 128 carriers
-   ``u_deint_mem0`` .. ``3``       sky130_sram_1kbyte_1rw1r_32x256_8   one bank a channel, 2,048 soft values
-   ``u_surv_mem``                  sky130_sram_1kbyte_1rw1r_32x256_8   128 trellis steps of 64 decisions
-   ``u_rs_mem``                    sky130_sram_1kbyte_1rw1r_8x1024_8   two halves of 512 bytes
-   ============================  ====================================  =======================================
+   ==============================  =================================  =====================================
+   Instances                       Macro                              Organization
+   ==============================  =================================  =====================================
+   ``u_fft_mem0``, ``u_fft_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8  one 512-point symbol or two 256-point
+   ``u_est_mem0``, ``u_est_mem1``  sky130_sram_1kbyte_1rw1r_32x256_8  4 channels x 128 carriers
+   ``u_deint_mem0`` .. ``3``       sky130_sram_1kbyte_1rw1r_32x256_8  one bank a channel, 2,048 soft values
+   ``u_surv_mem``                  sky130_sram_1kbyte_1rw1r_32x256_8  128 trellis steps of 64 decisions
+   ``u_rs_mem``                    sky130_sram_1kbyte_1rw1r_8x1024_8  two halves of 512 bytes
+   ==============================  =================================  =====================================
 
 The 512x32 macro of earlier releases is withdrawn. The technology set-up makes
 the run-time macro set without it, and every stage fails if a netlist holds an
@@ -672,15 +672,15 @@ drop each macro counts as 8 mW.
 
 .. table:: Port budgets
 
-   =====================================  ========  ===========  ============
-   Ports                                  Clock     Input delay  Output delay
-   =====================================  ========  ===========  ============
-   ``fe_*`` inputs, ``dec_ready``         clk       5.1 ns
-   ``dec_*`` outputs, ``fe_ready``        clk                    5.8 ns
-   AHB inputs, ``hresetn``                hclk      11 ns
-   ``hrdata``, ``hreadyout``, ``hresp``   hclk                   10 ns
-   ``scan_in``, ``scan_out``              chain's   10 ns        10 ns
-   =====================================  ========  ===========  ============
+   ====================================  =======  ===========  ============
+   Ports                                 Clock    Input delay  Output delay
+   ====================================  =======  ===========  ============
+   ``fe_*`` inputs, ``dec_ready``        clk      5.1 ns
+   ``dec_*`` outputs, ``fe_ready``       clk                   5.8 ns
+   AHB inputs, ``hresetn``               hclk     11 ns
+   ``hrdata``, ``hreadyout``, ``hresp``  hclk                  10 ns
+   ``scan_in``, ``scan_out``             chain's  10 ns        10 ns
+   ====================================  =======  ===========  ============
 
 Budgets count from the mean clock arrival at the registers, and the minimum
 input and output delay is 0 ns. Inputs are driven by sky130_fd_sc_hd__buf_4,
@@ -703,25 +703,25 @@ register they feed (``make synth``, ``build/flow/synth/cells_by_unit.txt``).
 
 .. table:: Cells by unit (ACS_UNITS = 8)
 
-   =====================  ======  ==============  ==========
-   Unit                   Cells   Area (um2)      Plan
-   =====================  ======  ==============  ==========
-   ``demapper``           10,592  104,070         4,500
-   ``rs_decoder``         6,715   57,958          6,500
-   ``fft_engine``         6,034   59,069          7,500
-   ``viterbi_decoder``    3,507   40,863          5,000
-   ``deinterleaver``      2,679   25,043          2,500
-   ``input_stage``        1,670   18,778          1,800
-   ``channel_estimator``  1,629   20,014          3,500
-   ``register_file``      1,480   25,348          2,400
-   ``ahb_bridge``         951     9,378           400
-   ``header_parser``      364     5,007           300
-   ``byte_output``        210     2,530           400
-   ``robo_combiner``      173     2,158           700
+   =====================  ======  ==========  ======
+   Unit                   Cells   Area (um2)  Plan
+   =====================  ======  ==========  ======
+   ``demapper``           10,592  104,070     4,500
+   ``rs_decoder``         6,715   57,958      6,500
+   ``fft_engine``         6,034   59,069      7,500
+   ``viterbi_decoder``    3,507   40,863      5,000
+   ``deinterleaver``      2,679   25,043      2,500
+   ``input_stage``        1,670   18,778      1,800
+   ``channel_estimator``  1,629   20,014      3,500
+   ``register_file``      1,480   25,348      2,400
+   ``ahb_bridge``         951     9,378       400
+   ``header_parser``      364     5,007       300
+   ``byte_output``        210     2,530       400
+   ``robo_combiner``      173     2,158       700
    top level              59      392
    ten SRAM macros        31      1,919,686
-   total                  36,094  2,290,373       35,000
-   =====================  ======  ==============  ==========
+   total                  36,094  2,290,373   35,000
+   =====================  ======  ==========  ======
 
 The demapper holds the frame sequencer and four pipelined multipliers, so it is
 larger than planned, while the FFT, the estimator and the decoder came out
