@@ -16,6 +16,7 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef -corner ss_100C_1v60 $::env(EXTRACT_DIR)/max.spef
 read_spef -corner ff_n40C_1v95 $::env(EXTRACT_DIR)/min.spef
+source flow/wire_rc.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use $::env(DONT_USE)

@@ -13,8 +13,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met3
+source flow/wire_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use $::env(DONT_USE)
 
