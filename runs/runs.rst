@@ -21,11 +21,14 @@ timing views and are estimates.
    05   ``05_clock_slew_antennas``  GDS, antennas  +0.584    0         +0.089     0         0 (router)  0.498 mm2 [2]_
    06   ``06_full_signoff``         full sign-off  +0.584    0         +0.089     0         16 (npc.2)  0.498 mm2 [2]_
    07   ``07_npc_padding``          full sign-off  +0.264    0         +0.102     0         0           0.494 mm2 [2]_
+   08   ``08_estimates``            routed [3]_    +0.122    0         +0.052     0         0 (router)  2.522 mm2 [1]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
 .. [2] Standard cells without fill and taps, by the sign-off command
+.. [3] Flow's own extraction of the routed layout, before any ECO round
 
 Run 01 timed ideal clocks on placement estimates. Runs 02 to 05 ran only some
 sign-off checks between layouts, which each record lists. Runs 06 and 07 ran
-the whole sign-off, and run 07 gave SIGNOFF PASS.
+the whole sign-off, and run 07 gave SIGNOFF PASS. Run 08 fitted the wire
+estimates to the extraction and stopped at the routed layout.
