@@ -692,6 +692,39 @@ delay with its 10% derate), so the stage that captures it has about 5 ns and
 holds only a 4-bit select or a small multiplexer. Figures that rest on the
 macros' typical-only timing are estimates.
 
+The constraints hold ten timing exceptions, listed below with their reasons.
+Case analysis covers no path, so its column gives the register pins that the
+held port reaches. The other six are sourced in both modes, and each covers the
+endpoints of the paths that match it, counted on the run 07 layout by
+``make timing-exceptions`` in each mode's own session.
+
+.. table:: Timing exceptions by mode
+
+   ==============================================  =====  ==================================================  ===========  ===========
+   Exception                                       Modes  Reason                                              func         shift
+   ==============================================  =====  ==================================================  ===========  ===========
+   ``set_case_analysis 0`` on ``scan_en``          func   functional mode holds the scan enable low           7,960 pins
+   ``set_case_analysis 0`` on ``test_mode``        func   functional mode keeps the reset synchronizer        1,674 pins
+   ``set_case_analysis 1`` on ``scan_en``          shift  shift mode selects the scan data input of a flop                 7,960 pins
+   ``set_case_analysis 1`` on ``test_mode``        shift  shift mode bypasses the reset synchronizer                       1,674 pins
+   ``set_max_delay`` one period from ``rst_n``     both   asserted asynchronously, released through the       3            1,676
+                                                          reset synchronizer
+   ``set_false_path -hold`` from ``rst_n``         both   a late release delays the synchronizer by a cycle   3            1,676
+   ``set_max_delay`` one ``clk`` period,           both   held words settle before the synchronized           44           44
+   ``hclk`` to ``clk``                                    request or acknowledge uses them
+   ``set_false_path -hold``, ``hclk`` to ``clk``   both   the clocks are asynchronous                         44           44
+   ``set_max_delay`` one ``clk`` period,           both   acknowledge, read data and reset status into        34           34
+   ``clk`` to ``hclk``                                    ``hclk``
+   ``set_false_path -hold``, ``clk`` to ``hclk``   both   the clocks are asynchronous                         34           34
+   ==============================================  =====  ==================================================  ===========  ===========
+
+The path exceptions cover 162 endpoints in func and 3,508 in shift, 3,670 in
+all, which equals the count of the sign-off report of run 07. Counted once in
+each mode, they are 81 and 1,753 endpoints, since a set_max_delay and its
+hold-only false path cover the same ones. In shift mode ``test_mode`` bypasses
+the reset synchronizer, so ``rst_n`` reaches the reset pins of 1,676 flops
+directly and their removal checks are not timed in that mode.
+
 16 Size
 =======
 
