@@ -35,7 +35,8 @@ timing-estimates: droute
 	$(call timing_stage,placed,$(BUILD)/placed.odb)
 	$(call timing_stage,cts,$(BUILD)/cts.odb)
 	$(call timing_stage,groute,$(BUILD)/groute.odb)
-	python3 scripts/timing_estimates.py $(ESTIMATES_DIR) | tee $(ESTIMATES_DIR)/estimates.txt
+	python3 scripts/timing_estimates.py $(ESTIMATES_DIR) > $(ESTIMATES_DIR)/estimates.txt
+	cat $(ESTIMATES_DIR)/estimates.txt
 
 # ----------------------------------------------------------------------------
 # Timing summary of the final layout
@@ -93,4 +94,5 @@ timing-exceptions:
 	$(call exception_session,func)
 	$(call exception_session,shift)
 	python3 scripts/timing_exceptions.py table func=$(EXCEPTIONS_DIR)/func.counts shift=$(EXCEPTIONS_DIR)/shift.counts \
-	    | tee $(EXCEPTIONS_DIR)/exceptions.txt
+	    > $(EXCEPTIONS_DIR)/exceptions.txt
+	cat $(EXCEPTIONS_DIR)/exceptions.txt

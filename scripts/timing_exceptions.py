@@ -70,6 +70,12 @@ def main():
     for item in args.counts:
         mode, path = item.split("=", 1)
         reasons = {}
+        expected = {f"{e['file']}:{e['line']}" for e in read_exceptions(f"constraints/{mode}.sdc", set())}
+        with open(path) as counts:
+            counted = {text.split("\t", 1)[0] for text in counts if text.strip()}
+        if counted != expected:
+            print(f"timing_exceptions: mode {mode} counts {len(counted)} of {len(expected)} exceptions", file=sys.stderr)
+            return 1
         with open(path) as counts:
             for text in counts:
                 where, kind, count, *endpoints = text.rstrip("\n").split("\t")
