@@ -41,13 +41,22 @@ timing-estimates: droute
 # ----------------------------------------------------------------------------
 # Timing summary of the final layout
 # ----------------------------------------------------------------------------
-# Sign-off's extraction by default. SUMMARY_SPEF_DIR=$(BUILD)/eco takes the
-# flow's own, with max.spef and min.spef for the two corners.
-SUMMARY_DIR      := $(TIMING_DIR)/summary
-SUMMARY_ODB      ?= $(BUILD)/final.odb
-SUMMARY_SPEF_DIR ?= $(BUILD)/signoff/parasitics
-SUMMARY_SPEF_SS  ?= $(if $(filter %/eco,$(SUMMARY_SPEF_DIR)),$(SUMMARY_SPEF_DIR)/max.spef,$(SUMMARY_SPEF_DIR)/ss_100C_1v60.spef)
-SUMMARY_SPEF_FF  ?= $(if $(filter %/eco,$(SUMMARY_SPEF_DIR)),$(SUMMARY_SPEF_DIR)/min.spef,$(SUMMARY_SPEF_DIR)/ff_n40C_1v95.spef)
+# Sign-off's extraction by default. SUMMARY_EXTRACTION=flow extracts the
+# database afresh with the flow's own rules instead.
+SUMMARY_DIR        := $(TIMING_DIR)/summary
+SUMMARY_ODB        ?= $(BUILD)/final.odb
+SUMMARY_EXTRACTION ?= signoff
+ifeq ($(SUMMARY_EXTRACTION),flow)
+SUMMARY_SPEF_SS ?= $(SUMMARY_DIR)/extraction/max.spef
+SUMMARY_SPEF_FF ?= $(SUMMARY_DIR)/extraction/min.spef
+summary_extract  = mkdir -p $(SUMMARY_DIR)/extraction && \
+                   EXTRACT_ODB=$(SUMMARY_ODB) EXTRACT_DIR=$(SUMMARY_DIR)/extraction $(LAYOUT_RUN) flow/extract.tcl \
+                   > $(SUMMARY_DIR)/extract.log 2>&1 || { tail -20 $(SUMMARY_DIR)/extract.log; exit 1; }
+else
+SUMMARY_SPEF_SS ?= $(BUILD)/signoff/parasitics/ss_100C_1v60.spef
+SUMMARY_SPEF_FF ?= $(BUILD)/signoff/parasitics/ff_n40C_1v95.spef
+summary_extract  = true
+endif
 SUMMARY_CLOCKS   := clk hclk
 
 summary_session = SUMMARY_CORNER=$(1) SUMMARY_SPEF=$(2) SUMMARY_PATHS=$(3) SUMMARY_PATH_COUNT=$(4) \
@@ -57,6 +66,7 @@ summary_session = SUMMARY_CORNER=$(1) SUMMARY_SPEF=$(2) SUMMARY_PATHS=$(3) SUMMA
 
 timing-summary:
 	rm -rf $(SUMMARY_DIR) && mkdir -p $(SUMMARY_DIR)
+	$(summary_extract)
 	$(call summary_session,ss_100C_1v60,$(SUMMARY_SPEF_SS),setup,5)
 	$(call summary_session,ff_n40C_1v95,$(SUMMARY_SPEF_FF),hold,1)
 	python3 scripts/timing_summary.py --layout $(SUMMARY_ODB) --clocks $(SUMMARY_CLOCKS) \
