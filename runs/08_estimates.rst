@@ -195,6 +195,17 @@ above once the 5% late derate is taken out (3.845 / 1.05 and 0.558 / 1.05).
 ``make timing-summary-cases`` gives the summary an empty SPEF and a clock
 without sinks, and both runs fail as they must.
 
+With ``SUMMARY_EXTRACTION=flow`` the summary extracts the final database with
+the flow's own script instead. On the same layout that gave +0.056 ns of setup
+slack (on ``u_fft_engine.p4_im_cos_high[23]``), +0.104 ns of hold, and a
+``clk`` mean arrival of 3.776 ns with 0.466 ns of skew at ss_100C_1v60. The two
+extractions use the same rules and via resistances but read the layout through
+different cell views, and the fit of ``scripts/timing_wire_rc.py`` to
+sign-off's SPEF gives 0.168 fF/um for a whole signal net against 0.178 for the
+flow's own (met1 0.183 against 0.202). The wire values above follow the flow's
+own extraction, so against sign-off they leave about 0.2 ns in hand. The cause
+of the difference was not looked into further.
+
 Not run
 =======
 
