@@ -143,6 +143,11 @@ The routed layout of run 08 met its limits before any ECO round:
    eco: before setup   0.122 ns, hold   0.052 ns, 0 slew and load violations
    eco: the routed design meets its limits, so it is kept as it is
 
+The ECO stage now sources the same values, which reach only the nets that a
+round changes. One round of it on the run 07 routed database, with that
+layout's extraction, took setup from -0.513 to +0.050 ns and hold to +0.105 ns
+with no slew or load violation left, against +0.058 and +0.099 ns in run 07.
+
 .. table:: Before and after, the flow's own figures at ss_100C_1v60
 
    ===============================================  ==========  ==========
