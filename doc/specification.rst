@@ -216,6 +216,14 @@ both ports of both banks, so loading and readout wait while it runs. In
 load overlaps the previous symbol's readout. A load never starts on words whose
 carriers have not been read out.
 
+A butterfly takes P = 7 cycles from its read address to its write. The cycles
+hold the read, the operand capture, the sum and difference, the products in
+carry-save form, two cycles of carry-propagate addition, and the scaling and
+saturation. Butterflies are issued in ascending order in every stage, so a
+result is read by the next stage no earlier than 64 butterflies after it was
+issued (128 at 512 points). No stall is therefore needed between stages while
+P is below 64.
+
 The readout reads the 128 carriers of the channel's window in order,
 j = 0 to 127, from bin k = (``BAND.first_bin`` + j) mod N.
 
@@ -617,12 +625,13 @@ instance of it.
 
 At 78 MHz a channel of the FCC band gives one sample every 65 cycles, so the
 four channels together deliver a 256-point symbol every 4,160 cycles at most.
-Loading takes 256 cycles and a 256-point transform takes exactly 1,032 cycles
-(1,024 butterflies, a butterfly pipeline P of 6 cycles from read address to
+Loading takes 256 cycles and a 256-point transform takes exactly 1,033 cycles
+(1,024 butterflies, a butterfly pipeline P of 7 cycles from read address to
 write, and C = 2 cycles of start), measured from the cycle after the last sample
 is taken to the cycle in which the last result is written. The plan allowed
 P <= 12 and C <= 8 (1,044 cycles), and the requirement is at most 1,100. A
-512-point transform takes 2,312 cycles. The readout of 128 carriers overlaps
+512-point transform takes exactly 2,313 cycles (2,304 butterflies, P and C).
+The readout of 128 carriers overlaps
 the next load, so a 256-point symbol uses about 1,300 cycles. ``fe_ready`` is low for the length of a transform, about 64
 samples at the line rate.
 

@@ -209,6 +209,59 @@ module fft_engine (
     parity9 = ^address;
   endfunction
 
+  // x * m + y * n as a sum and a carry word, modulo 2^34. Synthesis builds a
+  // multi-operand sum as a chain of ripple adders, so the 31 rows are reduced
+  // here by 3:2 compressors, eight levels in all. Inverting the sign bit of a
+  // row adds 2^16 to it, and one constant row takes these offsets back, so that
+  // no row needs sign extension.
+  function automatic logic [1:0][33:0] carry_save_products(input logic signed [16:0] x,
+                                                           input logic [14:0]        m,
+                                                           input logic signed [16:0] y,
+                                                           input logic [14:0]        n);
+    logic [30:0][33:0] level;
+    logic [30:0][33:0] reduced;
+    logic [16:0]       x_row;
+    logic [16:0]       y_row;
+    logic [33:0]       correction;
+    int                count;
+    int                groups;
+
+    // Partial products
+    correction = 34'd0;
+    for (int k = 0; k < 15; k++) begin
+      x_row          = m[k] ? x : 17'd0;
+      y_row          = n[k] ? y : 17'd0;
+      level[k]       = 34'({~x_row[16], x_row[15:0]}) << k;
+      level[15 + k]  = 34'({~y_row[16], y_row[15:0]}) << k;
+      correction     = correction - (34'd2 << (16 + k));
+    end
+    level[30] = correction;
+
+    // Compressor tree, 31 rows to 2
+    count = 31;
+    for (int step = 0; step < 8; step++) begin
+      groups  = count / 3;
+      reduced = '0;
+      for (int group = 0; group < 10; group++) begin
+        if (group < groups) begin
+          reduced[2 * group]     = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
+          reduced[2 * group + 1] = ((level[3 * group] & level[3 * group + 1]) |
+                                    (level[3 * group] & level[3 * group + 2]) |
+                                    (level[3 * group + 1] & level[3 * group + 2])) << 1;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (3 * groups + rest < count)
+          reduced[2 * groups + rest] = level[3 * groups + rest];
+      end
+      count = count - groups;
+      level = reduced;
+    end
+
+    carry_save_products[0] = level[0];
+    carry_save_products[1] = level[1];
+  endfunction
+
   // ==========================================================================
   // Symbol slot
   // ==========================================================================
@@ -531,6 +584,7 @@ module fft_engine (
   logic        p3_valid;
   logic        p4_valid;
   logic        p5_valid;
+  logic        p6_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -540,6 +594,7 @@ module fft_engine (
       p3_valid <= 1'b0;
       p4_valid <= 1'b0;
       p5_valid <= 1'b0;
+      p6_valid <= 1'b0;
     end else begin
       p0_valid <= issue;
       p1_valid <= p0_valid;
@@ -547,11 +602,12 @@ module fft_engine (
       p3_valid <= p2_valid;
       p4_valid <= p3_valid;
       p5_valid <= p4_valid;
+      p6_valid <= p5_valid;
     end
   end
 
   assign transform_done = (slot_state == SLOT_TRANSFORM) && !issue &&
-                          !(p0_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid);
+                          !(p0_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid || p6_valid);
 
   // Write addresses and stage shift travel with the data
   logic       p0_top_bank;
@@ -578,6 +634,10 @@ module fft_engine (
   logic       p5_top_bank;
   logic [7:0] p5_top_word;
   logic [7:0] p5_bottom_word;
+  logic       p5_shift;
+  logic       p6_top_bank;
+  logic [7:0] p6_top_word;
+  logic [7:0] p6_bottom_word;
 
   always_ff @(posedge transform_clk) begin
     p0_top_bank    <= top_bank;
@@ -604,6 +664,10 @@ module fft_engine (
     p5_top_bank    <= p4_top_bank;
     p5_top_word    <= p4_top_word;
     p5_bottom_word <= p4_bottom_word;
+    p5_shift       <= p4_shift;
+    p6_top_bank    <= p5_top_bank;
+    p6_top_word    <= p5_top_word;
+    p6_bottom_word <= p5_bottom_word;
   end
 
   // Twiddle lookup, W = cos - j sin over the half circle
@@ -638,17 +702,20 @@ module fft_engine (
   end
 
   // Sum and difference
+  // The sign of cos moves onto the differences that it multiplies, so that
+  // both twiddle parts reach the multipliers as 15-bit magnitudes.
   logic signed [15:0] top_i;
   logic signed [15:0] top_q;
   logic signed [15:0] bottom_i;
   logic signed [15:0] bottom_q;
   logic signed [16:0] p3_sum_i;
   logic signed [16:0] p3_sum_q;
-  logic signed [16:0] p3_diff_i;
+  logic signed [16:0] p3_diff_i_cos;
+  logic signed [16:0] p3_diff_q_cos;
   logic signed [16:0] p3_diff_q;
   logic signed [16:0] p3_diff_i_negated;
-  logic signed [15:0] p3_cos;
-  logic signed [15:0] p3_sin;
+  logic [14:0]        p3_cos_magnitude;
+  logic [14:0]        p3_sin_magnitude;
 
   assign top_i    = p2_top[31:16];
   assign top_q    = p2_top[15:0];
@@ -658,73 +725,78 @@ module fft_engine (
   always_ff @(posedge transform_clk) begin
     p3_sum_i          <= 17'(top_i) + 17'(bottom_i);
     p3_sum_q          <= 17'(top_q) + 17'(bottom_q);
-    p3_diff_i         <= 17'(top_i) - 17'(bottom_i);
+    p3_diff_i_cos     <= p2_cos_negative ? 17'(bottom_i) - 17'(top_i) : 17'(top_i) - 17'(bottom_i);
+    p3_diff_q_cos     <= p2_cos_negative ? 17'(bottom_q) - 17'(top_q) : 17'(top_q) - 17'(bottom_q);
     p3_diff_q         <= 17'(top_q) - 17'(bottom_q);
     p3_diff_i_negated <= 17'(bottom_i) - 17'(top_i);
-    p3_cos            <= p2_cos_negative ? -$signed({1'b0, p2_cos_magnitude}) : $signed({1'b0, p2_cos_magnitude});
-    p3_sin            <= $signed({1'b0, p2_sin_magnitude});
+    p3_cos_magnitude  <= p2_cos_magnitude;
+    p3_sin_magnitude  <= p2_sin_magnitude;
   end
 
-  // Partial products by twiddle byte, so no stage holds a full 17x16 multiply
-  logic signed [8:0]  cos_low;
-  logic signed [7:0]  cos_high;
-  logic signed [8:0]  sin_low;
-  logic signed [7:0]  sin_high;
-  logic signed [25:0] p4_re_cos_low;
-  logic signed [24:0] p4_re_cos_high;
-  logic signed [25:0] p4_re_sin_low;
-  logic signed [24:0] p4_re_sin_high;
-  logic signed [25:0] p4_im_cos_low;
-  logic signed [24:0] p4_im_cos_high;
-  logic signed [25:0] p4_im_sin_low;
-  logic signed [24:0] p4_im_sin_high;
-  logic [15:0]        p4_sum_i;
-  logic [15:0]        p4_sum_q;
+  // Products in carry-save form
+  logic [1:0][33:0] re_rows;
+  logic [1:0][33:0] im_rows;
+  logic [33:0]      p4_re_sum;
+  logic [33:0]      p4_re_carry;
+  logic [33:0]      p4_im_sum;
+  logic [33:0]      p4_im_carry;
+  logic [15:0]      p4_sum_i;
+  logic [15:0]      p4_sum_q;
 
-  assign cos_low  = $signed({1'b0, p3_cos[7:0]});
-  assign cos_high = p3_cos[15:8];
-  assign sin_low  = $signed({1'b0, p3_sin[7:0]});
-  assign sin_high = p3_sin[15:8];
+  assign re_rows = carry_save_products(p3_diff_i_cos, p3_cos_magnitude, p3_diff_q, p3_sin_magnitude);
+  assign im_rows = carry_save_products(p3_diff_q_cos, p3_cos_magnitude, p3_diff_i_negated, p3_sin_magnitude);
 
   always_ff @(posedge transform_clk) begin
-    p4_re_cos_low  <= p3_diff_i * cos_low;
-    p4_re_cos_high <= p3_diff_i * cos_high;
-    p4_re_sin_low  <= p3_diff_q * sin_low;
-    p4_re_sin_high <= p3_diff_q * sin_high;
-    p4_im_cos_low  <= p3_diff_q * cos_low;
-    p4_im_cos_high <= p3_diff_q * cos_high;
-    p4_im_sin_low  <= p3_diff_i_negated * sin_low;
-    p4_im_sin_high <= p3_diff_i_negated * sin_high;
-    p4_sum_i       <= p3_shift ? p3_sum_i[16:1] : saturate17(p3_sum_i);
-    p4_sum_q       <= p3_shift ? p3_sum_q[16:1] : saturate17(p3_sum_q);
+    p4_re_sum   <= re_rows[0];
+    p4_re_carry <= re_rows[1];
+    p4_im_sum   <= im_rows[0];
+    p4_im_carry <= im_rows[1];
+    p4_sum_i    <= p3_shift ? p3_sum_i[16:1] : saturate17(p3_sum_i);
+    p4_sum_q    <= p3_shift ? p3_sum_q[16:1] : saturate17(p3_sum_q);
   end
 
-  // Product sums, kept from bit 15 up
-  logic signed [33:0] product_re;
-  logic signed [33:0] product_im;
-  logic signed [18:0] p5_product_re;
-  logic signed [18:0] p5_product_im;
-  logic [15:0]        p5_sum_i;
-  logic [15:0]        p5_sum_q;
-  logic               p5_shift;
+  // Product bits 33:15, with the carry out of bits 14:0 added one stage later
+  logic [15:0] re_low;
+  logic [15:0] im_low;
+  logic [18:0] p5_re_high;
+  logic [18:0] p5_im_high;
+  logic        p5_re_low_carry;
+  logic        p5_im_low_carry;
+  logic [15:0] p5_sum_i;
+  logic [15:0] p5_sum_q;
 
-  assign product_re = (34'(p4_re_cos_high) <<< 8) + 34'(p4_re_cos_low) + (34'(p4_re_sin_high) <<< 8) + 34'(p4_re_sin_low);
-  assign product_im = (34'(p4_im_cos_high) <<< 8) + 34'(p4_im_cos_low) + (34'(p4_im_sin_high) <<< 8) + 34'(p4_im_sin_low);
+  assign re_low = {1'b0, p4_re_sum[14:0]} + {1'b0, p4_re_carry[14:0]};
+  assign im_low = {1'b0, p4_im_sum[14:0]} + {1'b0, p4_im_carry[14:0]};
 
   always_ff @(posedge transform_clk) begin
-    p5_product_re <= product_re[33:15];
-    p5_product_im <= product_im[33:15];
-    p5_sum_i      <= p4_sum_i;
-    p5_sum_q      <= p4_sum_q;
-    p5_shift      <= p4_shift;
+    p5_re_high      <= p4_re_sum[33:15] + p4_re_carry[33:15];
+    p5_im_high      <= p4_im_sum[33:15] + p4_im_carry[33:15];
+    p5_re_low_carry <= re_low[15];
+    p5_im_low_carry <= im_low[15];
+    p5_sum_i        <= p4_sum_i;
+    p5_sum_q        <= p4_sum_q;
+  end
+
+  logic signed [18:0] p6_product_re;
+  logic signed [18:0] p6_product_im;
+  logic [15:0]        p6_sum_i;
+  logic [15:0]        p6_sum_q;
+  logic               p6_shift;
+
+  always_ff @(posedge transform_clk) begin
+    p6_product_re <= p5_re_high + 19'(p5_re_low_carry);
+    p6_product_im <= p5_im_high + 19'(p5_im_low_carry);
+    p6_sum_i      <= p5_sum_i;
+    p6_sum_q      <= p5_sum_q;
+    p6_shift      <= p5_shift;
   end
 
   // Difference result, scaled and saturated
   logic [15:0] difference_i;
   logic [15:0] difference_q;
 
-  assign difference_i = p5_shift ? saturate19(p5_product_re >>> 1) : saturate19(p5_product_re);
-  assign difference_q = p5_shift ? saturate19(p5_product_im >>> 1) : saturate19(p5_product_im);
+  assign difference_i = p6_shift ? saturate19(p6_product_re >>> 1) : saturate19(p6_product_re);
+  assign difference_q = p6_shift ? saturate19(p6_product_im >>> 1) : saturate19(p6_product_im);
 
   // ==========================================================================
   // Write port: butterfly results or loaded samples
@@ -746,12 +818,12 @@ module fft_engine (
     write_address1_next = load_word;
     write_data0_next    = ld_data;
     write_data1_next    = ld_data;
-    if (p5_valid) begin
+    if (p6_valid) begin
       write_enable_next   = 2'b11;
-      write_address0_next = p5_top_bank ? p5_bottom_word : p5_top_word;
-      write_address1_next = p5_top_bank ? p5_top_word : p5_bottom_word;
-      write_data0_next    = p5_top_bank ? {difference_i, difference_q} : {p5_sum_i, p5_sum_q};
-      write_data1_next    = p5_top_bank ? {p5_sum_i, p5_sum_q} : {difference_i, difference_q};
+      write_address0_next = p6_top_bank ? p6_bottom_word : p6_top_word;
+      write_address1_next = p6_top_bank ? p6_top_word : p6_bottom_word;
+      write_data0_next    = p6_top_bank ? {difference_i, difference_q} : {p6_sum_i, p6_sum_q};
+      write_data1_next    = p6_top_bank ? {p6_sum_i, p6_sum_q} : {difference_i, difference_q};
     end else if (load_sample) begin
       write_enable_next = load_bank ? 2'b10 : 2'b01;
     end

@@ -12,10 +12,10 @@ from pathlib import Path
 # Targets
 # ----------------------------------------------------------------------------
 # name: (expected value, upper limit, where the value is stated)
-# The FFT engine has a butterfly pipeline of 6 cycles and 2 cycles of start
-# and finish, so a 256-point transform takes 1,024 + 6 + 2 cycles.
+# The FFT engine has a butterfly pipeline of 7 cycles and 2 cycles of start
+# and finish, so a 256-point transform takes 1,024 + 7 + 2 cycles.
 TARGETS = {
-    "fft256_cycles":    (1032, 1100, "Specification, section 13"),
+    "fft256_cycles":    (1033, 1100, "Specification, section 13"),
     "deint_acs_cycles": (5,    5,    "Specification, section 10.1"),
 }
 
