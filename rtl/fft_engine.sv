@@ -437,29 +437,53 @@ module fft_engine (
       issue <= 1'b0;
   end
 
+  // Butterfly and twiddle counters, then the settings of each stage
+  logic issue_clk;
+  logic issue_clock_enable;
+  logic stage_clk;
+  logic stage_clock_enable;
+
+  assign issue_clock_enable = transform_start || issue;
+  assign stage_clock_enable = transform_start || (issue && stage_end);
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (transform_start || stage_end) begin
+      butterfly <= 8'd0;
+      twiddle   <= 8'd0;
+    end else begin
+      butterfly <= butterfly + 8'd1;
+      twiddle   <= twiddle + twiddle_step;
+    end
+  end
+
   // Stage 0 has span N/2 and twiddle step 512/N in units of 2*pi/512
-  always_ff @(posedge transform_clk) begin
+  always_ff @(posedge stage_clk) begin
     if (transform_start) begin
-      butterfly      <= 8'd0;
       stage          <= 4'd0;
       span           <= next_size512 ? 9'h100 : 9'h080;
       low_mask       <= next_size512 ? 8'hff : 8'h7f;
       shift_schedule <= cfg_fft_shift[next_chan];
-      twiddle        <= 8'd0;
       twiddle_step   <= next_size512 ? 8'd1 : 8'd2;
-    end else if (issue) begin
-      if (stage_end) begin
-        butterfly      <= 8'd0;
-        stage          <= stage + 4'd1;
-        span           <= span >> 1;
-        low_mask       <= low_mask >> 1;
-        shift_schedule <= shift_schedule >> 1;
-        twiddle        <= 8'd0;
-        twiddle_step   <= twiddle_step << 1;
-      end else begin
-        butterfly      <= butterfly + 8'd1;
-        twiddle        <= twiddle + twiddle_step;
-      end
+    end else begin
+      stage          <= stage + 4'd1;
+      span           <= span >> 1;
+      low_mask       <= low_mask >> 1;
+      shift_schedule <= shift_schedule >> 1;
+      twiddle_step   <= twiddle_step << 1;
     end
   end
 
@@ -515,14 +539,23 @@ module fft_engine (
   assign readout_bank = parity9(readout_bin);
   assign readout_word = {held_base ^ readout_address[8], readout_address[7:1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic readout_clk;
+
+  clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_start || readout_issue),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_count <= 8'd0;
       readout_bin   <= 9'd0;
     end else if (readout_start) begin
       readout_count <= 8'd0;
       readout_bin   <= held_size512 ? held_first_bin : {1'b0, held_first_bin[7:0]};
-    end else if (readout_issue) begin
+    end else begin
       readout_count <= readout_count + 8'd1;
       if (held_size512)
         readout_bin <= readout_bin + 9'd1;
@@ -854,7 +887,6 @@ module fft_engine (
   logic [1:0]       fifo_read_pointer;
   logic             fifo_push;
   logic             fifo_pop;
-  logic             fifo_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -877,16 +909,25 @@ module fft_engine (
   assign fifo_push = read1_valid;
   assign fifo_pop  = car_valid && car_ready;
 
-  clock_gate u_fifo_gate (
-    .clk         (clk),
-    .enable      (fifo_push),
-    .test_enable (scan_en),
-    .gated_clk   (fifo_clk)
-  );
+  for (genvar entry = 0; entry < 4; entry++) begin : g_fifo_entry
+    logic        entry_clk;
+    logic [31:0] entry_data;
+    logic [6:0]  entry_index;
 
-  always_ff @(posedge fifo_clk) begin
-    fifo_data[fifo_write_pointer]  <= read1_bank ? mem_rd_data[1] : mem_rd_data[0];
-    fifo_index[fifo_write_pointer] <= read1_index;
+    clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (fifo_write_pointer == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data  <= read1_bank ? mem_rd_data[1] : mem_rd_data[0];
+      entry_index <= read1_index;
+    end
+
+    assign fifo_data[entry]  = entry_data;
+    assign fifo_index[entry] = entry_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
