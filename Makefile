@@ -275,5 +275,6 @@ model-tests:
 include tb/sim.mk
 include tb/scan.mk
 include flow/views.mk
+include flow/gating.mk
 
 .DEFAULT_GOAL := all
