@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--work", default="build/flow/enable_groups", help="folder for the elaborated netlist")
     parser.add_argument("--min-width", type=int, default=8, help="smallest group listed")
     parser.add_argument("--ungated", action="store_true", help="list only groups on an ungated clock")
+    parser.add_argument("--every-cycle", action="store_true",
+                        help="also list flops without a load enable, grouped by process")
     parser.add_argument("--out", help="also write the table to this file")
     args = parser.parse_args()
 
@@ -80,8 +82,11 @@ def main():
     names = {}
     ranked = sorted(module["netnames"].items(),
                     key=lambda item: (item[1].get("hide_name", 0), -item[0].count("."), len(item[0])))
+    all_names = defaultdict(list)
     for name, net in ranked:
         for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                all_names[bit].append(name if len(net["bits"]) == 1 else f"{name}[{index}]")
             if isinstance(bit, int) and bit not in names:
                 names[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
     signal_names = {}
@@ -133,14 +138,15 @@ def main():
             continue
         width = int(cell["parameters"]["WIDTH"], 2)
         flop_count += width
-        if kind not in ENABLE_FLOPS:
+        if kind not in ENABLE_FLOPS and not args.every_cycle:
             continue
         clock_bit = cell["connections"]["CLK"][0]
-        enable_bit = cell["connections"]["EN"][0]
-        polarity = int(cell["parameters"]["EN_POLARITY"], 2)
+        enable_bit = cell["connections"].get("EN", [None])[0]
+        polarity = int(cell["parameters"].get("EN_POLARITY", "1"), 2)
         gated = clock_bit in gate_of_clock
         root = gate_of_clock[clock_bit][1] if gated else clock_bit
-        register = names.get(cell["connections"]["Q"][0], cell_name)
+        output_bit = cell["connections"]["Q"][0]
+        register = names.get(output_bit, cell_name)
         source = cell["attributes"].get("src", "").split("|")[0]
         unit = unit_of(register)
         stem = Path(source.split(":")[0]).stem
@@ -148,8 +154,11 @@ def main():
             unit = "top"
         elif any(name.startswith(f"u_{stem}.") for name in module["netnames"]):
             unit = f"u_{stem}"
-        key = (unit, names.get(root, str(root)), spell(enable_bit),
-               polarity, gated, enable_bit)
+            register = next((name for name in all_names[output_bit] if name.startswith(f"{unit}.")), register)
+        if enable_bit is None:
+            key = (unit, names.get(root, str(root)), "every cycle", 1, gated, source)
+        else:
+            key = (unit, names.get(root, str(root)), spell(enable_bit), polarity, gated, enable_bit)
         group = groups[key]
         group["flops"] += width
         group["registers"].add(re.sub(r"\[\d+\]$", "", register))
