@@ -7,6 +7,7 @@ module byte_output
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       rb_valid,
   output logic       rb_ready,
@@ -53,25 +54,42 @@ module byte_output
 
   assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, pop};
 
+  logic push_clk;
+  logic pop_clk;
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_head  <= 1'b0;
-      buffer_tail  <= 1'b0;
       buffer_count <= 2'd0;
       rb_ready     <= 1'b0;
     end else begin
-      if (push) begin
-        buffer_tail <= !buffer_tail;
-      end
-      if (pop) begin
-        buffer_head <= !buffer_head;
-      end
       buffer_count <= buffer_count_next;
       rb_ready     <= buffer_count_next != 2'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_tail <= 1'b0;
+    end else if (push) begin
+      buffer_tail <= !buffer_tail;
+    end
+  end
+
+  always_ff @(posedge push_clk) begin
     if (push) begin
       buffer_word[buffer_tail] <= {rb_status, rb_chan, rb_first, rb_last, rb_data};
     end
@@ -80,27 +98,32 @@ module byte_output
   // ==========================================================================
   // Output registers, loaded by dec_ready
   // ==========================================================================
-  // The data fields load only with a byte, so that they stay known while
-  // the buffer is empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid  <= 1'b0;
-      dec_data   <= 8'd0;
-      dec_chan   <= 2'd0;
-      dec_first  <= 1'b0;
-      dec_last   <= 1'b0;
-      dec_status <= 4'd0;
-    end else begin
-      if (load_out) begin
-        dec_valid <= buffer_count != 2'd0;
-      end
-      if (pop) begin
-        dec_data   <= head_word[7:0];
-        dec_last   <= head_word[8];
-        dec_first  <= head_word[9];
-        dec_chan   <= head_word[11:10];
-        dec_status <= head_word[15:12];
-      end
+      dec_valid <= 1'b0;
+    end else if (load_out) begin
+      dec_valid <= buffer_count != 2'd0;
+    end
+  end
+
+  // The data fields load only with a byte, so that they stay known while
+  // the buffer is empty. The gate's enable carries dec_ready straight from
+  // the pin, so that path ends at the gate's setup check.
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_head <= 1'b0;
+      dec_data    <= 8'd0;
+      dec_chan    <= 2'd0;
+      dec_first   <= 1'b0;
+      dec_last    <= 1'b0;
+      dec_status  <= 4'd0;
+    end else if (pop) begin
+      buffer_head <= !buffer_head;
+      dec_data    <= head_word[7:0];
+      dec_last    <= head_word[8];
+      dec_first   <= head_word[9];
+      dec_chan    <= head_word[11:10];
+      dec_status  <= head_word[15:12];
     end
   end
 

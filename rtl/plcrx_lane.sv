@@ -746,6 +746,7 @@ module plcrx_lane #(
   byte_output u_byte_output (
     .clk                (clk),
     .rst_n              (rst_n_sync),
+    .scan_en            (scan_en),
     .rb_valid           (rb_valid),
     .rb_ready           (rb_ready),
     .rb_data            (rb_data),
