@@ -124,6 +124,7 @@ module rs_decoder
   logic             fill_open_next;
   logic             start_half;
   logic             syn_claim_next;
+  logic             fill_clk;
 
   // Syndromes
   logic [15:0][7:0] syn;
@@ -173,6 +174,13 @@ module rs_decoder
   logic             bpoly_load;
   logic             lambda_clk;
   logic             bpoly_clk;
+  logic             step_restart;
+  logic             tap_load;
+  logic             tap_clk;
+  logic             gamma_load;
+  logic             gamma_clk;
+  logic             delta_load;
+  logic             delta_clk;
 
   // Chien search and Forney
   logic [8:0]       chien_index;
@@ -207,6 +215,11 @@ module rs_decoder
   logic [7:0]       push_inverse;
   logic [7:0]       push_omega;
   logic             push_bad;
+  logic             chien_load;
+  logic             chien_clk;
+  logic             stage_clk;
+  logic             root_clk;
+  logic             push_clk;
 
   // Correction stacks
   logic [1:0][7:0]  stack_top_index;
@@ -251,6 +264,10 @@ module rs_decoder
   logic             fifo_pop;
   logic             free_valid;
   logic             free_half;
+  logic             issue_clk;
+  logic             read1_clk;
+  logic             read2_clk;
+  logic             fifo_clk;
 
   // ==========================================================================
   // Fill
@@ -265,21 +282,24 @@ module rs_decoder
   assign start_half     = (vb_accept && vb_last) ? !fill_half : fill_half;
   assign syn_claim_next = syn_busy || (vb_accept && vb_first && vb_is_rs);
 
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (vb_accept),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vb_ready    <= 1'b0;
       fill_half   <= 1'b0;
       fill_open   <= 1'b0;
-      fill_index  <= 9'd0;
       header_half <= 1'b0;
       mem_wr_en   <= 1'b0;
     end else begin
       vb_ready  <= fill_open_next || (!half_busy[start_half] && !syn_claim_next);
       fill_open <= fill_open_next;
       mem_wr_en <= vb_accept;
-      if (vb_accept) begin
-        fill_index <= beat_index + 9'd1;
-      end
       if (vb_accept && vb_last) begin
         fill_half <= !fill_half;
       end
@@ -289,7 +309,15 @@ module rs_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_index <= 9'd0;
+    end else if (vb_accept) begin
+      fill_index <= beat_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge fill_clk) begin
     if (vb_accept) begin
       mem_wr_addr <= {fill_half, beat_index};
       mem_wr_data <= vb_data;
@@ -428,13 +456,11 @@ module rs_decoder
     if (!rst_n) begin
       dec_half       <= 1'b0;
       step           <= 4'd0;
-      tap_mask       <= 9'd0;
       syn_turns      <= 4'd0;
       locator_length <= 5'd0;
       swap           <= 1'b0;
       fail           <= 1'b0;
       t_is_8         <= 1'b0;
-      chien_index    <= 9'd0;
       syn_busy       <= 1'b0;
     end else begin
       if (finish) begin
@@ -456,16 +482,12 @@ module rs_decoder
       end
 
       // Iteration count, then Omega coefficient count
-      if (bm_init || (dec_state == DEC_ALIGN && syn_turns == 4'd0)) begin
-        step     <= 4'd0;
-        tap_mask <= 9'd1;
+      if (step_restart) begin
+        step <= 4'd0;
       end else if (dec_state_next == DEC_DELTA && dec_state != DEC_WAIT) begin
         step <= step + 4'd1;
       end else if (dec_state == DEC_OMEGA) begin
         step <= step + 4'd1;
-      end
-      if (dec_state == DEC_DELTA || dec_state == DEC_OMEGA) begin
-        tap_mask <= {tap_mask[7:0], 1'b1};
       end
 
       if (bm_init) begin
@@ -482,12 +504,48 @@ module rs_decoder
       if (push_valid && push_bad) begin
         fail <= 1'b1;
       end
+    end
+  end
 
-      if (dec_state == DEC_CHECK) begin
-        chien_index <= dec_count - 9'd1;
-      end else if (chien_step) begin
-        chien_index <= chien_index - 9'd2;
+  // Tap mask and Chien index
+  assign step_restart = bm_init || (dec_state == DEC_ALIGN && syn_turns == 4'd0);
+  assign tap_load     = step_restart || dec_state == DEC_DELTA || dec_state == DEC_OMEGA;
+  assign chien_load   = dec_state == DEC_CHECK || chien_step;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_load),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  clock_gate u_chien_gate (
+    .clk         (clk),
+    .enable      (chien_load),
+    .test_enable (scan_en),
+    .gated_clk   (chien_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_mask <= 9'd0;
+    end else begin
+      if (step_restart) begin
+        tap_mask <= 9'd1;
       end
+      if (dec_state == DEC_DELTA || dec_state == DEC_OMEGA) begin
+        tap_mask <= {tap_mask[7:0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge chien_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chien_index <= 9'd0;
+    end else if (dec_state == DEC_CHECK) begin
+      chien_index <= dec_count - 9'd1;
+    end else if (chien_step) begin
+      chien_index <= chien_index - 9'd2;
     end
   end
 
@@ -521,12 +579,32 @@ module rs_decoder
       product_sum = product_sum ^ mul_p[i];
   end
 
-  always_ff @(posedge clk) begin
+  assign gamma_load = bm_init || dec_state == DEC_UPDATE;
+  assign delta_load = dec_state == DEC_DELTA || (dec_state == DEC_SCALE && !swap_now);
+
+  clock_gate u_gamma_gate (
+    .clk         (clk),
+    .enable      (gamma_load),
+    .test_enable (scan_en),
+    .gated_clk   (gamma_clk)
+  );
+
+  clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge gamma_clk) begin
     if (bm_init) begin
       gamma <= 8'd1;
     end else if (dec_state == DEC_UPDATE) begin
       gamma <= delta;
     end
+  end
+
+  always_ff @(posedge delta_clk) begin
     if (dec_state == DEC_DELTA) begin
       delta <= product_sum;
     end else if (dec_state == DEC_SCALE && !swap_now) begin
@@ -632,7 +710,28 @@ module rs_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (chien_step),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (take0 || take1),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (root_valid),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (chien_step) begin
       stage2_lane1  <= chien_index != 9'd0;
       stage2_index  <= chien_index[7:0];
@@ -643,11 +742,17 @@ module rs_decoder
       stage2_odd1   <= odd1;
       stage2_omega1 <= omega1;
     end
+  end
+
+  always_ff @(posedge root_clk) begin
     if (take0 || take1) begin
       root_index <= take0 ? stage2_index : stage2_index - 8'd1;
       root_odd   <= take0 ? stage2_odd0 : stage2_odd1;
       root_omega <= take0 ? stage2_omega0 : stage2_omega1;
     end
+  end
+
+  always_ff @(posedge push_clk) begin
     if (root_valid) begin
       push_index   <= root_index;
       push_inverse <= INVERSE[8*root_odd +: 8];
@@ -762,19 +867,58 @@ module rs_decoder
         half_aborted[h] <= vb_aborted;
         half_rs[h]      <= vb_rs;
       end
-      if (vb_accept && vb_last && fill_half == h[0]) begin
-        half_count[h] <= beat_index + 9'd1;
-      end
       if (hp_done && header_half == h[0]) begin
         half_hp_pass[h] <= hp_ok;
       end
-      if (finish && dec_half == h[0]) begin
-        half_result[h]       <= finish_result;
-        half_corrected[h]    <= finish_corrected;
-        half_deliver_last[h] <= (deliver_count == 9'd0 || deliver_count > dec_count) ? 9'd0
-                                : deliver_count - 9'd1;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic       count_load;
+    logic       count_clk;
+    logic       result_load;
+    logic       result_clk;
+    logic [8:0] count;
+    logic [1:0] result;
+    logic [3:0] corrected;
+    logic [8:0] deliver_last;
+
+    assign count_load  = vb_accept && vb_last && fill_half == h[0];
+    assign result_load = finish && dec_half == h[0];
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (count_load) begin
+        count <= beat_index + 9'd1;
       end
     end
+
+    always_ff @(posedge result_clk) begin
+      if (result_load) begin
+        result       <= finish_result;
+        corrected    <= finish_corrected;
+        deliver_last <= (deliver_count == 9'd0 || deliver_count > dec_count) ? 9'd0
+                        : deliver_count - 9'd1;
+      end
+    end
+
+    assign half_count[h]        = count;
+    assign half_result[h]       = result;
+    assign half_corrected[h]    = corrected;
+    assign half_deliver_last[h] = deliver_last;
   end
 
   // ==========================================================================
@@ -791,10 +935,30 @@ module rs_decoder
   assign issue      = half_decided[read_half] && !half_issued[read_half]
                       && (occupancy < 3'd4 || (occupancy == 3'd4 && fifo_pop));
 
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read1_clk)
+  );
+
+  clock_gate u_read2_gate (
+    .clk         (clk),
+    .enable      (read1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read2_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_half   <= 1'b0;
-      read_index  <= 9'd0;
       mem_rd_en   <= 1'b0;
       read0_valid <= 1'b0;
       read1_valid <= 1'b0;
@@ -804,16 +968,21 @@ module rs_decoder
       read0_valid <= issue;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
-      if (issue) begin
-        read_index <= issue_last ? 9'd0 : read_index + 9'd1;
-      end
       if (issue && issue_last) begin
         read_half <= !read_half;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= 9'd0;
+    end else if (issue) begin
+      read_index <= issue_last ? 9'd0 : read_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
     if (issue) begin
       mem_rd_addr <= {read_half, read_index};
       read0_first <= read_index == 9'd0;
@@ -821,12 +990,18 @@ module rs_decoder
       read0_half  <= read_half;
       read0_fix   <= issue_hit ? stack_top_value[read_half] : 8'd0;
     end
+  end
+
+  always_ff @(posedge read1_clk) begin
     if (read0_valid) begin
       read1_first <= read0_first;
       read1_last  <= read0_last;
       read1_half  <= read0_half;
       read1_fix   <= read0_fix;
     end
+  end
+
+  always_ff @(posedge read2_clk) begin
     if (read1_valid) begin
       read2_first <= read1_first;
       read2_last  <= read1_last;
@@ -837,15 +1012,18 @@ module rs_decoder
   end
 
   // Output queue
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (read2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_head  <= 2'd0;
-      fifo_tail  <= 2'd0;
       fifo_count <= 3'd0;
     end else begin
-      if (read2_valid) begin
-        fifo_tail <= fifo_tail + 2'd1;
-      end
       if (fifo_pop) begin
         fifo_head <= fifo_head + 2'd1;
       end
@@ -853,7 +1031,15 @@ module rs_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_tail <= 2'd0;
+    end else if (read2_valid) begin
+      fifo_tail <= fifo_tail + 2'd1;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
     if (read2_valid) begin
       fifo_data[fifo_tail]  <= read2_data ^ read2_fix;
       fifo_first[fifo_tail] <= read2_first;
