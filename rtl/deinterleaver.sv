@@ -281,14 +281,37 @@ module deinterleaver
     end
   end
 
+  logic check2_clk;
+  logic check3_clk;
+
+  clock_gate u_check2_gate (
+    .clk         (clk),
+    .enable      (check1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check2_clk)
+  );
+
+  clock_gate u_check3_gate (
+    .clk         (clk),
+    .enable      (check2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check3_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (close_ok) begin
       check1_chan <= soft_chan;
     end
+  end
+
+  always_ff @(posedge check2_clk) begin
     if (check1_valid) begin
       check2_chan  <= check1_chan;
       check2_coded <= {check_bytes, 4'b1100};
     end
+  end
+
+  always_ff @(posedge check3_clk) begin
     if (check2_valid) begin
       check3_chan   <= check2_chan;
       check3_needed <= check_needed;

@@ -153,6 +153,15 @@ module input_stage (
   // Pipeline moves when the output register is empty or being taken
   assign advance = !ld_valid || ld_ready;
 
+  logic pipe_clk;
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   logic       restart;
   logic       start;
   logic       continuing;
@@ -225,7 +234,7 @@ module input_stage (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_symbol      <= 1'b0;
       in_tail        <= 1'b0;
@@ -277,7 +286,6 @@ module input_stage (
   // ==========================================================================
   // Magnitude
   // ==========================================================================
-  logic        pipe_clk;
   logic        check_valid;
   logic        check_sample;
   logic [15:0] check_i;
@@ -291,13 +299,6 @@ module input_stage (
   logic        check_size512;
   logic [8:0]  check_index;
   logic        check_resync;
-
-  clock_gate u_pipe_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

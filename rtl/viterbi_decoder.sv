@@ -426,6 +426,7 @@ module viterbi_decoder
   logic [31:0]     survivor_word;
   logic [11:0]     steps_written;
   logic            word_done;
+  logic            word_done_clk;
   logic            word_high;
 
   assign word_high = group[GROUP_BITS-1];
@@ -433,7 +434,8 @@ module viterbi_decoder
   if (SLOTS == 1) begin : g_one_slot
     logic slot_clk;
 
-    assign word_done = acs_active;
+    assign word_done     = acs_active;
+    assign word_done_clk = slot_clk;
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -468,6 +470,11 @@ module viterbi_decoder
       end
 
       assign survivor_word[s*ACS_UNITS +: ACS_UNITS] = decisions_q;
+
+      // The last slot's gate opens exactly on word_done
+      if (s == SLOTS - 1) begin : g_last
+        assign word_done_clk = slot_clk;
+      end
     end
   end
 
@@ -481,7 +488,7 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_done_clk) begin
     if (word_done) begin
       mem_wr_addr <= {survivor_step, word_high};
     end
@@ -588,7 +595,16 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (trace_issuing),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (trace_issuing) begin
       mem_rd_addr    <= {trace_step[6:0], word_select};
       trace_first_a  <= trace_count == 2'd0;
