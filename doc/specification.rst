@@ -150,6 +150,87 @@ running.
   request only when it sees the acknowledge low. A NONSEQ transfer in the first
   cycle after ``hresetn`` is released completes normally.
 
+3.3 Clock gating
+----------------
+
+A register group that loads on a shared enable and otherwise holds its value
+is clocked through a ``clock_gate``, the wrapper of sky130_fd_sc_hd__sdlclkp_2.
+The gate's enable is the group's load condition, which the register also keeps
+in the RTL, so the register behaves the same whether the gate is open or not.
+The cell's latch takes the enable while the clock is low, so an enable from
+logic on the same clock reaches the gated clock without a glitch. Registers on
+``hclk`` have their gates on ``hclk``. The test enable of every gate is
+``scan_en``, so every gated flop is clocked during scan shift. Synthesis infers
+no gates of its own.
+
+Every group of 8 or more flops on one enable is gated, and a group whose enable
+equals that of an existing gate shares that gate. Registers that load in every
+cycle are not gated, because a gate would never stop their clock. Gating adds
+no logic to the five-cycle deinterleaver read path or to the ACS recursion,
+because only the enable of a group moves to the gate, and the data passes the
+same logic as before. The enable of the gate of the ``dec_*`` output registers
+carries ``dec_ready`` from its pin, so that input path ends at the gate's
+setup check.
+
+The table below gives the flops behind a gate by unit in the synthesized
+netlist of commit 77f2b3c, as ``make gating`` measures them. A flop counts as
+gated when its clock pin is reached from a gate output through clock buffers
+and inverters only. The counts are taken before scan insertion.
+
+.. table:: Gated flops by unit
+
+   =====================  =====  =====  =====
+   Unit                   Flops  Gated  Share
+   =====================  =====  =====  =====
+   ``demapper``           1,702  1,570  92.2%
+   ``viterbi_decoder``    1,152  1,054  91.5%
+   ``fft_engine``         1,035    978  94.5%
+   ``rs_decoder``           933    841  90.1%
+   ``register_file``        862    860  99.8%
+   ``channel_estimator``    662    642  97.0%
+   ``deinterleaver``        622    527  84.7%
+   ``input_stage``          438    385  87.9%
+   ``ahb_bridge``           170    150  88.2%
+   ``header_parser``        164    144  87.8%
+   ``byte_output``           63     50  79.4%
+   ``robo_combiner``         54     52  96.3%
+   ``reset_sync``             2      0   0.0%
+   total                  7,859  7,253  92.3%
+   =====================  =====  =====  =====
+
+The ungated groups of 8 or more flops are listed below with their reason, as
+``make enable-groups`` and its listing of registers without a load enable
+find them in the RTL.
+
+.. table:: Ungated groups of 8 or more flops
+
+   =====================  =============================================  =====  ==========================================
+   Unit                   Registers                                      Flops  Reason
+   =====================  =============================================  =====  ==========================================
+   ``input_stage``        ``pin_i``, ``pin_q``, ``pin_beat``             38     front-end pin registers, load every cycle
+   ``viterbi_decoder``    ``branch`` of every ACS unit                   32     branch metrics at the ACS inputs, load
+                                                                                every cycle
+   ``viterbi_decoder``    ``pick``                                       8      group select of the ACS units, loads
+                                                                                every cycle
+   ``rs_decoder``         ``dec_state``, ``select_scale``,               23     state and multiplier selects, load every
+                          ``select_update``, ``select_forney``                  cycle
+   ``deinterleaver``      ``queue_valid``, ``queue_chan``,               13     block queue, loads every cycle
+                          ``queue_aborted``
+   ``byte_output``        ``ev_block_*``, ``ev_bytes_corrected``         9      one-cycle event pulses, load every cycle
+   ``demapper``           ``queue_end``, ``queue_push_ptr``,             43     load on ``queue_push``, not gated in this
+                          ``queue_value``                                       RTL
+   ``demapper``           ``cmd_*``, ``cur_drop``, ``seq_action``        25     load on a sequencer decision, not gated in
+                                                                                this RTL
+   ``demapper``           ``sym_*`` symbol settings                      12     load on ``sym_ready``, not gated in this
+                                                                                RTL
+   ``demapper``           valid flags of the pipeline stages             10     load on ``ce_ready``, not gated in this
+                                                                                RTL
+   ``demapper``           ``credit_count``, ``queue_count``              8      load every cycle
+   ``fft_engine``         ``read0_*``, ``read1_*``                       18     load every cycle
+   ``fft_engine``         ``readout_bin``, ``readout_count``             17     load on a readout start or issue, not
+                                                                                gated in this RTL
+   =====================  =============================================  =====  ==========================================
+
 4 Input stage
 =============
 
