@@ -22,6 +22,7 @@ gating-tests: synth
 	python3 scripts/clock_gating.py $(NETLIST) --min-share $(GATING_MIN_SHARE) > /dev/null
 	python3 tests/cases/clock_gating/make_inputs.py $(NETLIST) $(GATING_CASES)
 	python3 scripts/clock_gating.py $(GATING_CASES)/ungated.v --min-share $(GATING_MIN_SHARE) > /dev/null; test $$? -eq 1
+	python3 scripts/clock_gating.py $(GATING_CASES)/tied.v --min-share $(GATING_MIN_SHARE) > /dev/null; test $$? -eq 1
 	python3 scripts/clock_gating.py $(GATING_CASES)/truncated.v; test $$? -eq 1
 	python3 scripts/clock_gating.py $(GATING_CASES)/unparsed.v; test $$? -eq 1
 	python3 scripts/clock_gating.py $(GATING_CASES)/empty.v; test $$? -eq 1

@@ -71,6 +71,14 @@ def main():
     if not flops:
         fail(f"no flops found in {args.netlist}")
 
+    # A gate whose enable is tied high never stops its clock
+    def constant_high(net):
+        net = alias.get(net, net)
+        if net is None or re.fullmatch(r"1'(b|h)1", net):
+            return True
+        source = driver.get(net)
+        return source is not None and source[0].startswith("sky130_fd_sc_hd__conb_") and source[2].get("HI") == net
+
     # Walk each clock net back through the tree buffers and inverters
     gated_net = {}
 
@@ -87,7 +95,7 @@ def main():
                 break
             master, _, pins = source
             if GATE.match(master):
-                result = True
+                result = not constant_high(pins.get("GATE"))
                 break
             if TREE.match(master) and "A" in pins and len(seen) < 64:
                 net = pins["A"]

@@ -34,6 +34,11 @@ def main():
     ungated = NET.sub(lambda match: f"({bypass.get(match.group(1).strip(), match.group(1).strip())})", ungated)
     (out / "ungated.v").write_text(ungated)
 
+    # Every clock gate kept, with its enable tied high
+    tied = GATE.sub(lambda match: re.sub(r"\.GATE\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", ".GATE(1'b1)", match.group(0)),
+                    netlist)
+    (out / "tied.v").write_text(tied)
+
     # Cut off inside a cell instance, as a write that stopped would leave it,
     # and once more with the module closed after the cut
     cut = netlist.index(");", len(netlist) // 2)
