@@ -12,16 +12,16 @@ import tempfile
 from collections import defaultdict
 from pathlib import Path
 
-GATE_CELL = "sky130_fd_sc_hd__sdlclkp_2"
+GATE_CELLS = [f"sky130_fd_sc_hd__sdlclkp_{size}" for size in (1, 2, 4)]
 ENABLE_FLOPS = {"$dffe", "$adffe", "$sdffe", "$sdffce", "$aldffe", "$dffsre"}
 PLAIN_FLOPS = {"$dff", "$adff", "$sdff", "$aldff", "$dffsr"}
 
 # Black boxes for the kit cells under the wrappers, so that the clock gate
 # output stays a visible driver after flattening
-STUBS = f"""
+STUBS = "".join(f"""
 (* blackbox *)
-module {GATE_CELL} (input CLK, input GATE, input SCE, output GCLK);
-endmodule
+module {cell} (input CLK, input GATE, input SCE, output GCLK);
+endmodule""" for cell in GATE_CELLS) + """
 (* blackbox *)
 module sky130_sram_1kbyte_1rw1r_32x256_8 (input clk0, input csb0, input web0, input [3:0] wmask0,
   input [7:0] addr0, input [31:0] din0, output [31:0] dout0, input clk1, input csb1,
@@ -125,7 +125,7 @@ def main():
     gate_of_clock = {}
     gate_enable = defaultdict(list)
     for cell_name, cell in module["cells"].items():
-        if cell["type"] == GATE_CELL:
+        if cell["type"] in GATE_CELLS:
             gclk = cell["connections"]["GCLK"][0]
             gate_of_clock[gclk] = (cell_name, cell["connections"]["CLK"][0])
             gate_enable[cell["connections"]["GATE"][0]].append(cell_name)
