@@ -175,7 +175,9 @@ setup check.
 The table below gives the flops behind a gate by unit in the synthesized
 netlist of commit 77f2b3c, as ``make gating`` measures them. A flop counts as
 gated when its clock pin is reached from a gate output through clock buffers
-and inverters only. The counts are taken before scan insertion.
+and inverters only. The counts are taken before scan insertion, and the routed
+netlist of the same commit (after scan insertion and the clock tree) gives the
+same counts.
 
 .. table:: Gated flops by unit
 
