@@ -276,5 +276,6 @@ include tb/sim.mk
 include tb/scan.mk
 include flow/views.mk
 include flow/timing.mk
+include flow/gating.mk
 
 .DEFAULT_GOAL := all
