@@ -13,7 +13,7 @@ SIGNOFF_OPTIONS ?=
 STAMP     := python3 scripts/stamp.py
 
 export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_DENSITY PLACE_SEED NPC_PADDED
+export DIE_AREA CORE_AREA PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN
 export FLOW_DIR := $(BUILD)
@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tc
 
 floorplan: synth
 	@$(STAMP) $(BUILD)/floorplan.stamp --inputs $(FLOORPLAN_INPUTS) \
-	    --values $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) \
+	    --values "$(DIE_AREA)" "$(CORE_AREA)" \
 	    --outputs $(BUILD)/floorplan.odb -- \
 	    "$(LAYOUT_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }"
 

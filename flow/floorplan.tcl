@@ -20,12 +20,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# Utilization counts the synthesized instances, macros included, before the
-# scan flops replace the plain ones
+# The outline is the one fixed at RTL freeze, whatever the netlist's size
 initialize_floorplan -site unithd \
-    -utilization  $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(CORE_ASPECT) \
-    -core_space   $::env(CORE_MARGIN)
+    -die_area  $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA)
 make_tracks
 
 set core     [$block getCoreArea]

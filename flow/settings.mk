@@ -40,11 +40,13 @@ DONT_USE_SYNTH := $(DONT_USE) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 45% of the core holds the synthesized cells and macros, on an outline of
-# 1.5:1 with the long edge south
+# The outline was sized so that 45% of the core held the synthesized cells and
+# macros, at 1.5:1 with the long edge south, and is fixed since the RTL freeze.
+# The die and core corners are in um, the core on the unithd row and site grid.
 CORE_UTILIZATION := 45
 CORE_ASPECT      := 0.6667
-CORE_MARGIN      := 10
+DIE_AREA         := 0 0 2783.005 1862.095
+CORE_AREA        := 10.12 10.88 2772.88 1849.60
 
 # ----------------------------------------------------------------------------
 # Placement
