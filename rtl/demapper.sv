@@ -493,12 +493,17 @@ module demapper
   logic       in_valid;
   logic       ref_valid;
   logic       prod_valid;
+  logic       part_valid;
+  logic       split_valid;
   logic       z_valid;
   logic       pair_valid;
+  logic       turn_valid;
   logic       rot_valid;
   logic       proj_valid;
   logic       uv_valid;
+  logic       norm_valid;
   logic       fold_valid;
+  logic       diff_valid;
   logic       metric_valid;
 
   logic [1:0] metric_count;
@@ -519,8 +524,9 @@ module demapper
   assign advance      = !metric_valid || metric_done;
   assign ce_ready     = advance;
 
-  assign pipe_active  = advance && (ce_valid || in_valid || ref_valid || prod_valid || z_valid
-                                 || pair_valid || rot_valid || proj_valid || uv_valid || fold_valid);
+  assign pipe_active  = advance && (ce_valid || in_valid || ref_valid || prod_valid || part_valid
+                                 || split_valid || z_valid || pair_valid || turn_valid || rot_valid
+                                 || proj_valid || uv_valid || norm_valid || fold_valid || diff_valid);
 
   clock_gate u_pipe_gate (
     .clk         (clk),
@@ -534,24 +540,34 @@ module demapper
       in_valid     <= 1'b0;
       ref_valid    <= 1'b0;
       prod_valid   <= 1'b0;
+      part_valid   <= 1'b0;
+      split_valid  <= 1'b0;
       z_valid      <= 1'b0;
       pair_valid   <= 1'b0;
+      turn_valid   <= 1'b0;
       rot_valid    <= 1'b0;
       proj_valid   <= 1'b0;
       uv_valid     <= 1'b0;
+      norm_valid   <= 1'b0;
       fold_valid   <= 1'b0;
+      diff_valid   <= 1'b0;
       metric_valid <= 1'b0;
     end else if (advance) begin
       in_valid     <= ce_valid;
       ref_valid    <= in_valid;
       prod_valid   <= ref_valid;
-      z_valid      <= prod_valid;
+      part_valid   <= prod_valid;
+      split_valid  <= part_valid;
+      z_valid      <= split_valid;
       pair_valid   <= z_valid;
-      rot_valid    <= pair_valid;
+      turn_valid   <= pair_valid;
+      rot_valid    <= turn_valid;
       proj_valid   <= rot_valid;
       uv_valid     <= proj_valid;
-      fold_valid   <= uv_valid;
-      metric_valid <= fold_valid;
+      norm_valid   <= uv_valid;
+      fold_valid   <= norm_valid;
+      diff_valid   <= fold_valid;
+      metric_valid <= diff_valid;
     end
   end
 
@@ -571,6 +587,7 @@ module demapper
     logic [4:0] weight;
     logic [2:0] phase;
     logic       phase_write;
+    logic       turn;
   } carrier_tag_t;
 
   // ==========================================================================
@@ -663,7 +680,6 @@ module demapper
   logic signed [15:0] ref_y_q;
   logic signed [15:0] ref_r_i;
   logic signed [15:0] ref_r_q;
-  logic               ref_turn;
   carrier_tag_t       ref_tag;
 
   always_ff @(posedge pipe_clk) begin
@@ -671,159 +687,289 @@ module demapper
     ref_y_q             <= in_y_q;
     ref_r_i             <= ref_i_next;
     ref_r_q             <= ref_q_next;
-    ref_turn            <= time_diff && in_phase[0];
     ref_tag.last        <= in_last;
     ref_tag.count       <= in_count;
     ref_tag.weight      <= in_weight;
     ref_tag.phase       <= in_phase;
     // Frequency-differential channels never read the stored phase
     ref_tag.phase_write <= in_used && !sym_freq;
+    ref_tag.turn        <= time_diff && in_phase[0];
   end
 
   // ==========================================================================
   // Complex product z = Y * conj(R)
   // ==========================================================================
-  // The reference is split into an unsigned low byte and a signed high byte,
-  // so each stage holds 16x8 products only.
-  logic signed [8:0]  r_i_low;
-  logic signed [8:0]  r_q_low;
-  logic signed [7:0]  r_i_high;
-  logic signed [7:0]  r_q_high;
+  // Both factors are split into a signed high byte and an unsigned low byte,
+  // so each stage holds 8x8 products or adds of about 18 bits. Wide values
+  // then travel as a signed high part and a 16-bit low part until a sign is
+  // needed.
+  function automatic logic signed [8:0] low_byte(input logic [15:0] value);
+    return $signed({1'b0, value[7:0]});
+  endfunction
 
-  assign r_i_low  = $signed({1'b0, ref_r_i[7:0]});
-  assign r_q_low  = $signed({1'b0, ref_r_q[7:0]});
-  assign r_i_high = ref_r_i[15:8];
-  assign r_q_high = ref_r_q[15:8];
+  function automatic logic signed [8:0] high_byte(input logic [15:0] value);
+    return $signed({value[15], value[15:8]});
+  endfunction
 
-  logic signed [23:0] prod_ii_low;
-  logic signed [23:0] prod_ii_high;
-  logic signed [23:0] prod_qq_low;
-  logic signed [23:0] prod_qq_high;
-  logic signed [23:0] prod_qi_low;
-  logic signed [23:0] prod_qi_high;
-  logic signed [23:0] prod_iq_low;
-  logic signed [23:0] prod_iq_high;
-  logic               prod_turn;
-  carrier_tag_t       prod_tag;
+  // Byte products of one real product a * b: low x low, low x high,
+  // high x low and high x high
+  typedef struct packed {
+    logic signed [16:0] low_low;
+    logic signed [16:0] low_high;
+    logic signed [16:0] high_low;
+    logic signed [16:0] high_high;
+  } byte_products_t;
+
+  function automatic byte_products_t byte_products(input logic [15:0] a, input logic [15:0] b);
+    byte_products_t result;
+    result.low_low   = 17'(low_byte(a) * low_byte(b));
+    result.low_high  = 17'(low_byte(a) * high_byte(b));
+    result.high_low  = 17'(high_byte(a) * low_byte(b));
+    result.high_high = 17'(high_byte(a) * high_byte(b));
+    return result;
+  endfunction
+
+  byte_products_t prod_ii;
+  byte_products_t prod_qq;
+  byte_products_t prod_qi;
+  byte_products_t prod_iq;
+  carrier_tag_t   prod_tag;
 
   always_ff @(posedge pipe_clk) begin
-    prod_ii_low  <= 24'(ref_y_i * r_i_low);
-    prod_ii_high <= 24'(ref_y_i * r_i_high);
-    prod_qq_low  <= 24'(ref_y_q * r_q_low);
-    prod_qq_high <= 24'(ref_y_q * r_q_high);
-    prod_qi_low  <= 24'(ref_y_q * r_i_low);
-    prod_qi_high <= 24'(ref_y_q * r_i_high);
-    prod_iq_low  <= 24'(ref_y_i * r_q_low);
-    prod_iq_high <= 24'(ref_y_i * r_q_high);
-    prod_turn    <= ref_turn;
-    prod_tag     <= ref_tag;
+    prod_ii  <= byte_products(ref_y_i, ref_r_i);
+    prod_qq  <= byte_products(ref_y_q, ref_r_q);
+    prod_qi  <= byte_products(ref_y_q, ref_r_i);
+    prod_iq  <= byte_products(ref_y_i, ref_r_q);
+    prod_tag <= ref_tag;
   end
 
+  // Sums by weight: bits 0 (low), 8 (two middle sums) and 16 (high)
+  logic signed [18:0] part_re_low;
+  logic signed [17:0] part_re_middle_a;
+  logic signed [17:0] part_re_middle_b;
+  logic signed [17:0] part_re_high;
+  logic signed [18:0] part_im_low;
+  logic signed [17:0] part_im_middle_a;
+  logic signed [17:0] part_im_middle_b;
+  logic signed [17:0] part_im_high;
+  carrier_tag_t       part_tag;
+
+  always_ff @(posedge pipe_clk) begin
+    part_re_low      <= 19'($signed(prod_ii.low_low)) + 19'($signed(prod_qq.low_low));
+    part_re_middle_a <= 18'($signed(prod_ii.low_high)) + 18'($signed(prod_ii.high_low));
+    part_re_middle_b <= 18'($signed(prod_qq.low_high)) + 18'($signed(prod_qq.high_low));
+    part_re_high     <= 18'($signed(prod_ii.high_high)) + 18'($signed(prod_qq.high_high));
+    part_im_low      <= 19'($signed(prod_qi.low_low)) - 19'($signed(prod_iq.low_low));
+    part_im_middle_a <= 18'($signed(prod_qi.low_high)) + 18'($signed(prod_qi.high_low));
+    part_im_middle_b <= 18'($signed(prod_iq.low_high)) + 18'($signed(prod_iq.high_low));
+    part_im_high     <= 18'($signed(prod_qi.high_high)) - 18'($signed(prod_iq.high_high));
+    part_tag         <= prod_tag;
+  end
+
+  // z = high x 2^16 + low, with the low part not yet carried
+  logic signed [19:0] split_re_low;
+  logic signed [17:0] split_re_high;
+  logic signed [19:0] split_im_low;
+  logic signed [17:0] split_im_high;
+  carrier_tag_t       split_tag;
+
+  always_ff @(posedge pipe_clk) begin
+    split_re_low  <= 20'(part_re_low) + 20'({part_re_middle_a[7:0], 8'd0})
+                   + 20'({part_re_middle_b[7:0], 8'd0});
+    split_re_high <= part_re_high + (part_re_middle_a >>> 8) + (part_re_middle_b >>> 8);
+    split_im_low  <= 20'(part_im_low) + 20'({part_im_middle_a[7:0], 8'd0})
+                   - 20'({part_im_middle_b[7:0], 8'd0});
+    split_im_high <= part_im_high + (part_im_middle_a >>> 8) - (part_im_middle_b >>> 8);
+    split_tag     <= part_tag;
+  end
+
+  // z carried into 33 bits. The pair sums of the eighth turn start from the
+  // split parts, in parallel with the carry.
   logic signed [32:0] z_re;
   logic signed [32:0] z_im;
-  logic               z_turn;
+  logic signed [20:0] z_sum_low;
+  logic signed [18:0] z_sum_high;
+  logic signed [20:0] z_diff_low;
+  logic signed [18:0] z_diff_high;
   carrier_tag_t       z_tag;
 
   always_ff @(posedge pipe_clk) begin
-    z_re   <= 33'(prod_ii_low) + 33'(prod_qq_low)
-            + (33'(prod_ii_high) <<< 8) + (33'(prod_qq_high) <<< 8);
-    z_im   <= 33'(prod_qi_low) - 33'(prod_iq_low)
-            + (33'(prod_qi_high) <<< 8) - (33'(prod_iq_high) <<< 8);
-    z_turn <= prod_turn;
-    z_tag  <= prod_tag;
+    z_re        <= {17'(split_re_high + 18'(split_re_low >>> 16)), split_re_low[15:0]};
+    z_im        <= {17'(split_im_high + 18'(split_im_low >>> 16)), split_im_low[15:0]};
+    z_sum_low   <= 21'(split_re_low) + 21'(split_im_low);
+    z_sum_high  <= 19'(split_re_high) + 19'(split_im_high);
+    z_diff_low  <= 21'(split_im_low) - 21'(split_re_low);
+    z_diff_high <= 19'(split_im_high) - 19'(split_re_high);
+    z_tag       <= split_tag;
   end
 
   // ==========================================================================
   // Eighth turn of the stored phase
   // ==========================================================================
   // Only time-differential symbols turn, and their product fits 29 bits, so
-  // the sums are kept to 30 bits.
+  // the pair sums are kept to 30 bits.
   localparam logic signed [15:0] EIGHTH_TURN = 16'sd23170;
 
   logic signed [32:0] pair_re;
   logic signed [32:0] pair_im;
   logic signed [29:0] pair_sum;
   logic signed [29:0] pair_diff;
-  logic               pair_turn;
   carrier_tag_t       pair_tag;
 
   always_ff @(posedge pipe_clk) begin
     pair_re   <= z_re;
     pair_im   <= z_im;
-    pair_sum  <= 30'(z_re + z_im);
-    pair_diff <= 30'(z_im - z_re);
-    pair_turn <= z_turn;
+    pair_sum  <= {14'(z_sum_high + 19'(z_sum_low >>> 16)), z_sum_low[15:0]};
+    pair_diff <= {14'(z_diff_high + 19'(z_diff_low >>> 16)), z_diff_low[15:0]};
     pair_tag  <= z_tag;
   end
 
-  logic signed [45:0] turn_re_full;
-  logic signed [45:0] turn_im_full;
+  // (sum x K) >> 15 = 2K x (sum >> 16) + ((sum mod 2^16) x K) >> 15
+  logic signed [32:0] turn_re;
+  logic signed [32:0] turn_im;
+  logic signed [29:0] turn_sum_high;
+  logic [15:0]        turn_sum_low;
+  logic signed [29:0] turn_diff_high;
+  logic [15:0]        turn_diff_low;
+  carrier_tag_t       turn_tag;
 
-  assign turn_re_full = 46'(pair_sum) * 46'(EIGHTH_TURN);
-  assign turn_im_full = 46'(pair_diff) * 46'(EIGHTH_TURN);
+  always_ff @(posedge pipe_clk) begin
+    turn_re        <= pair_re;
+    turn_im        <= pair_im;
+    turn_sum_high  <= 30'($signed(pair_sum[29:16])) * 30'(2 * EIGHTH_TURN);
+    turn_sum_low   <= 16'((32'(pair_sum[15:0]) * 32'(EIGHTH_TURN)) >> 15);
+    turn_diff_high <= 30'($signed(pair_diff[29:16])) * 30'(2 * EIGHTH_TURN);
+    turn_diff_low  <= 16'((32'(pair_diff[15:0]) * 32'(EIGHTH_TURN)) >> 15);
+    turn_tag       <= pair_tag;
+  end
 
-  logic signed [32:0] rot_re;
-  logic signed [32:0] rot_im;
+  // The rotated z leaves with its low part not yet carried (17 bits)
+  logic signed [16:0] rot_re_high;
+  logic [16:0]        rot_re_low;
+  logic signed [16:0] rot_im_high;
+  logic [16:0]        rot_im_low;
   carrier_tag_t       rot_tag;
 
   always_ff @(posedge pipe_clk) begin
-    rot_re  <= pair_turn ? 33'(turn_re_full >>> 15) : pair_re;
-    rot_im  <= pair_turn ? 33'(turn_im_full >>> 15) : pair_im;
-    rot_tag <= pair_tag;
+    if (turn_tag.turn) begin
+      rot_re_high <= 17'(turn_sum_high >>> 16);
+      rot_re_low  <= 17'(turn_sum_high[15:0]) + 17'(turn_sum_low);
+      rot_im_high <= 17'(turn_diff_high >>> 16);
+      rot_im_low  <= 17'(turn_diff_high[15:0]) + 17'(turn_diff_low);
+    end else begin
+      rot_re_high <= turn_re[32:16];
+      rot_re_low  <= 17'(turn_re[15:0]);
+      rot_im_high <= turn_im[32:16];
+      rot_im_low  <= 17'(turn_im[15:0]);
+    end
+    rot_tag <= turn_tag;
   end
 
   // ==========================================================================
   // Bit metrics
   // ==========================================================================
   // 8PSK projections on the 67.5 degree axis. Their signs and the compare of
-  // their magnitudes also give the sector of z for the phase update.
+  // their magnitudes also give the sector of z for the phase update. Each
+  // constant product is split exactly as
+  // (x K) >> 15 = 2K x high x 2^8 + 2K x middle + (low x K) >> 15,
+  // with x = high x 2^24 + middle x 2^16 + low.
   localparam logic signed [15:0] COS_67 = 16'sd12540;
   localparam logic signed [15:0] SIN_67 = 16'sd30274;
 
-  logic signed [48:0] cos_re_full;
-  logic signed [48:0] sin_im_full;
-  logic signed [48:0] sin_re_full;
-  logic signed [48:0] cos_im_full;
+  typedef struct packed {
+    logic signed [24:0] high;
+    logic [23:0]        middle;
+    logic [16:0]        low;
+  } projection_t;
 
-  assign cos_re_full = 49'(rot_re) * 49'(COS_67);
-  assign sin_im_full = 49'(rot_im) * 49'(SIN_67);
-  assign sin_re_full = 49'(rot_re) * 49'(SIN_67);
-  assign cos_im_full = 49'(rot_im) * 49'(COS_67);
+  function automatic projection_t projection(input logic signed [16:0] high,
+                                             input logic [16:0]        low,
+                                             input logic signed [15:0] factor);
+    projection_t result;
+    result.high   = 25'($signed(high[16:8])) * 25'(2 * factor);
+    result.middle = 24'(high[7:0]) * 24'(2 * factor);
+    result.low    = 17'((34'(low) * 34'(factor)) >> 15);
+    return result;
+  endfunction
 
-  logic signed [33:0] proj_cos_re;
-  logic signed [33:0] proj_sin_im;
-  logic signed [33:0] proj_sin_re;
-  logic signed [33:0] proj_cos_im;
-  logic signed [33:0] proj_x0;
-  logic signed [33:0] proj_x1;
+  projection_t        proj_cos_re;
+  projection_t        proj_sin_im;
+  projection_t        proj_cos_im;
+  projection_t        proj_sin_re;
+  logic signed [17:0] proj_x0_high;
+  logic signed [18:0] proj_x0_low;
+  logic signed [17:0] proj_x1_high;
+  logic signed [18:0] proj_x1_low;
   carrier_tag_t       proj_tag;
 
   always_ff @(posedge pipe_clk) begin
-    proj_cos_re <= 34'(cos_re_full >>> 15);
-    proj_sin_im <= 34'(sin_im_full >>> 15);
-    proj_sin_re <= 34'(sin_re_full >>> 15);
-    proj_cos_im <= 34'(cos_im_full >>> 15);
-    proj_x0     <= (sym_mod == MOD_BPSK) ? 34'(rot_re) : 34'(rot_re) + 34'(rot_im);
-    proj_x1     <= 34'(rot_im) - 34'(rot_re);
-    proj_tag    <= rot_tag;
+    proj_cos_re <= projection(rot_re_high, rot_re_low, COS_67);
+    proj_sin_im <= projection(rot_im_high, rot_im_low, SIN_67);
+    proj_cos_im <= projection(rot_im_high, rot_im_low, COS_67);
+    proj_sin_re <= projection(rot_re_high, rot_re_low, SIN_67);
+    if (sym_mod == MOD_BPSK) begin
+      proj_x0_high <= 18'(rot_re_high);
+      proj_x0_low  <= 19'(rot_re_low);
+    end else begin
+      proj_x0_high <= 18'(rot_re_high) + 18'(rot_im_high);
+      proj_x0_low  <= 19'(rot_re_low) + 19'(rot_im_low);
+    end
+    proj_x1_high <= 18'(rot_im_high) - 18'(rot_re_high);
+    proj_x1_low  <= 19'(rot_im_low) - 19'(rot_re_low);
+    proj_tag     <= rot_tag;
   end
 
-  logic signed [33:0] uv_u;
-  logic signed [33:0] uv_v;
+  // Parts of a projection above and below bit 16
+  function automatic logic signed [17:0] projection_high(input projection_t value);
+    return 18'($signed(value.high) >>> 8) + 18'(value.middle[23:16]);
+  endfunction
+
+  function automatic logic [19:0] projection_low(input projection_t value);
+    return 20'({value.high[7:0], 8'd0}) + 20'(value.middle[15:0]) + 20'(value.low);
+  endfunction
+
+  // u and v before their carry, x0 and x1 carried into 34 bits
+  logic signed [17:0] uv_u_high;
+  logic signed [19:0] uv_u_low;
+  logic signed [17:0] uv_v_high;
+  logic signed [19:0] uv_v_low;
   logic signed [33:0] uv_x0;
   logic signed [33:0] uv_x1;
   carrier_tag_t       uv_tag;
 
   always_ff @(posedge pipe_clk) begin
-    uv_u   <= proj_cos_re + proj_sin_im;
-    uv_v   <= proj_cos_im - proj_sin_re;
-    uv_x0  <= proj_x0;
-    uv_x1  <= proj_x1;
-    uv_tag <= proj_tag;
+    uv_u_high <= projection_high(proj_cos_re) + projection_high(proj_sin_im);
+    uv_u_low  <= projection_low(proj_cos_re) + projection_low(proj_sin_im);
+    uv_v_high <= projection_high(proj_cos_im) - projection_high(proj_sin_re);
+    uv_v_low  <= projection_low(proj_cos_im) - projection_low(proj_sin_re);
+    uv_x0     <= {proj_x0_high + 18'(proj_x0_low >>> 16), proj_x0_low[15:0]};
+    uv_x1     <= {proj_x1_high + 18'(proj_x1_low >>> 16), proj_x1_low[15:0]};
+    uv_tag    <= proj_tag;
   end
 
-  logic [32:0]        fold_abs_u;
-  logic [32:0]        fold_abs_v;
+  logic signed [33:0] norm_u;
+  logic signed [33:0] norm_v;
+  logic signed [33:0] norm_x0;
+  logic signed [33:0] norm_x1;
+  carrier_tag_t       norm_tag;
+
+  always_ff @(posedge pipe_clk) begin
+    norm_u   <= {uv_u_high + 18'(uv_u_low >>> 16), uv_u_low[15:0]};
+    norm_v   <= {uv_v_high + 18'(uv_v_low >>> 16), uv_v_low[15:0]};
+    norm_x0  <= uv_x0;
+    norm_x1  <= uv_x1;
+    norm_tag <= uv_tag;
+  end
+
+  // |u| - |v| with both magnitudes as one's complement plus their sign bit
+  logic [33:0] ones_u;
+  logic [33:0] ones_v;
+
+  assign ones_u = norm_u ^ {34{norm_u[33]}};
+  assign ones_v = norm_v ^ {34{norm_v[33]}};
+
+  logic signed [17:0] fold_x2_high;
+  logic signed [17:0] fold_x2_low;
   logic signed [33:0] fold_x0;
   logic signed [33:0] fold_x1;
   logic               fold_u_negative;
@@ -831,23 +977,40 @@ module demapper
   carrier_tag_t       fold_tag;
 
   always_ff @(posedge pipe_clk) begin
-    fold_abs_u      <= uv_u[33] ? 33'(-uv_u) : 33'(uv_u);
-    fold_abs_v      <= uv_v[33] ? 33'(-uv_v) : 33'(uv_v);
-    fold_x0         <= (sym_mod == MOD_8PSK) ? uv_u : uv_x0;
-    fold_x1         <= (sym_mod == MOD_8PSK) ? uv_v : uv_x1;
-    fold_u_negative <= uv_u[33];
-    fold_v_positive <= !uv_v[33] && (uv_v != 34'sd0);
-    fold_tag        <= uv_tag;
+    fold_x2_high    <= $signed(ones_u[33:16]) - $signed(ones_v[33:16]);
+    fold_x2_low     <= 18'(ones_u[15:0]) - 18'(ones_v[15:0]) + 18'(norm_u[33]) - 18'(norm_v[33]);
+    fold_x0         <= (sym_mod == MOD_8PSK) ? norm_u : norm_x0;
+    fold_x1         <= (sym_mod == MOD_8PSK) ? norm_v : norm_x1;
+    fold_u_negative <= norm_u[33];
+    fold_v_positive <= !norm_v[33] && (norm_v != 34'sd0);
+    fold_tag        <= norm_tag;
   end
 
-  // Sector from the hard decisions, Gray code inverted
-  logic       fold_u_larger;
+  logic signed [33:0] diff_x0;
+  logic signed [33:0] diff_x1;
+  logic signed [33:0] diff_x2;
+  logic               diff_u_negative;
+  logic               diff_v_positive;
+  carrier_tag_t       diff_tag;
+
+  always_ff @(posedge pipe_clk) begin
+    diff_x0         <= fold_x0;
+    diff_x1         <= fold_x1;
+    diff_x2         <= {fold_x2_high + 18'(fold_x2_low >>> 16), fold_x2_low[15:0]};
+    diff_u_negative <= fold_u_negative;
+    diff_v_positive <= fold_v_positive;
+    diff_tag        <= fold_tag;
+  end
+
+  // Sector from the hard decisions, Gray code inverted. |u| > |v| is the
+  // sign of x2.
+  logic       diff_u_larger;
   logic [2:0] hard_bits;
   logic [2:0] sector;
   logic [2:0] phase_next;
 
-  assign fold_u_larger = (fold_abs_u > fold_abs_v);
-  assign hard_bits     = {fold_u_negative, fold_v_positive, fold_u_larger};
+  assign diff_u_larger = !diff_x2[33] && (diff_x2 != 34'sd0);
+  assign hard_bits     = {diff_u_negative, diff_v_positive, diff_u_larger};
 
   always_comb begin
     case (hard_bits)
@@ -862,7 +1025,7 @@ module demapper
     endcase
   end
 
-  assign phase_next = time_diff ? sector + fold_tag.phase : sector;
+  assign phase_next = time_diff ? sector + diff_tag.phase : sector;
 
   // Metric stage holds x0 (sent negated), x1 and x2
   logic signed [33:0] metric_x0;
@@ -871,12 +1034,12 @@ module demapper
   logic [4:0]         metric_weight;
 
   always_ff @(posedge pipe_clk) begin
-    metric_x0     <= fold_x0;
-    metric_x1     <= fold_x1;
-    metric_x2     <= 34'(fold_abs_u) - 34'(fold_abs_v);
-    metric_weight <= fold_tag.weight;
-    metric_count  <= fold_tag.count;
-    metric_last   <= fold_tag.last;
+    metric_x0     <= diff_x0;
+    metric_x1     <= diff_x1;
+    metric_x2     <= diff_x2;
+    metric_weight <= diff_tag.weight;
+    metric_count  <= diff_tag.count;
+    metric_last   <= diff_tag.last;
   end
 
   // Phase write-back, carriers come in index order
@@ -887,10 +1050,10 @@ module demapper
       ph_valid      <= 1'b0;
       carrier_count <= 7'd0;
     end else begin
-      ph_valid <= advance && fold_valid && fold_tag.phase_write;
+      ph_valid <= advance && diff_valid && diff_tag.phase_write;
       if (sym_start)
         carrier_count <= 7'd0;
-      else if (advance && fold_valid)
+      else if (advance && diff_valid)
         carrier_count <= carrier_count + 7'd1;
     end
   end
@@ -898,7 +1061,7 @@ module demapper
   always_ff @(posedge pipe_clk) begin
     ph_index  <= carrier_count;
     ph_phase  <= phase_next;
-    ph_weight <= fold_tag.weight;
+    ph_weight <= diff_tag.weight;
   end
 
   assign ph_chan = cur_chan;
@@ -911,8 +1074,10 @@ module demapper
   logic value_valid;
   logic scale_valid;
   logic weighted_valid;
+  logic carry_valid;
+  logic product_valid;
 
-  assign value_active = emit || value_valid || scale_valid;
+  assign value_active = emit || value_valid || scale_valid || weighted_valid || carry_valid;
 
   clock_gate u_value_gate (
     .clk         (clk),
@@ -926,10 +1091,14 @@ module demapper
       value_valid    <= 1'b0;
       scale_valid    <= 1'b0;
       weighted_valid <= 1'b0;
+      carry_valid    <= 1'b0;
+      product_valid  <= 1'b0;
     end else begin
       value_valid    <= emit;
       scale_valid    <= value_valid;
       weighted_valid <= scale_valid;
+      carry_valid    <= weighted_valid;
+      product_valid  <= carry_valid;
     end
   end
 
@@ -949,26 +1118,65 @@ module demapper
     value_weight <= metric_weight;
   end
 
-  logic [33:0] scale_magnitude;
+  // |x| x w = (one's complement of x) x w + sign x w, in 11-bit slices
+  logic [32:0] value_ones;
+
+  assign value_ones = value_x[32:0] ^ {33{value_x[33]}};
+
+  logic [15:0] scale_slice0;
+  logic [15:0] scale_slice1;
+  logic [15:0] scale_slice2;
+  logic [4:0]  scale_sign_weight;
   logic        scale_negative;
   logic        scale_end;
-  logic [4:0]  scale_weight;
 
   always_ff @(posedge value_clk) begin
-    scale_magnitude <= value_x[33] ? 34'(-value_x) : 34'(value_x);
-    scale_negative  <= value_x[33] ^ value_invert;
-    scale_end       <= value_end;
-    scale_weight    <= value_weight;
+    scale_slice0      <= 16'(value_ones[10:0]) * 16'(value_weight);
+    scale_slice1      <= 16'(value_ones[21:11]) * 16'(value_weight);
+    scale_slice2      <= 16'(value_ones[32:22]) * 16'(value_weight);
+    scale_sign_weight <= value_x[33] ? value_weight : 5'd0;
+    scale_negative    <= value_x[33] ^ value_invert;
+    scale_end         <= value_end;
   end
 
-  logic [38:0] weighted_product;
+  // Slice carries move up one slice a stage
+  logic [15:0] weighted_low;
+  logic [15:0] weighted_slice1;
+  logic [15:0] weighted_slice2;
   logic        weighted_negative;
   logic        weighted_end;
 
   always_ff @(posedge value_clk) begin
-    weighted_product  <= 39'(scale_magnitude) * 39'(scale_weight);
+    weighted_low      <= scale_slice0 + 16'(scale_sign_weight);
+    weighted_slice1   <= scale_slice1;
+    weighted_slice2   <= scale_slice2;
     weighted_negative <= scale_negative;
     weighted_end      <= scale_end;
+  end
+
+  logic [10:0] carry_low;
+  logic [15:0] carry_middle;
+  logic [15:0] carry_slice2;
+  logic        carry_negative;
+  logic        carry_end;
+
+  always_ff @(posedge value_clk) begin
+    carry_middle   <= weighted_slice1 + 16'(weighted_low[15:11]);
+    carry_low      <= weighted_low[10:0];
+    carry_slice2   <= weighted_slice2;
+    carry_negative <= weighted_negative;
+    carry_end      <= weighted_end;
+  end
+
+  logic [38:0] weighted_product;
+  logic        product_negative;
+  logic        product_end;
+
+  always_ff @(posedge value_clk) begin
+    weighted_product <= {17'(carry_slice2 + 16'(carry_middle[15:11])), carry_middle[10:0],
+                         carry_low[10:0]};
+    product_negative <= carry_negative;
+    product_end      <= carry_end;
   end
 
   logic [38:0] shifted;
@@ -977,7 +1185,7 @@ module demapper
 
   assign shifted        = weighted_product >> sym_soft_shift;
   assign soft_magnitude = (shifted[38:3] != 36'd0) ? 3'd7 : shifted[2:0];
-  assign soft_next      = weighted_negative ? -{1'b0, soft_magnitude} : {1'b0, soft_magnitude};
+  assign soft_next      = product_negative ? -{1'b0, soft_magnitude} : {1'b0, soft_magnitude};
 
   // ==========================================================================
   // Output queue
@@ -989,7 +1197,7 @@ module demapper
   logic [QUEUE_DEPTH-1:0][3:0]  queue_value;
   logic                         queue_push;
 
-  assign queue_push = weighted_valid;
+  assign queue_push = product_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1001,8 +1209,8 @@ module demapper
       queue_value    <= '0;
     end else begin
       if (queue_push) begin
-        queue_end[queue_push_ptr]   <= weighted_end;
-        queue_value[queue_push_ptr] <= weighted_end ? 4'd0 : soft_next;
+        queue_end[queue_push_ptr]   <= product_end;
+        queue_value[queue_push_ptr] <= product_end ? 4'd0 : soft_next;
         queue_push_ptr              <= queue_push_ptr + 3'd1;
       end
       if (end_pop || value_pop)
