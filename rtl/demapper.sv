@@ -729,6 +729,23 @@ module demapper
     return result;
   endfunction
 
+  // High part plus the carry of its low part. The lower 9 bits take the carry
+  // while the upper bits form -1, 0 and +1 beside them, so that no carry runs
+  // the whole width.
+  function automatic logic [17:0] carry_add(input logic [17:0] high,
+                                            input logic signed [4:0] carry);
+    logic signed [10:0] low_sum;
+    logic [8:0]         upper;
+    low_sum = $signed({2'b00, high[8:0]}) + 11'(carry);
+    upper   = high[17:9];
+    case (low_sum[10:9])
+      2'b01:   upper = upper + 9'd1;
+      2'b11:   upper = upper - 9'd1;
+      default: ;
+    endcase
+    return {upper, low_sum[8:0]};
+  endfunction
+
   byte_products_t prod_ii;
   byte_products_t prod_qq;
   byte_products_t prod_qi;
@@ -794,8 +811,8 @@ module demapper
   carrier_tag_t       z_tag;
 
   always_ff @(posedge pipe_clk) begin
-    z_re        <= {17'(split_re_high + 18'(split_re_low >>> 16)), split_re_low[15:0]};
-    z_im        <= {17'(split_im_high + 18'(split_im_low >>> 16)), split_im_low[15:0]};
+    z_re        <= {17'(carry_add(split_re_high, 5'(split_re_low >>> 16))), split_re_low[15:0]};
+    z_im        <= {17'(carry_add(split_im_high, 5'(split_im_low >>> 16))), split_im_low[15:0]};
     z_sum_low   <= 21'(split_re_low) + 21'(split_im_low);
     z_sum_high  <= 19'(split_re_high) + 19'(split_im_high);
     z_diff_low  <= 21'(split_im_low) - 21'(split_re_low);
@@ -819,27 +836,27 @@ module demapper
   always_ff @(posedge pipe_clk) begin
     pair_re   <= z_re;
     pair_im   <= z_im;
-    pair_sum  <= {14'(z_sum_high + 19'(z_sum_low >>> 16)), z_sum_low[15:0]};
-    pair_diff <= {14'(z_diff_high + 19'(z_diff_low >>> 16)), z_diff_low[15:0]};
+    pair_sum  <= {14'(carry_add(18'(z_sum_high), 5'(z_sum_low >>> 16))), z_sum_low[15:0]};
+    pair_diff <= {14'(carry_add(18'(z_diff_high), 5'(z_diff_low >>> 16))), z_diff_low[15:0]};
     pair_tag  <= z_tag;
   end
 
-  // (sum x K) >> 15 = 2K x (sum >> 16) + ((sum mod 2^16) x K) >> 15
+  // (sum x K) >> 15 = K x (sum >> 15) + ((sum mod 2^15) x K) >> 15
   logic signed [32:0] turn_re;
   logic signed [32:0] turn_im;
   logic signed [29:0] turn_sum_high;
-  logic [15:0]        turn_sum_low;
+  logic [14:0]        turn_sum_low;
   logic signed [29:0] turn_diff_high;
-  logic [15:0]        turn_diff_low;
+  logic [14:0]        turn_diff_low;
   carrier_tag_t       turn_tag;
 
   always_ff @(posedge pipe_clk) begin
     turn_re        <= pair_re;
     turn_im        <= pair_im;
-    turn_sum_high  <= 30'($signed(pair_sum[29:16])) * 30'(2 * EIGHTH_TURN);
-    turn_sum_low   <= 16'((32'(pair_sum[15:0]) * 32'(EIGHTH_TURN)) >> 15);
-    turn_diff_high <= 30'($signed(pair_diff[29:16])) * 30'(2 * EIGHTH_TURN);
-    turn_diff_low  <= 16'((32'(pair_diff[15:0]) * 32'(EIGHTH_TURN)) >> 15);
+    turn_sum_high  <= 30'($signed(pair_sum[29:15])) * 30'(EIGHTH_TURN);
+    turn_sum_low   <= 15'((30'(pair_sum[14:0]) * 30'(EIGHTH_TURN)) >> 15);
+    turn_diff_high <= 30'($signed(pair_diff[29:15])) * 30'(EIGHTH_TURN);
+    turn_diff_low  <= 15'((30'(pair_diff[14:0]) * 30'(EIGHTH_TURN)) >> 15);
     turn_tag       <= pair_tag;
   end
 
@@ -942,8 +959,8 @@ module demapper
     uv_u_low  <= projection_low(proj_cos_re) + projection_low(proj_sin_im);
     uv_v_high <= projection_high(proj_cos_im) - projection_high(proj_sin_re);
     uv_v_low  <= projection_low(proj_cos_im) - projection_low(proj_sin_re);
-    uv_x0     <= {proj_x0_high + 18'(proj_x0_low >>> 16), proj_x0_low[15:0]};
-    uv_x1     <= {proj_x1_high + 18'(proj_x1_low >>> 16), proj_x1_low[15:0]};
+    uv_x0     <= {carry_add(proj_x0_high, 5'(proj_x0_low >>> 16)), proj_x0_low[15:0]};
+    uv_x1     <= {carry_add(proj_x1_high, 5'(proj_x1_low >>> 16)), proj_x1_low[15:0]};
     uv_tag    <= proj_tag;
   end
 
@@ -954,8 +971,8 @@ module demapper
   carrier_tag_t       norm_tag;
 
   always_ff @(posedge pipe_clk) begin
-    norm_u   <= {uv_u_high + 18'(uv_u_low >>> 16), uv_u_low[15:0]};
-    norm_v   <= {uv_v_high + 18'(uv_v_low >>> 16), uv_v_low[15:0]};
+    norm_u   <= {carry_add(uv_u_high, 5'(uv_u_low >>> 16)), uv_u_low[15:0]};
+    norm_v   <= {carry_add(uv_v_high, 5'(uv_v_low >>> 16)), uv_v_low[15:0]};
     norm_x0  <= uv_x0;
     norm_x1  <= uv_x1;
     norm_tag <= uv_tag;
@@ -996,7 +1013,7 @@ module demapper
   always_ff @(posedge pipe_clk) begin
     diff_x0         <= fold_x0;
     diff_x1         <= fold_x1;
-    diff_x2         <= {fold_x2_high + 18'(fold_x2_low >>> 16), fold_x2_low[15:0]};
+    diff_x2         <= {carry_add(fold_x2_high, 5'(fold_x2_low >>> 16)), fold_x2_low[15:0]};
     diff_u_negative <= fold_u_negative;
     diff_v_positive <= fold_v_positive;
     diff_tag        <= fold_tag;
