@@ -376,21 +376,8 @@ module demapper
       cur_chan         <= 2'd0;
       cur_type         <= 2'd0;
       cur_resync       <= 1'b0;
-      cur_drop         <= 1'b0;
-      seq_action       <= ACT_DROP;
       cmd_valid        <= 1'b0;
       cmd_op           <= OP_VALUE;
-      cmd_kind         <= KIND_HEADER;
-      cmd_symbols      <= 8'd0;
-      cmd_reps         <= 2'd0;
-      cmd_rs           <= 2'd0;
-      cmd_length       <= 8'd0;
-      sym_data         <= 1'b0;
-      sym_mod          <= 2'd0;
-      sym_diff         <= 1'b0;
-      sym_freq         <= 1'b0;
-      sym_tonemap      <= 2'd0;
-      sym_soft_shift   <= 5'd0;
       ev_sym_discarded <= 1'b0;
     end else begin
       ev_sym_discarded <= 1'b0;
@@ -407,26 +394,12 @@ module demapper
 
         SEQ_DECIDE: begin
           if (decide_go) begin
-            cur_drop   <= decide_drop;
-            seq_action <= decide_action;
-            cmd_kind   <= decide_kind;
             if (decide_cmd == CMD_NONE) begin
               seq_state <= SEQ_HANDSHAKE;
             end else begin
               cmd_valid <= 1'b1;
               cmd_op    <= (decide_cmd == CMD_OPEN) ? OP_OPEN : OP_ABORT;
               seq_state <= SEQ_COMMAND;
-            end
-            if (decide_kind == KIND_HEADER) begin
-              cmd_symbols <= cfg_hdr_symbols[cur_chan];
-              cmd_reps    <= cfg_hdr_reps[cur_chan];
-              cmd_rs      <= RS_NONE;
-              cmd_length  <= 8'(HEADER_BYTES);
-            end else begin
-              cmd_symbols <= hp_pay_symbols[cur_chan];
-              cmd_reps    <= hp_pay_reps[cur_chan];
-              cmd_rs      <= hp_pay_rs[cur_chan];
-              cmd_length  <= hp_pay_length[cur_chan];
             end
           end
         end
@@ -443,13 +416,7 @@ module demapper
             ev_sym_discarded <= 1'b1;
             seq_state        <= SEQ_WAIT;
           end else begin
-            sym_data       <= (seq_action == ACT_HEADER) || (seq_action == ACT_PAYLOAD);
-            sym_mod        <= chan_mod[cur_chan];
-            sym_diff       <= chan_diff[cur_chan];
-            sym_freq       <= cfg_freq_diff[cur_chan];
-            sym_tonemap    <= chan_tonemap[cur_chan];
-            sym_soft_shift <= cfg_soft_shift[cur_chan];
-            seq_state      <= SEQ_READOUT;
+            seq_state <= SEQ_READOUT;
           end
         end
 
@@ -480,6 +447,71 @@ module demapper
   assign sym_ready = (seq_state == SEQ_HANDSHAKE);
   assign sym_drop  = cur_drop;
   assign sym_start = (seq_state == SEQ_HANDSHAKE) && !cur_drop;
+
+  // Decision and block command of the presented symbol
+  logic decide_clk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_apply),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_drop    <= 1'b0;
+      seq_action  <= ACT_DROP;
+      cmd_kind    <= KIND_HEADER;
+      cmd_symbols <= 8'd0;
+      cmd_reps    <= 2'd0;
+      cmd_rs      <= 2'd0;
+      cmd_length  <= 8'd0;
+    end else begin
+      cur_drop   <= decide_drop;
+      seq_action <= decide_action;
+      cmd_kind   <= decide_kind;
+      if (decide_kind == KIND_HEADER) begin
+        cmd_symbols <= cfg_hdr_symbols[cur_chan];
+        cmd_reps    <= cfg_hdr_reps[cur_chan];
+        cmd_rs      <= RS_NONE;
+        cmd_length  <= 8'(HEADER_BYTES);
+      end else begin
+        cmd_symbols <= hp_pay_symbols[cur_chan];
+        cmd_reps    <= hp_pay_reps[cur_chan];
+        cmd_rs      <= hp_pay_rs[cur_chan];
+        cmd_length  <= hp_pay_length[cur_chan];
+      end
+    end
+  end
+
+  // Settings of the symbol being read out
+  logic setting_clk;
+
+  clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (sym_start),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_data       <= 1'b0;
+      sym_mod        <= 2'd0;
+      sym_diff       <= 1'b0;
+      sym_freq       <= 1'b0;
+      sym_tonemap    <= 2'd0;
+      sym_soft_shift <= 5'd0;
+    end else begin
+      sym_data       <= (seq_action == ACT_HEADER) || (seq_action == ACT_PAYLOAD);
+      sym_mod        <= chan_mod[cur_chan];
+      sym_diff       <= chan_diff[cur_chan];
+      sym_freq       <= cfg_freq_diff[cur_chan];
+      sym_tonemap    <= chan_tonemap[cur_chan];
+      sym_soft_shift <= cfg_soft_shift[cur_chan];
+    end
+  end
 
   // ==========================================================================
   // Carrier pipeline control
@@ -535,7 +567,21 @@ module demapper
     .gated_clk   (pipe_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid bits load only through their gate, which opens on advance
+  // while a carrier is in flight, the lone metric stage included
+  logic valid_clk;
+  logic valid_active;
+
+  assign valid_active = pipe_active || (advance && metric_valid);
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid     <= 1'b0;
       ref_valid    <= 1'b0;
@@ -552,7 +598,7 @@ module demapper
       fold_valid   <= 1'b0;
       diff_valid   <= 1'b0;
       metric_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       in_valid     <= ce_valid;
       ref_valid    <= in_valid;
       prod_valid   <= ref_valid;
@@ -669,11 +715,18 @@ module demapper
       prev_have <= 1'b1;
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (in_valid && in_used) begin
-      prev_y_i <= in_y_i;
-      prev_y_q <= in_y_q;
-    end
+  logic previous_clk;
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (advance && in_valid && in_used),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    prev_y_i <= in_y_i;
+    prev_y_q <= in_y_q;
   end
 
   logic signed [15:0] ref_y_i;
@@ -1213,23 +1266,35 @@ module demapper
   logic [QUEUE_DEPTH-1:0]       queue_end;
   logic [QUEUE_DEPTH-1:0][3:0]  queue_value;
   logic                         queue_push;
+  logic                         queue_clk;
 
   assign queue_push = product_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_push_ptr <= 3'd0;
-      queue_pop_ptr  <= 3'd0;
-      queue_count    <= 4'd0;
-      credit_count   <= 4'd0;
       queue_end      <= '0;
       queue_value    <= '0;
     end else begin
-      if (queue_push) begin
-        queue_end[queue_push_ptr]   <= product_end;
-        queue_value[queue_push_ptr] <= product_end ? 4'd0 : soft_next;
-        queue_push_ptr              <= queue_push_ptr + 3'd1;
-      end
+      queue_end[queue_push_ptr]   <= product_end;
+      queue_value[queue_push_ptr] <= product_end ? 4'd0 : soft_next;
+      queue_push_ptr              <= queue_push_ptr + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_pop_ptr <= 3'd0;
+      queue_count   <= 4'd0;
+      credit_count  <= 4'd0;
+    end else begin
       if (end_pop || value_pop)
         queue_pop_ptr <= queue_pop_ptr + 3'd1;
       queue_count  <= queue_count + 4'(queue_push) - 4'(end_pop || value_pop);
