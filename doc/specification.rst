@@ -328,6 +328,59 @@ Each soft value is sign(m) x min(7, (\|m\| x w) >> soft_shift), a 4-bit signed
 value from -7 to +7 in which 0 is an erasure, with the carrier's weight w and
 the channel's ``ESTIMATE.soft_shift``.
 
+7.3 Pipeline
+------------
+
+The demapper takes one carrier a cycle from the estimator. Every carrier stage
+moves on together, and the metric stage holds a carrier while it hands out its
+soft values one a cycle, followed by the block-end marker after the last
+carrier of a symbol. Each soft value then passes the value stages into an
+output queue of 8 entries, and a value is handed out only while the queue has
+room for it. No stage holds more than 8x8 products, constant products of
+17-bit operands or adds of about 20 bits. A wide value therefore travels as a
+signed part above bit 16 and a part below it whose carry is added one stage
+later. Each constant product is split into exact parts, since
+(x K) >> 15 = 2^(n-15) K (x >> n) + ((x mod 2^n) K) >> 15 for any n of at
+least 15 (15 for the eighth turn, 16 for the projections). The results are
+those of section 7.2 bit for bit. The stages are listed below.
+
+.. table:: Demapper stages
+
+   =====  ========  ==========================================================
+   Stage  Register  Contents
+   =====  ========  ==========================================================
+   1      in        Y, H, w, phi and the carrier index
+   2      ref       Y and the reference R with its quarter turns
+   3      prod      the 16 byte products of the four real products
+   4      part      byte products summed by weight
+   5      split     z as a high part and a low part not yet carried
+   6      z         z carried to 33 bits, pair sums Re z + Im z and Im z - Re z
+   7      pair      pair sums carried to 30 bits
+   8      turn      constant products of the eighth turn
+   9      rot       z turned by the stored phase
+   10     proj      constant products of the 8PSK projections, BPSK and QPSK
+                    metrics
+   11     uv        8PSK projections before their carry
+   12     norm      8PSK projections carried to 34 bits
+   13     fold      metrics chosen by modulation, \|u\| - \|v\| begun
+   14     diff      \|u\| - \|v\| carried, sector and phase write-back
+   15     metric    the metrics, held while their soft values are handed out
+   16     value     the metric of the current soft value
+   17     scale     three 11-bit slices of \|m\| multiplied by w
+   18     weighted  lowest slice with its sign correction
+   19     carry     middle slice carried
+   20     product   \|m\| x w (39 bits)
+   21     queue     the soft value, shifted and saturated
+   =====  ========  ==========================================================
+
+Without a stall, a carrier taken from the estimator in cycle 0 reaches the
+metric stage at the end of cycle 14, and its first soft value is offered to
+the deinterleaver in cycle 21. The phase of a carrier (section 6) is written
+back as the carrier leaves stage 14. That is before the block-end marker of
+its symbol can leave the demapper, and the sequencer starts the channel's next
+symbol only after that marker, so the next symbol always reads the updated
+phase.
+
 8 Frame sequencing
 ==================
 
@@ -375,7 +428,8 @@ once the FFT memory is full, ``fe_ready``. The longest such stall is a block of
 2,048 soft values already in the decoder (1,024 trellis steps of 8 cycles at 8
 ACS units, 8,192 cycles) followed by four header blocks with 6 repetitions (54
 steps of 12 cycles, 648 cycles each), about 11,000 cycles with the traceback and
-RS tails. Because a channel's next symbol comes
+RS tails. The demapper's pipeline (section 7.3) does not add to it, because
+the stall waits only on the decoder. Because a channel's next symbol comes
 16,640 cycles after its previous one at the real-time rate, these stalls do not
 occur in real-time traffic (section 13).
 
@@ -623,7 +677,11 @@ write, and C = 2 cycles of start), measured from the cycle after the last sample
 is taken to the cycle in which the last result is written. The plan allowed
 P <= 12 and C <= 8 (1,044 cycles), and the requirement is at most 1,100. A
 512-point transform takes 2,312 cycles. The readout of 128 carriers overlaps
-the next load, so a 256-point symbol uses about 1,300 cycles. ``fe_ready`` is low for the length of a transform, about 64
+the next load, so a 256-point symbol uses about 1,300 cycles. The demapper adds
+21 cycles to the readout of each symbol (section 7.3), so a symbol of 128 8PSK
+carriers, three soft values each, is demapped in about 410 cycles. Even with no
+overlap, load, transform and readout then take about 1,700 cycles, within the
+4,160. ``fe_ready`` is low for the length of a transform, about 64
 samples at the line rate.
 
 A block of 2,048 soft values needs 1,024 trellis steps, 8,192 cycles at 8 ACS
