@@ -246,10 +246,12 @@ clean:
 quick: gds
 	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/quick
 
-# The whole sign-off in both modes at every corner, then the project's own
+# The hand-off views, which sign-off compares with the committed ones, then
+# the whole sign-off in both modes at every corner and the project's own
 # checks. Every part runs, and the target fails if any of them failed.
 signoff: gds final-picture
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \

@@ -143,6 +143,19 @@ from = ["u_ahb_bridge.address_held", "u_ahb_bridge.write_held", "u_ahb_bridge.wd
 reason = "held stable while the request or acknowledge is up, and loaded on the far side only after the synchronized handshake"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views rebuilds these from the routed layout, and the committed copies
+# must equal the rebuild
+[[rebuilt]]
+committed = "views/plcrx_lane.lef"
+built = "build/views/plcrx_lane.lef"
+
+[[rebuilt]]
+committed = "views/plcrx_lane_*.lib"
+built = "build/views/plcrx_lane_*.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The chip's met5 straps enter at the west and east edges of the block
