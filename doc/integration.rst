@@ -1,0 +1,259 @@
+===================================
+plcrx_lane: integration notes
+===================================
+
+.. The figures below come from the routed layout of run 07 unless a table
+   says otherwise. They are renewed from the release run.
+
+1 Block
+=======
+
+``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
+um wide and 1862.095 um high, with its long edge south. All 166 signal pins sit
+on the south edge, and the supply enters on met5 at the west and east edges.
+The block has two asynchronous clocks, ``clk`` (78 MHz) and ``hclk`` (50 MHz),
+a reset for each, and eight scan chains. It holds ten SRAM macros, which the
+chip never sees, and its own power grid on met1, met4 and met5. The ports,
+transfers and registers are specified in the interface document
+(plcrx_lane: interface and integration), and the measured latencies in section
+13 of the specification.
+
+2 Views
+=======
+
+The views below are built by ``make views`` from the routed layout. The LEF and
+the four Liberty models are also committed in ``views/``, and sign-off holds
+them equal to a rebuild.
+
+.. table:: Hand-off views
+
+   =================================  =========================================  ==========================================
+   View                               File                                       Rests on
+   =================================  =========================================  ==========================================
+   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 07
+   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 07
+   Timing models                      ``views/plcrx_lane_MODE_CORNER.lib``,      the layout, its extraction, the SDC of
+                                      MODE ``func`` or ``shift``, CORNER         the mode without driving cells; SRAMs
+                                      ``ss_100C_1v60`` or ``ff_n40C_1v95``       at their typical view (estimates)
+   Netlist                            ``build/views/plcrx_lane.v``               the routed database, without fill cells
+   Parasitics                         ``build/views/plcrx_lane_CORNER.spef``     maximum RC (ss) and minimum RC (ff)
+   Constraints                        ``build/views/plcrx_lane_MODE.sdc``        the mode's SDC, port delays referred to
+                                                                                 the register nearest the mean arrival
+   =================================  =========================================  ==========================================
+
+Each model was written in a session with its one corner loaded. Its arcs keep
+the 5% on-chip variation of the block's SDC (10% on the SRAMs), so a derate that
+the chip applies to the model counts twice. This was checked on the setup arc of
+``scan_in[5]``, which equals the derated path of the timer (-1.4406 ns, falling
+input, ss). The SRAM macros have a typical view only, so every figure that
+passes through an SRAM, such as the minimum period of ``clk``, is an estimate.
+No port arc passes through an SRAM. The model writer leaves out path exceptions
+with ``-through`` or ``-to``, and so can be tighter than the block. The
+crossing bounds between ``clk`` and ``hclk`` are internal and are not in the
+models.
+
+3 Outline and pins
+==================
+
+Every signal pin is a rectangle 0.3 um wide and 2.0 um deep from the south
+edge, on met2 and met4 in turn. The groups run from west to east in the order
+of section 2 of the specification, and bit 0 of every bus is its westmost pin.
+The pin positions of each group are listed below, as pin centres from the west
+edge (run 07 LEF).
+
+.. table:: Pin groups on the south edge
+
+   ===============  ====  ===================  ==============
+   Group            Pins  Centres (um)         Pitch (um)
+   ===============  ====  ===================  ==============
+   Front end        40    77.05 to 993.14      23.23 to 24.15
+   Clock, reset     2     1053.17 and 1094.34  41.17
+   Byte stream      18    1154.37 to 1545.83   22.77 to 23.69
+   AHB-Lite         88    1590.45 to 2518.50   10.35 to 11.27
+   Test             18    2556.91 to 2726.42   9.43 to 10.35
+   ===============  ====  ===================  ==============
+
+The pins average 16.1 um apart over the whole edge. ``scripts/check_views.py``
+holds the abstract to this order on every ``make views``.
+
+4 Power
+=======
+
+The block's met5 straps run east to west, 1.6 um wide, with a VPWR and VGND
+pair every 27.2 um. The first VPWR centre lies 13.6 um above the south edge and
+the first VGND centre 27.2 um above it, so the straps lie on the chip's 27.2 um
+grid when the block's south edge does. The LEF gives each strap end as a pin
+shape of 1.6 um by 1.6 um at the west edge (x = 0) and the east edge
+(x = 2781.405), 68 for VPWR and 68 for VGND, and the chip's met5 straps must
+end on them at both edges. Sign-off feeds the grid at exactly these points.
+
+The static drop of the block, measured by sign-off on its workload with every
+SRAM counted at 8 mW, is given below. It is an estimate, since the SRAM power
+is not taken from a view. The drops of the chip and the block add, so the
+chip's own grid must keep its drop at the strap ends within the share of the
+3% limit that the block leaves.
+
+.. table:: Static IR drop (run 07, estimate)
+
+   ====  ===============  ========================  ===========================
+   Rail  Block's drop     Worst point               Left to the chip
+   ====  ===============  ========================  ===========================
+   VPWR  8.39 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
+   VGND  8.53 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
+   ====  ===============  ========================  ===========================
+
+5 Routing over the block
+========================
+
+The abstract obstructs every layer from li1 to met5 over the whole outline,
+because the block routes signals on met1 to met4 and its grid fills met4 and
+met5 at the macros. The chip routes no wire over the block and joins it only at
+the south-edge pins and the strap ends.
+
+6 Clocks
+========
+
+The port budgets count from the mean clock arrival at the block's registers, so
+the chip clocks the registers that face the block's ports at that arrival. The
+arrivals of each clock at both corners are listed below: the mean from
+sign-off, and the least and greatest tree path of the timing models at the
+transition that a clkbuf_8 gives at the clock pin. The figures are the same in
+both modes.
+
+.. table:: Clock arrival at the registers (run 07)
+
+   ========  ============  ===============  =============  ================  ========
+   Clock     Corner        Mean (sign-off)  Least (model)  Greatest (model)  Spread
+   ========  ============  ===============  =============  ================  ========
+   ``clk``   ss_100C_1v60  3.660 ns         3.198 ns       3.729 ns          0.532 ns
+   ``clk``   ff_n40C_1v95  1.359 ns         1.194 ns       1.359 ns          0.165 ns
+   ``hclk``  ss_100C_1v60  1.812 ns         1.573 ns       1.657 ns          0.084 ns
+   ``hclk``  ff_n40C_1v95  0.672 ns         0.567 ns       0.629 ns          0.062 ns
+   ========  ============  ===============  =============  ================  ========
+
+The model's tree paths count from the clock pin. The means of sign-off count
+from the clock source, so they also hold the delay that the clkbuf_8 driver
+adds for the load of the pin (0.13 ns for ``clk`` at ss in sign-off's path
+report), which puts the mean of ``hclk`` at ss above the model's greatest
+path. The spread of ``clk`` at ss equals the clock skew of sign-off (0.532
+ns). The registers at the ports lie within 0.142 ns (``clk``) and 0.025 ns
+(``hclk``) of the mean at ss. A clkbuf_8 drives the ``clk`` pin (59 fF in the
+ss model) with a transition of 0.18 ns at ss.
+
+7 Port timing
+=============
+
+The chip's side of every port keeps the input and output delays of section 15
+of the specification. ``make views`` holds each model to them: every input's
+setup plus the greatest tree path, and every output's clock-to-output at 20 fF
+less the least tree path, must fit the period less the port's delay and the
+setup uncertainty. Hold must fit the 0 ns minimum delays at both corners. The
+least margins that the check found are listed below.
+
+.. table:: Least margins of the timing models (run 07, make views)
+
+   =====  ============  ===================================  ========================
+   Mode   Corner        Least budget margin (setup, output)  Least hold margin
+   =====  ============  ===================================  ========================
+   func   ss_100C_1v60  0.191 ns, ``scan_in[5]`` setup       0.452 ns, ``hresetn``
+   func   ff_n40C_1v95  not judged                           0.124 ns, ``haddr[2]``
+   shift  ss_100C_1v60  35.158 ns, ``hresetn`` setup         0.452 ns, ``hresetn``
+   shift  ff_n40C_1v95  not judged                           0.124 ns, ``haddr[2]``
+   =====  ============  ===================================  ========================
+
+The check takes the tree-path bounds in place of the mean arrival, so its
+margins are never larger than the block's. For ``scan_in[5]`` sign-off gives a
+slack of 0.276 ns against the check's 0.191 ns. The minimum period of ``clk``
+in the ``func`` model at ss is 12.764 ns, 0.056 ns under the period. The
+session that writes the model, with the views' own extraction and the SDC
+without driving cells, finds 0.056 ns of setup slack where sign-off finds
+0.264 ns, and the figure rests on the typical SRAM view.
+
+The ports without arcs in the models are ``scan_en`` and ``test_mode``, which
+each mode holds constant, and ``haddr[1:0]`` and ``htrans[0]``, which the bridge
+does not decode (32-bit transfers only, with ``htrans[1]`` telling NONSEQ and
+SEQ from IDLE and BUSY). ``rst_n`` has a setup arc to ``clk`` and no hold arc,
+since its assertion is asynchronous and its release passes a synchronizer.
+``hresetn`` has recovery and removal arcs to ``hclk``, written as setup and
+hold.
+
+8 Resets
+========
+
+Each clock domain has its own reset, and a reset of one domain alone returns
+that domain to idle and leaves the other running. The minimum lengths and the
+effect of each reset alone are summarized below from section 3.2 of the
+specification, which governs.
+
+.. table:: Resets
+
+   ===========  ==============================  =====================================================
+   Reset        Minimum low time                Effect alone
+   ===========  ==============================  =====================================================
+   ``rst_n``    8 ``clk`` and 4 ``hclk``        clk domain idle, configuration at reset values,
+                cycles                          ``fe_ready`` and ``dec_valid`` low, AHB transfers end
+                                                with ERROR until 3 ``hclk`` cycles after the
+                                                internal reset is released
+   ``hresetn``  2 ``hclk`` cycles, released     bridge idle, configuration kept, a request already
+                synchronously to ``hclk``       seen by the clk side completes with its own data
+   both         ``rst_n`` 8 ``clk`` and 4       power-up
+                ``hclk``, ``hresetn`` 4
+                ``hclk`` cycles
+   ===========  ==============================  =====================================================
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``test_mode`` = 1 bypasses. Its path is bounded to one
+``clk`` period in the SDC.
+
+9 Scan
+======
+
+The block has full scan on eight chains, each clocked by one clock. Shift mode
+(``test_mode`` = 1, ``scan_en`` = 1) runs both clocks at 20 MHz (50 ns).
+``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
+clock of their chain in both modes. The chains of the run 07 netlist, traced by
+``scripts/scan_chains.py`` and shifted through by ``make scan``, are listed
+below.
+
+.. table:: Scan chains (run 07)
+
+   =====  ===========================================  ========  ======
+   Chain  Ports                                        Clock     Flops
+   =====  ===========================================  ========  ======
+   0      ``scan_in[0]``, ``scan_out[0]``              ``clk``   1110
+   1      ``scan_in[1]``, ``scan_out[1]``              ``clk``   1110
+   2      ``scan_in[2]``, ``scan_out[2]``              ``clk``   1110
+   3      ``scan_in[3]``, ``scan_out[3]``              ``clk``   1111
+   4      ``scan_in[4]``, ``scan_out[4]``              ``clk``   1110
+   5      ``scan_in[5]``, ``scan_out[5]``              ``clk``   1110
+   6      ``scan_in[6]``, ``scan_out[6]``              ``clk``   1111
+   7      ``scan_in[7]``, ``scan_out[7]``              ``hclk``  87
+   =====  ===========================================  ========  ======
+
+No chain inverts, and the SRAMs are not on a chain. The longest chain holds
+1,111 flops, so a full load takes 1,111 shift cycles (55.6 us at 20 MHz).
+
+10 SRAM views at run time
+=========================
+
+The technology set-up (``scripts/tech_setup.py``) makes a run-time copy of the
+views of the two released SRAM macros, sky130_sram_1kbyte_1rw1r_32x256_8 and
+sky130_sram_1kbyte_1rw1r_8x1024_8, and leaves the withdrawn 512x32 macro out of
+the set. A chip that places these macros itself needs the same edits, which are
+listed below.
+
+.. table:: Edits to the SRAM views
+
+   =======  ==================================================  ===================================================
+   View     Edit                                                Reason
+   =======  ==================================================  ===================================================
+   LEF      ``ANTENNAGATEAREA 0.06`` on every input pin         the kit's LEF has no antenna data, so the router
+                                                                cannot see the gates behind the pins and a net into
+                                                                them can break the antenna rule in the GDS
+   Liberty  the 0.04 ns ``max_transition`` on the address,      no cell meets it at ss_100C_1v60, so the SDC's
+            mask and select pins is removed                     0.5 ns limit holds them, and sign-off lists them
+                                                                with their measured 62 to 76 ps
+   =======  ==================================================  ===================================================
+
+The Liberty view is the kit's only one (TT, 1.8 V, 25 C). It serves both
+corners under a 10% derate, so the SRAM figures are estimates.
