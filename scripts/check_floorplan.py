@@ -15,6 +15,11 @@ from pathlib import Path
 # Targets
 # ----------------------------------------------------------------------------
 UTILIZATION_PCT = 45.0
+# The outline has been fixed since the RTL freeze, when the netlist filled 45.0%
+# of its core. The pipeline stages and clock gates added after the freeze fill
+# it a little more, so the netlist may now depart from 45% by up to 1 point.
+UTILIZATION_TOLERANCE_PCT = 1.0
+OUTLINE_TOLERANCE_UM = 0.001
 ASPECT = 1.5
 MACRO_GAP_UM = 60.0
 EDGE_INSET_UM = 30.0
@@ -169,9 +174,14 @@ def check_settings(settings, place_script):
         fail("clock routing layers reach above met4")
 
 
-def check_outline(design, netlist_area):
+def check_outline(design, netlist_area, settings):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
+    frozen = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    if len(frozen) == 4 and all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(frozen, (x0, y0, x1, y1))):
+        note(f"outline is the frozen die ({frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um)")
+    else:
+        fail(f"outline ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um is not DIE_AREA {settings.get('DIE_AREA')}")
     if width > height and abs(width / height - ASPECT) / ASPECT < 0.02:
         note(f"outline {width:.1f} x {height:.1f} um, {width / height:.3f}:1, long edge south")
     else:
@@ -182,10 +192,10 @@ def check_outline(design, netlist_area):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if netlist_area is not None:
         start = 100.0 * netlist_area / core_area
-        if abs(start - UTILIZATION_PCT) <= 0.5:
+        if abs(start - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT:
             note(f"starting utilization {start:.2f}% of {core_area / 1e6:.3f} mm2")
         else:
-            fail(f"starting utilization {start:.2f}%, not {UTILIZATION_PCT:.0f}%")
+            fail(f"starting utilization {start:.2f}%, not {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point")
     return core
 
 
@@ -404,7 +414,7 @@ def main():
 
     check_settings(settings, args.place_script)
     design = read_def(args.def_file)
-    core = check_outline(design, netlist_area(args.netlist, sizes))
+    core = check_outline(design, netlist_area(args.netlist, sizes), settings)
     check_macros(design, sizes, core)
     check_pins(design)
     check_chains(design)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_inputs.py : placed DEF with a turned macro and a north pin
+# make_inputs.py : placed DEFs with a turned macro, a north pin, a wider die
 # ============================================================================
 
 import re
@@ -27,6 +27,15 @@ def main():
         print("make_inputs: the placed DEF lacks u_est_mem0 or fe_valid", file=sys.stderr)
         return 1
     (out / "placed.def").write_text(text)
+
+    # Die 10 um wider than the frozen outline, nothing else changed
+    original = source.read_text()
+    wider, grown = re.subn(r"^(DIEAREA \( -?\d+ -?\d+ \) \( )(-?\d+)",
+                           lambda match: f"{match.group(1)}{int(match.group(2)) + 10000}", original, count=1, flags=re.M)
+    if grown != 1:
+        print("make_inputs: the placed DEF has no DIEAREA", file=sys.stderr)
+        return 1
+    (out / "wider_die.def").write_text(wider)
     return 0
 
 
