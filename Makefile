@@ -236,7 +236,7 @@ check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/cases/bad_floorplan/placed.def \
 	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk; test $$? -eq 1
 	python3 scripts/check_floorplan.py --def $(BUILD)/cases/bad_floorplan/wider_die.def \
-	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk | grep -q "FAIL  outline (0.000, 0.000)"
+	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk | grep "FAIL  outline (0.000, 0.000)"
 
 clean:
 	rm -rf $(BUILD)
