@@ -65,7 +65,9 @@ set_output_delay {*}$clk_arrival -min 0.0 $dec_outputs
 set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # A late release of rst_n only delays the synchronizer by a cycle, so it has
-# no hold check
+# no hold check. In shift mode, where test_mode bypasses the synchronizer,
+# rst_n stays high from a shift period before a load to the end of the unload,
+# so its release is not timed there either.
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

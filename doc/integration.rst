@@ -230,6 +230,11 @@ below.
    7      ``scan_in[7]``, ``scan_out[7]``              ``hclk``  87
    =====  ===========================================  ========  ======
 
+In shift mode ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+reaches the flops straight from its pin. It must be held high from at least one
+shift period before the first shift edge of a load to the last edge of the
+unload, because its release is not timed against the shift clocks.
+
 No chain inverts, and the SRAMs are not on a chain. The longest chain holds
 1,111 flops, so a full load takes 1,111 shift cycles (55.6 us at 20 MHz).
 
