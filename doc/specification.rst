@@ -859,7 +859,9 @@ endpoints of the paths that match it, counted on the run 07 layout by
    ``set_case_analysis 1`` on ``test_mode``        shift  shift mode bypasses the reset synchronizer                       1,674 pins
    ``set_max_delay`` one period from ``rst_n``     both   asserted asynchronously, released through the       3            1,676
                                                           reset synchronizer
-   ``set_false_path -hold`` from ``rst_n``         both   a late release delays the synchronizer by a cycle   3            1,676
+   ``set_false_path -hold`` from ``rst_n``         both   a late release delays the synchronizer by a cycle;  3            1,676
+                                                          in shift mode ``rst_n`` stays high from a shift
+                                                          period before a load to the end of the unload
    ``set_max_delay`` one ``clk`` period,           both   held words settle before the synchronized           44           44
    ``hclk`` to ``clk``                                    request or acknowledge uses them
    ``set_false_path -hold``, ``hclk`` to ``clk``   both   the clocks are asynchronous                         44           44
@@ -873,7 +875,9 @@ all, which equals the count of the sign-off report of run 07. Counted once in
 each mode, they are 81 and 1,753 endpoints, since a set_max_delay and its
 hold-only false path cover the same ones. In shift mode ``test_mode`` bypasses
 the reset synchronizer, so ``rst_n`` reaches the reset pins of 1,676 flops
-directly and their removal checks are not timed in that mode.
+directly and their removal checks are not timed in that mode. The tester
+therefore holds ``rst_n`` high from one shift period before the first shift edge
+of a load to the last edge of the unload, as the integration notes state.
 
 16 Size
 =======
