@@ -219,3 +219,20 @@ sources.VGND = [
     ["met5", 0.80, 1768.00], ["met5", 2782.20, 1768.00], ["met5", 0.80, 1795.20], ["met5", 2782.20, 1795.20],
     ["met5", 0.80, 1822.40], ["met5", 2782.20, 1822.40], ["met5", 0.80, 1849.60], ["met5", 2782.20, 1849.60],
 ]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A withdrawn 512x32 macro in a memory wrapper, declared so that the RTL
+# still elaborates, is caught by the design's list of macros
+[[fault]]
+patch = "tests/faults/sram_512x32_macro.patch"
+fails = "design:macros"
+
+# The crossing needs no layout, so the fault's synthesized netlist stands in
+# for the final DEF
+[[fault]]
+patch = "tests/faults/unsynchronized_request.patch"
+build = "make fault-netlist-def THREADS=2"
+needs = ["build/flow/final.def"]
+fails = "crossings:synchroniser/u_ahb_bridge.req"
