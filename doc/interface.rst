@@ -6,9 +6,7 @@ plcrx_lane: interface and integration
 ==================
 
 The front end offers one sample a cycle on ``fe_*`` and the lane takes it in a
-cycle where ``fe_valid`` and ``fe_ready`` are both high. ``fe_ready`` is a
-register output, so it may stay high for one cycle after the lane has become
-full; the lane's own buffer absorbs that sample. The front end may hold
+cycle where ``fe_valid`` and ``fe_ready`` are both high. The front end may hold
 ``fe_valid`` low between any two samples, including inside a symbol.
 
 .. table:: Front-end signals
@@ -28,8 +26,39 @@ full; the lane's own buffer absorbs that sample. The front end may hold
 
 A symbol must be offered whole, without samples of another channel inside it.
 The symbol rules and the outcome of every violation are in section 4.1 of the
-specification. ``fe_ready`` is low while the clk domain is in reset and for the
-length of each transform once the FFT memory is full.
+specification.
+
+1.1 Timing of fe_ready
+----------------------
+
+``fe_ready`` is low while a transform runs once the FFT memory is full, while
+the half of the FFT memory that the next sample would write is still being read
+out, and while the frame sequencer stalls (section 8 of the specification). The
+front end must treat a sample as taken only in a cycle where ``fe_valid`` and
+``fe_ready`` are both high, and must rely on no other timing of ``fe_ready``.
+The table below lists what the lane fixes, which a testbench may check, and
+what it leaves free, which no testbench may depend on.
+
+.. table:: Timing of fe_ready
+
+   ==========================  ==================================================  ==================================================
+   Case                        Fixed                                               Free
+   ==========================  ==================================================  ==================================================
+   Every cycle                 ``fe_ready`` is a register and does not depend on   the cycle in which ``fe_ready`` falls or rises
+                               ``fe_valid`` in the same cycle                      within the cases below
+   Reset of the clk domain     low in every cycle in which ``rst_n`` is low        the cycle in which it rises after ``rst_n`` is
+                                                                                   released
+   Transform, readout, stall   it rises again without any action of the front end  whether the one sample offered in the cycle after
+                               while ``dec_ready`` is high; with ``dec_ready``     the lane became full is taken, which the lane's
+                               held low it may stay low indefinitely               own buffer then absorbs
+   Real-time traffic           four FCC-band channels at their line rate are       the cycles of each wait
+                               taken without loss, at the sustained rate of
+                               section 13 of the specification
+   Symbol that is dropped      the outcome of section 4.1 of the specification     whether a sample of a symbol that the input stage
+                                                                                   drops waits in the same cases as a sample of a
+                                                                                   good symbol; the last sample of such a symbol may
+                                                                                   be taken at once or held like any other
+   ==========================  ==================================================  ==================================================
 
 2 Byte stream
 =============
@@ -89,9 +118,14 @@ The slave follows AHB-Lite with these limits: transfers are 32 bits
    enters reset                                before the reset cleared the register
    ==========================================  ==========================================
 
-A transfer takes about two ``hclk`` cycles plus four ``clk`` cycles for the
-handshake. The slave answers one transfer at a time; a transfer in the address
-phase during the wait states of another is taken when ``hready`` rises.
+The data phase of a mapped transfer lasts until its request has passed the
+two-flop synchronizer into the clk domain, the register file has answered, and
+the acknowledge has passed the synchronizer back. The number of wait states
+therefore depends on the phase of the two clocks and is not fixed, and ``make
+latencies`` reports the shortest and longest single read and write of the
+top-level testbench in ``hclk`` cycles. The slave answers one transfer at a
+time; a transfer in the address phase during the wait states of another is
+taken when ``hready`` rises.
 
 3.2 Registers that can meet an event
 ------------------------------------
