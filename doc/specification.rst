@@ -638,6 +638,46 @@ the number of samples accepted times 78 divided by the cycles from the first
 accepted sample to the last decoded byte, and must be at least 4.8 (four
 channels at 1.2 MS/s).
 
+13.1 Measured latencies
+-----------------------
+
+Every latency and rate that this specification gives is measured by
+simulation. ``make latencies`` runs the benches of the table below, collects
+their figures in ``build/verif/latencies.txt`` and fails when one differs from
+the figure given here, which ``tests/cases/latency/expected.txt`` repeats for
+the check. A figure that is marked as not specified is recorded without a
+check. On the frozen RTL (commit 33e35ca) every specified figure is met, and a
+figure that differs is listed here as a miss.
+
+.. table:: Latencies and their bench runs
+
+   ======================================  ============================  ==========================  ===========================
+   Latency                                 Specified                     Bench run                   Figure
+   ======================================  ============================  ==========================  ===========================
+   256-point transform (section 13)        1,032 cycles, at most 1,100   unit ``fft_tb``             ``fft256_cycles``
+   512-point transform (section 13)        2,312 cycles                  unit ``fft_tb``             ``fft512_cycles``
+   Deinterleaver read address to ACS       5 cycles                      unit ``deint_path_tb`` at   ``deint_acs_cycles``
+   inputs (section 10.1)                                                 8, 16 and 32 ACS units
+   Trellis step (section 10.2)             max(64/``ACS_UNITS``, 2r)     unit ``viterbi_tb`` at 8,   ``step_cycles_acsA_repsR``
+                                           cycles                        16 and 32 ACS units
+   RS(255,239) codeword with 8 errors,     194 cycles                    unit ``rs_tb``              ``rs255_t8_cycles``
+   last byte to correction (section 10.2)
+   RS(255,247) codeword with 4 errors      not specified                 unit ``rs_tb``              ``rs255_t4_cycles``
+   G3 frame, last sample to last decoded   not specified                 top level ``workload``      ``g3_frame_cycles``
+   byte
+   Single AHB read and write, address      not specified                 top level ``reset_sweep``   ``ahb_read_min_hclk_cycles``
+   phase to last data-phase cycle                                                                    and the other three
+   Sample rate of four FCC-band channels   at least 4.8 MS/s             top level ``workload``      ``sample_rate_msps``
+   ======================================  ============================  ==========================  ===========================
+
+The latency of a whole frame is not specified as one figure. It is the sum of
+the last symbol's transform and readout, the decoding of the payload block at
+8B + 6 trellis steps (section 10.2), the RS decoder and the byte output, and is
+taken from the frame that ends first in the workload, which finds the decoder
+idle. The length of an AHB transfer depends on the phase between ``hclk`` and
+``clk`` (interface and integration, section 3.1), so the shortest and longest
+single transfer of the run are recorded.
+
 14 Floorplan
 ============
 
