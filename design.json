@@ -68,8 +68,7 @@
       "+test=reset_sweep +seed=9",
       "+test=reset_clk +case=bad_header +seed=10",
       "+test=reset_ahb +case=diff_switch +seed=11",
-      "+test=backpressure +case=low_margin +seed=14",
-   "+test=backpressure +case=diff_switch +seed=15"
+      "+test=backpressure +case=low_margin +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,8 +65,8 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    reset.                                            and removal (section 3.2).
    R3-1  minor     Re-pipelined demapper (21 stages): after an 8PSK  None in the demapper, whose depth does not     ``unit:fe_ready_bound_tb``
                    symbol ``fe_ready`` stays low 1,056 cycles, over  move it (1,056 cycles with the earlier          (fails, open),
-                   the 1,044 that section 4.1 states, because the    demapper too). Open: the bound of section 4.1   ``tb:backpressure`` with
-                   next transform waits for the readout. Phase,      must include the wait for the readout. The      ``diff_switch``
+                   the 1,044 that section 4.1 states, because the    demapper too). Open: the bound of section 4.1   ``tb:diff_switch``
+                   next transform waits for the readout. Phase,      must include the wait for the readout. The
                    sector and reference feedback, the stall bound    marker order keeps every feedback write
                    and the section 13 budget hold.                   ahead of the next symbol.
    ====  ========  ================================================  ==============================================  =============================
