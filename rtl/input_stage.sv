@@ -338,11 +338,15 @@ module input_stage (
   logic        magnitude_size512;
   logic [8:0]  magnitude_index;
   logic        magnitude_resync;
-  logic [15:0] larger;
-  logic [15:0] smaller;
+  // Both sums are kept beside the compare, which then only selects, so that
+  // synthesis can't fold the compare into one adder
+  (* keep *) logic        i_larger;
+  (* keep *) logic [15:0] i_major_sum;
+  (* keep *) logic [15:0] q_major_sum;
 
-  assign larger  = (check_abs_i > check_abs_q) ? check_abs_i : check_abs_q;
-  assign smaller = (check_abs_i > check_abs_q) ? check_abs_q : check_abs_i;
+  assign i_larger    = check_abs_i > check_abs_q;
+  assign i_major_sum = check_abs_i + {1'b0, check_abs_q[15:1]};
+  assign q_major_sum = check_abs_q + {1'b0, check_abs_i[15:1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,7 +359,7 @@ module input_stage (
   end
 
   always_ff @(posedge pipe_clk) begin
-    magnitude           <= larger + {1'b0, smaller[15:1]};
+    magnitude           <= i_larger ? i_major_sum : q_major_sum;
     magnitude_threshold <= cfg_blank_thr[check_chan];
     magnitude_i         <= check_i;
     magnitude_q         <= check_q;
@@ -375,10 +379,7 @@ module input_stage (
   logic [3:0][5:0]  seen;
   logic [15:0]      channel_level;
   logic [5:0]       channel_seen;
-  logic [23:0]      magnitude_scaled;
-  logic [23:0]      level_scaled;
   logic             blanked;
-  logic [21:0]      level_sum;
   logic             track;
   logic             noise_clk;
 
@@ -386,13 +387,124 @@ module input_stage (
   assign channel_seen  = seen[magnitude_chan];
   assign track         = advance && magnitude_valid && magnitude_sample;
 
-  // mag > (level * thr) >> 3 is the same test as 8 * mag > level * thr
-  assign magnitude_scaled = {5'd0, magnitude, 3'd0};
-  assign level_scaled     = channel_level * magnitude_threshold;
-  assign blanked          = (magnitude_threshold != 8'd0) && (channel_seen == 6'd63) && (magnitude_scaled > level_scaled);
+  // Blanking compare
+  // mag > (level * thr) >> 3 is the same test as 8 * mag > level * thr. The
+  // eight product rows and 2^24 - 1 - 8 * mag meet in 3:2 compressors, and
+  // the sample is kept when the carry into bit 24 of their sum plus one is
+  // set. The rows and carry tree are kept, or synthesis folds them back into
+  // a ripple multiply.
+  localparam int COMPARE_WIDTH = 25;
 
-  // level + floor((mag - level) / 64) = floor((63 * level + mag) / 64)
-  assign level_sum = {channel_level, 6'd0} - {6'd0, channel_level} + {6'd0, magnitude};
+  logic [7:0][COMPARE_WIDTH-1:0] product_row;
+  logic [COMPARE_WIDTH-1:0]      magnitude_complement;
+
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_a;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_a;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_b;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_b;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_c;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_c;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_d;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_d;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_e;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_e;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_f;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_f;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_sum_g;
+  (* keep *) logic [COMPARE_WIDTH-1:0] row_carry_g;
+
+  for (genvar row = 0; row < 8; row++) begin : g_product_row
+    assign product_row[row] = magnitude_threshold[row] ? (COMPARE_WIDTH'(channel_level) << row) : '0;
+  end
+
+  assign magnitude_complement = {1'b0, ~{5'd0, magnitude, 3'd0}};
+
+  // Compressor levels
+  assign row_sum_a   = product_row[0] ^ product_row[1] ^ product_row[2];
+  assign row_carry_a = ((product_row[0] & product_row[1]) | (product_row[0] & product_row[2]) | (product_row[1] & product_row[2])) << 1;
+  assign row_sum_b   = product_row[3] ^ product_row[4] ^ product_row[5];
+  assign row_carry_b = ((product_row[3] & product_row[4]) | (product_row[3] & product_row[5]) | (product_row[4] & product_row[5])) << 1;
+  assign row_sum_c   = product_row[6] ^ product_row[7] ^ magnitude_complement;
+  assign row_carry_c = ((product_row[6] & product_row[7]) | (product_row[6] & magnitude_complement) | (product_row[7] & magnitude_complement)) << 1;
+
+  assign row_sum_d   = row_sum_a ^ row_carry_a ^ row_sum_b;
+  assign row_carry_d = ((row_sum_a & row_carry_a) | (row_sum_a & row_sum_b) | (row_carry_a & row_sum_b)) << 1;
+  assign row_sum_e   = row_carry_b ^ row_sum_c ^ row_carry_c;
+  assign row_carry_e = ((row_carry_b & row_sum_c) | (row_carry_b & row_carry_c) | (row_sum_c & row_carry_c)) << 1;
+
+  assign row_sum_f   = row_sum_d ^ row_carry_d ^ row_sum_e;
+  assign row_carry_f = ((row_sum_d & row_carry_d) | (row_sum_d & row_sum_e) | (row_carry_d & row_sum_e)) << 1;
+
+  assign row_sum_g   = row_sum_f ^ row_carry_f ^ row_carry_e;
+  assign row_carry_g = ((row_sum_f & row_carry_f) | (row_sum_f & row_carry_e) | (row_carry_f & row_carry_e)) << 1;
+
+  // Carry tree into bit 24
+  // Bits 24 to 31 of the first level are padded with generate 0 and
+  // propagate 1, which pass the lower group through.
+  (* keep *) logic [5:0][31:0] compare_generate;
+  (* keep *) logic [5:0][31:0] compare_propagate;
+  logic                        level_covers;
+  logic                        sum_top;
+
+  always_comb begin
+    compare_generate  = '0;
+    compare_propagate = '0;
+    compare_generate[0]  = {8'h00, row_sum_g[23:0] & row_carry_g[23:0]};
+    compare_propagate[0] = {8'hff, row_sum_g[23:0] ^ row_carry_g[23:0]};
+
+    // The added one enters as the carry into bit 0
+    compare_generate[0][0] = row_sum_g[0] | row_carry_g[0];
+
+    for (int stage = 1; stage < 6; stage++) begin
+      for (int group = 0; group < (32 >> stage); group++) begin
+        compare_generate[stage][group]  = compare_generate[stage-1][2*group+1] | (compare_propagate[stage-1][2*group+1] & compare_generate[stage-1][2*group]);
+        compare_propagate[stage][group] = compare_propagate[stage-1][2*group+1] & compare_propagate[stage-1][2*group];
+      end
+    end
+  end
+
+  assign sum_top      = row_sum_g[24] ^ row_carry_g[24];
+  assign level_covers = sum_top ^ compare_generate[5][0];
+  assign blanked      = (magnitude_threshold != 8'd0) && (channel_seen == 6'd63) && !level_covers;
+
+  // Level update
+  // level + floor((mag - level) / 64) = floor((63 * level + mag) / 64). The
+  // sum 64 * level + ~level + mag + 1 is 63 * level + mag modulo 2^22, and
+  // takes a carry-save step and a Kogge-Stone adder.
+  logic [21:0] level_term_up;
+  logic [21:0] level_term_down;
+  logic [21:0] level_term_magnitude;
+  logic [21:0] level_sum;
+
+  (* keep *) logic [21:0]      level_row_sum;
+  (* keep *) logic [21:0]      level_row_carry;
+  (* keep *) logic [5:0][21:0] level_generate;
+  (* keep *) logic [5:0][21:0] level_propagate;
+
+  assign level_term_up        = {channel_level, 6'd0};
+  assign level_term_down      = ~{6'd0, channel_level};
+  assign level_term_magnitude = {6'd0, magnitude};
+  assign level_row_sum        = level_term_up ^ level_term_down ^ level_term_magnitude;
+  assign level_row_carry      = {((level_term_up[20:0] & level_term_down[20:0]) | (level_term_up[20:0] & level_term_magnitude[20:0]) | (level_term_down[20:0] & level_term_magnitude[20:0])), 1'b1};
+
+  // The added one rides in the free bit 0 of the carry row
+  always_comb begin
+    level_generate[0]  = level_row_sum & level_row_carry;
+    level_propagate[0] = level_row_sum ^ level_row_carry;
+    for (int stage = 1; stage < 6; stage++) begin
+      for (int bit_index = 0; bit_index < 22; bit_index++) begin
+        if (bit_index >= (1 << (stage - 1))) begin
+          level_generate[stage][bit_index]  = level_generate[stage-1][bit_index] | (level_propagate[stage-1][bit_index] & level_generate[stage-1][bit_index - (1 << (stage - 1))]);
+          level_propagate[stage][bit_index] = level_propagate[stage-1][bit_index] & level_propagate[stage-1][bit_index - (1 << (stage - 1))];
+        end else begin
+          level_generate[stage][bit_index]  = level_generate[stage-1][bit_index];
+          level_propagate[stage][bit_index] = level_propagate[stage-1][bit_index];
+        end
+      end
+    end
+  end
+
+  assign level_sum = level_propagate[0] ^ {level_generate[5][20:0], 1'b0};
 
   clock_gate u_noise_gate (
     .clk         (clk),
