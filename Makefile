@@ -46,6 +46,8 @@ synth: tech
 	    "$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }"
 	python3 scripts/check_no_512x32.py $(NETLIST)
 	python3 scripts/cell_counts.py $(NETLIST) --tech $(TECH_DIR)/tech.mk | tee $(SYNTH_DIR)/cells_by_unit.txt
+	python3 scripts/logic_depth.py $(NETLIST) --tech $(TECH_DIR)/tech.mk --count 20 \
+	    --max-levels $(MAX_LOGIC_LEVELS) --out $(SYNTH_DIR)/deepest_stages.txt
 
 synth: export RTL_FILES := $(RTL_FILES) $(EXTRA_RTL)
 synth: export DONT_USE := $(DONT_USE_SYNTH)

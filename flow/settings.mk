@@ -32,6 +32,11 @@ DONT_USE := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd
             sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlclkp_* \
             sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_*
 
+# A stage deeper than this many cells fails synthesis: at about 0.3 ns a level
+# at ss_100C_1v60, 30 levels leave the wires and clock skew of a placed path
+# inside the 10.8 ns that section 15 of the specification derives
+MAX_LOGIC_LEVELS := 30
+
 # Scan flops come from the scan swap and delay cells from hold repair, so
 # synthesis uses neither
 DONT_USE_SYNTH := $(DONT_USE) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
