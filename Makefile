@@ -261,6 +261,9 @@ signoff: gds final-picture
 	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
+	$(MAKE) --no-print-directory latencies || status=1; \
+	$(MAKE) --no-print-directory gating gating-tests || status=1; \
+	$(MAKE) --no-print-directory timing-summary || status=1; \
 	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
 	    --tech $(TECH_DIR)/tech.mk || status=1; \
