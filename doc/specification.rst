@@ -926,33 +926,36 @@ of a load to the last edge of the unload, as the integration notes state.
 first synthesis gave 37,032 cells at 16 units, and the decoder is about 930
 cells smaller at 8. The table gives the synthesized cells of each unit at 8
 units, before scan, with the combinational cells counted in the unit of the
-register they feed (``make synth``, ``build/flow/synth/cells_by_unit.txt``).
+register they feed (``make synth``, ``build/flow/synth/cells_by_unit.txt``), at
+the freeze and after the changes of section 17.
 
 .. table:: Cells by unit (ACS_UNITS = 8)
 
-   =====================  ======  ==========  ======
-   Unit                   Cells   Area (um2)  Plan
-   =====================  ======  ==========  ======
-   ``demapper``           10,592  104,070     4,500
-   ``rs_decoder``         6,715   57,958      6,500
-   ``fft_engine``         6,034   59,069      7,500
-   ``viterbi_decoder``    3,507   40,863      5,000
-   ``deinterleaver``      2,679   25,043      2,500
-   ``input_stage``        1,670   18,778      1,800
-   ``channel_estimator``  1,629   20,014      3,500
-   ``register_file``      1,480   25,348      2,400
-   ``ahb_bridge``         951     9,378       400
-   ``header_parser``      364     5,007       300
-   ``byte_output``        210     2,530       400
-   ``robo_combiner``      173     2,158       700
-   top level              59      392
-   ten SRAM macros        31      1,919,686
-   total                  36,094  2,290,373   35,000
-   =====================  ======  ==========  ======
+   =====================  ======  ==========  ======  ==========  ======
+   Unit                   Cells   Area (um2)  Cells   Area (um2)  Plan
+                          freeze  freeze      now     now
+   =====================  ======  ==========  ======  ==========  ======
+   ``demapper``           10,592  104,070     11,753  133,474     4,500
+   ``rs_decoder``         6,715   57,958      6,811   59,055      6,500
+   ``fft_engine``         6,034   59,069      6,472   64,088      7,500
+   ``viterbi_decoder``    3,507   40,863      3,607   41,410      5,000
+   ``deinterleaver``      2,679   25,043      2,710   25,517      2,500
+   ``input_stage``        1,670   18,778      1,895   20,861      1,800
+   ``channel_estimator``  1,629   20,014      1,608   20,048      3,500
+   ``register_file``      1,480   25,348      1,483   25,346      2,400
+   ``ahb_bridge``         951     9,378       945     9,606       400
+   ``header_parser``      364     5,007       365     4,941       300
+   ``byte_output``        210     2,530       209     2,589       400
+   ``robo_combiner``      173     2,158       174     2,146       700
+   top level              59      392         97      604
+   ten SRAM macros        31      1,919,686   31      1,919,686
+   total                  36,094  2,290,373   38,160  2,329,449   35,000
+   =====================  ======  ==========  ======  ==========  ======
 
-The demapper holds the frame sequencer and four pipelined multipliers, so it is
+The demapper holds the frame sequencer and pipelined multipliers, so it is
 larger than planned, while the FFT, the estimator and the decoder came out
-smaller. The total lies within 4% of the plan, so the planned size stands.
+smaller. The total lies within 9% of the plan, so the planned size stands. The
+pipeline stages added after the freeze (section 17) are most of the growth.
 
 17 RTL freeze
 =============
@@ -961,4 +964,25 @@ The RTL is frozen at the commit that declares it in the README. The outline
 that 45% starting utilization gives at 1.5:1 from the measured area is a die
 of 2783.0 um by 1862.1 um (5.18 mm2) with a core of 2762.8 um by 1838.7 um,
 long edge south. After freeze an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The outline stays fixed whatever the netlist's size.
+
+.. table:: RTL changes after the freeze
+
+   ===================  ==================================================  ==========================================
+   Unit                 Change                                              Reason
+   ===================  ==================================================  ==========================================
+   ``demapper``         products and wide adds spread over 15 carrier       the stage from ``sym_mod`` to ``proj_x0``
+                        stages, deepest stage from 39 to 27 cell levels     of about 45 levels missed setup by 1.28 ns
+                        (section 7.3)                                       after extraction (run 03)
+   ``fft_engine``       butterfly products as carry-save trees over three   stages of up to 33 levels in the depth
+                        stages, P from 6 to 7 (section 5)                   list of the synthesized netlist
+   ``input_stage``      magnitude candidates beside the compare, blanking   stages of 31 and 30 levels in the same
+                        compare and level update as carry-save trees        list, once the others were mended
+   most units           every register group of 8 or more flops on a        the gated share by unit of
+                        shared enable behind a clock gate (section 3.3)     ``scripts/clock_gating.py`` (86.7% of
+                                                                            the flops, none in ``byte_output``)
+   ===================  ==================================================  ==========================================
+
+The synthesized netlist now fills 45.7% of the fixed core. The floorplan
+check allows the starting utilization to depart from 45% by one point since
+the freeze, and synthesis fails on any stage deeper than 30 cell levels.
