@@ -983,6 +983,6 @@ review or a failing test. The outline stays fixed whatever the netlist's size.
                                                                             the flops, none in ``byte_output``)
    ===================  ==================================================  ==========================================
 
-The synthesized netlist now fills 45.7% of the fixed core. The floorplan
+The synthesized netlist now fills 45.9% of the fixed core. The floorplan
 check allows the starting utilization to depart from 45% by one point since
 the freeze, and synthesis fails on any stage deeper than 30 cell levels.
