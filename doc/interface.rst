@@ -120,12 +120,14 @@ The slave follows AHB-Lite with these limits: transfers are 32 bits
 
 The data phase of a mapped transfer lasts until its request has passed the
 two-flop synchronizer into the clk domain, the register file has answered, and
-the acknowledge has passed the synchronizer back. The number of wait states
-therefore depends on the phase of the two clocks and is not fixed, and ``make
-latencies`` reports the shortest and longest single read and write of the
-top-level testbench in ``hclk`` cycles. The slave answers one transfer at a
-time; a transfer in the address phase during the wait states of another is
-taken when ``hready`` rises.
+the acknowledge has passed the synchronizer back. Its length therefore depends
+on the phase of the two clocks. At 78 MHz and 50 MHz a single read or write that
+finds the slave idle lasts 8 or 9 ``hclk`` cycles from its address phase to its
+last data-phase cycle (6 or 7 wait states), and up to 10 when a synchronizer
+flop resolves late. Section 11.1 of the specification derives the range for
+other clock periods, and ``make latencies`` checks it. The slave answers one
+transfer at a time; a transfer in the address phase during the wait states of
+another is taken when ``hready`` rises.
 
 3.2 Registers that can meet an event
 ------------------------------------

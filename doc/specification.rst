@@ -262,8 +262,37 @@ outside any symbol are discarded and counted once for each run of them. A
 dropped symbol sets its channel's resync flag, and the next good symbol of that
 channel makes the sequencer close the channel's open block (section 8).
 
-``fe_ready`` is a register. It falls while the FFT cannot take a symbol, which
-is at most the 1,044 cycles of a transform (section 13).
+``fe_ready`` is a register. A sample reaches the FFT 4 cycles after it is
+accepted. ``fe_ready`` falls 2 cycles after the last sample of a symbol reaches
+the FFT while the FFT cannot take the next symbol, and rises 2 cycles after the
+transform's last write. A transform starts only when the previous symbol's
+readout has ended, because the transform owns every port of the FFT memory
+(section 5). For 256-point symbols offered without gaps ``fe_ready`` is
+therefore low for
+
+  1,033 + max(0, E - 256) cycles,
+
+where E is the time from the previous transform's last write to the end of that
+symbol's readout, and the next symbol's load ends 256 cycles after that write.
+The readout starts at most 4 cycles after the last write. It ends when carrier 127
+leaves the FFT, which is the cycle in which carrier 109 leaves the demapper's
+metric stage, because the estimator holds up to 4 carriers and the demapper's
+stages 1 to 14 another 14. The metric stage finishes carrier k in cycle
+21 + n_0 + ... + n_k after the readout starts, where n_j is the number of soft
+values of carrier j, or 1 for a carrier without any. A window of 128 carriers
+with three soft values each therefore gives E at most 4 + 21 + 3 x 110 = 355,
+and ``fe_ready`` is low for at most 1,132 cycles. The workload's 8PSK payload
+symbols of 72 carriers give E = 278 or 279 and low times of 1,055 and 1,056
+cycles, and the unit testbench ``fe_ready_bound_tb`` checks the bound of 1,132
+on that run.
+
+The architecture's bound of 1,044 cycles (P <= 12, C <= 8) covers the transform
+alone. The transform takes 1,033 of them, and the wait for the previous
+readout, up to 99 cycles, comes on top of it, so the low time can exceed the
+architecture's figure by up to 88 cycles. After a 512-point symbol
+the next load also waits for that symbol's own readout (section 5), so
+``fe_ready`` then stays low for the transform and the readout, about 2,670
+cycles. No bench measures this 512-point figure.
 
 4.2 Impulsive noise
 -------------------
@@ -520,7 +549,9 @@ once the FFT memory is full, ``fe_ready``. The longest such stall is a block of
 ACS units, 8,192 cycles) followed by four header blocks with 6 repetitions (54
 steps of 12 cycles, 648 cycles each), about 11,000 cycles with the traceback and
 RS tails. The demapper's pipeline (section 7.3) does not add to it, because
-the stall waits only on the decoder. Because a channel's next symbol comes
+the stall waits only on the decoder. The bound assumes that the byte stream is
+taken (``dec_ready`` high). While ``dec_ready`` is low the decoder waits on the
+byte output, and the stall grows by as long. Because a channel's next symbol comes
 16,640 cycles after its previous one at the real-time rate, these stalls do not
 occur in real-time traffic (section 13).
 
@@ -655,6 +686,21 @@ cycle and Forney's formula, and corrects the bytes as they are read out. A
 last byte arrives. The corrected count covers every corrected byte of the
 codeword, parity bytes included.
 
+A codeword of n bytes whose syndromes are not all zero is corrected
+
+  4t + U + A + ceil(n/2) + D + 17 cycles
+
+after its last byte arrives, until its first corrected byte is offered. The 2t
+Berlekamp-Massey iterations take 2 cycles each and one more for each nonzero
+discrepancy (U of them, 2v for v errors unless a discrepancy happens to be 0).
+Realigning the syndrome ring takes A = 1 cycle for t = 8 and 9 for t = 4. The
+Chien search takes ceil(n/2) cycles and one more for each pair of positions,
+searched together, that are both error positions (D of them). The 17 fixed
+cycles include 8 for Omega and one for the check of the locator's degree. A
+255-byte codeword with 8 errors and D = 0 thus takes 32 + 16 + 1 + 128 + 17 =
+194 cycles, and a 255-byte RS(255,247) codeword with 4 errors and D = 0 takes
+16 + 8 + 9 + 128 + 17 = 178 cycles.
+
 10.3 Byte stream
 ----------------
 
@@ -691,6 +737,37 @@ in reset, ends with a two-cycle ERROR response. Write data is taken in the
 first data-phase cycle. Unmapped addresses read 0, ignore writes and end OKAY.
 Writes to the read-only registers are ignored. ``hrdata`` is a register without
 reset, valid in the last cycle of a read.
+
+A single transfer that finds the bridge idle lasts 5 + ceil((d + 4 Tclk) / Thclk)
+``hclk`` cycles from its address phase to its last data-phase cycle, reads and
+writes alike. Here Tclk and Thclk are the clock periods and d (0 < d <= Tclk) is
+the time from the ``hclk`` edge that raises the request to the next ``clk``
+edge. The steps are listed below.
+
+.. table:: Steps of a single AHB transfer
+
+   ====  ======================================================  =========================
+   Step  Event                                                   Length
+   ====  ======================================================  =========================
+   1     address phase                                           1 ``hclk``
+   2     first data-phase cycle, the request rises at its end    1 ``hclk``
+   3     request through the two flops of its synchronizer       d + 1 ``clk``
+   4     access issued to the register file                      1 ``clk``
+   5     register file acknowledges, read data is held           1 ``clk``
+   6     acknowledge rises                                       1 ``clk``
+   7     acknowledge reaches the first flop of its synchronizer  to the next ``hclk`` edge
+   8     second flop of the synchronizer                         1 ``hclk``
+   9     ``hreadyout`` rises, ``hrdata`` is loaded               1 ``hclk``
+   10    last data-phase cycle                                   1 ``hclk``
+   ====  ======================================================  =========================
+
+Steps 3 to 7 end ceil((d + 4 Tclk) / Thclk) ``hclk`` cycles after step 2. At
+78 MHz and 50 MHz, d + 4 Tclk lies between 51.3 and 64.1 ns, so a transfer
+lasts 8 or 9 ``hclk`` cycles. A synchronizer flop that resolves late can add one
+cycle of its clock on each side, 10 ``hclk`` cycles at most, which simulation
+does not show. A transfer that follows another at once also waits until the
+previous acknowledge has fallen, because the bridge raises a request only while
+it sees the acknowledge low.
 
 The request and acknowledge cross through two-flop synchronizers. After
 ``hresetn`` the bridge raises no request for 4 ``hclk`` cycles, because an
@@ -773,8 +850,8 @@ about 1,300 cycles. The demapper adds 21 cycles to the readout of each symbol
 (section 7.3), so a symbol of 128 8PSK carriers, three soft values each, is
 demapped in about 410 cycles. Even with no overlap, load, transform and readout
 then take about 1,700 cycles, within the 4,160. ``fe_ready`` is low for the
-length of a transform, about 64
-samples at the line rate.
+transform and the rest of the previous readout, at most 1,132 cycles for
+256-point symbols (section 4.1), which is about 70 samples at the line rate.
 
 A block of 2,048 soft values needs 1,024 trellis steps, 8,192 cycles at 8 ACS
 units, and the longest payload block of a D8PSK FCC frame (216 soft values a
@@ -793,40 +870,70 @@ channels at 1.2 MS/s).
 
 Every latency and rate that this specification gives is measured by
 simulation. ``make latencies`` runs the benches of the table below, collects
-their figures in ``build/verif/latencies.txt`` and fails when one differs from
-the figure given here, which ``tests/cases/latency/expected.txt`` repeats for
-the check. A figure that is marked as not specified is recorded without a
-check. On the frozen RTL (commit 33e35ca) every specified figure is met, and a
-figure that differs is listed here as a miss.
+their figures in ``build/verif/latencies.txt`` and fails when one lies outside
+the figure or range given here, which ``tests/cases/latency/expected.txt``
+repeats for the check. The check must also reject two tables that each hold one
+wrong figure, an exact one and a range. The Measured column is that of the run
+of ``make latencies`` on commit 2e6945d, whose RTL is that of commit 68fded2.
+Every figure is met there, and no figure is listed as a miss.
 
 .. table:: Latencies and their bench runs
 
-   ======================================  ============================  ==========================  ===========================
-   Latency                                 Specified                     Bench run                   Figure
-   ======================================  ============================  ==========================  ===========================
-   256-point transform (section 13)        1,032 cycles, at most 1,100   unit ``fft_tb``             ``fft256_cycles``
-   512-point transform (section 13)        2,312 cycles                  unit ``fft_tb``             ``fft512_cycles``
-   Deinterleaver read address to ACS       5 cycles                      unit ``deint_path_tb`` at   ``deint_acs_cycles``
-   inputs (section 10.1)                                                 8, 16 and 32 ACS units
-   Trellis step (section 10.2)             max(64/``ACS_UNITS``, 2r)     unit ``viterbi_tb`` at 8,   ``step_cycles_acsA_repsR``
-                                           cycles                        16 and 32 ACS units
-   RS(255,239) codeword with 8 errors,     194 cycles                    unit ``rs_tb``              ``rs255_t8_cycles``
-   last byte to correction (section 10.2)
-   RS(255,247) codeword with 4 errors      not specified                 unit ``rs_tb``              ``rs255_t4_cycles``
-   G3 frame, last sample to last decoded   not specified                 top level ``workload``      ``g3_frame_cycles``
-   byte
-   Single AHB read and write, address      not specified                 top level ``reset_sweep``   ``ahb_read_min_hclk_cycles``
-   phase to last data-phase cycle                                                                    and the other three
-   Sample rate of four FCC-band channels   at least 4.8 MS/s             top level ``workload``      ``sample_rate_msps``
-   ======================================  ============================  ==========================  ===========================
+   ======================================  ========================  ==========================  ============================  ======================
+   Latency                                 Specified                 Bench run                   Figure                        Measured
+   ======================================  ========================  ==========================  ============================  ======================
+   256-point transform (section 13)        1,033 cycles, at most     unit ``fft_tb``             ``fft256_cycles``             1,033
+                                           1,100
+   512-point transform (section 13)        2,313 cycles              unit ``fft_tb``             ``fft512_cycles``             2,313
+   Deinterleaver read path (section 10.1)  5 cycles                  unit ``deint_path_tb`` at   ``deint_acs_cycles``          5 at 8, 16 and 32
+                                                                     8, 16 and 32 ACS units
+   Trellis step (section 10.2)             max(64/``ACS_UNITS``,     unit ``viterbi_tb`` at 8,   ``step_cycles_acsA_repsR``    8, 8 and 12 at 8
+                                           2r) cycles                16 and 32 ACS units                                       units, 4, 8 and 12 at
+                                                                                                                               16, 2, 8 and 12 at 32
+   RS(255,239), 8 errors (section 10.2)    194 cycles                unit ``rs_tb``              ``rs255_t8_cycles``           194
+   RS(255,247), 4 errors (section 10.2)    178 cycles                unit ``rs_tb``              ``rs255_t4_cycles``           178
+   G3 frame (section 13.1)                 8,988 to 9,052 cycles, a  top level ``workload``      ``g3_frame_cycles``           9,033
+                                           bound
+   AHB read or write (section 11.1)        8 to 9 ``hclk`` cycles    top level ``reset_sweep``   ``ahb_read_min_hclk_cycles``  8 to 9 for reads and
+                                                                                                 and the other three           for writes
+   Sample rate of four FCC-band channels   at least 4.8 MS/s         top level ``workload``      ``sample_rate_msps``          11.607 MS/s
+   ======================================  ========================  ==========================  ============================  ======================
 
-The latency of a whole frame is not specified as one figure. It is the sum of
-the last symbol's transform and readout, the decoding of the payload block at
-8B + 6 trellis steps (section 10.2), the RS decoder and the byte output, and is
-taken from the frame that ends first in the workload, which finds the decoder
-idle. The length of an AHB transfer depends on the phase between ``hclk`` and
-``clk`` (interface and integration, section 3.1), so the shortest and longest
-single transfer of the run are recorded.
+The latency of a G3 frame is taken from the frame that ends first in the
+workload (channel 0), which finds the decoder idle. Its payload of 100 bytes
+with RS(255,239) is a block of B = 116 bytes in 9 coherent 8PSK symbols of 72
+carriers, without repetition, at 8 ACS units, so T = 8 x 116 + 6 = 934. The
+parts of its latency are listed below. The previous symbol, the last payload
+symbol of channel 3, has the same 72 carriers, 110 of which leave the metric
+stage before its readout ends (section 4.1). Carrier 127 of the last symbol is
+unused, and its one cycle in the metric stage hands out the block-end marker.
+The final tracebacks start once every step is written, when the regular passes
+have decoded steps 0 to 879, and decode steps 880 to 919 and 920 to 927. The
+hand-overs between the units (the input stage, the start of the readout, the
+block from the demapper to the decoder, the read path and step pipeline, the
+traceback to the RS decoder, its decision and the byte output) add 45 cycles in
+the run but are not derived here. The check is therefore a bound, at least the
+8,988 cycles of the derived parts and at most 64 cycles more, and the 64 is an
+allowance rather than a derived figure.
+
+.. table:: Parts of the G3 frame latency
+
+   ===============================  ============  ==================================  ==========
+   Part                             Source        Derivation                          Cycles
+   ===============================  ============  ==================================  ==========
+   Wait for the previous readout    section 4.1   3 + 21 + 72 x 3 + 38 - 256          22
+   Transform                        section 13                                        1,033
+   Readout to the block-end marker  section 4.1   21 + 72 x 3 + 56                    293
+   Trellis steps                    section 10.2  934 x 8                             7,472
+   Final tracebacks                 section 10.2  54 + 14, one step a cycle           68
+   Byte output                      section 10.3  100 x 1, syndromes all zero         100
+   Derived parts                                  sum of the above                    8,988
+   Hand-overs between the units                   not derived, an allowance           at most 64
+   ===============================  ============  ==================================  ==========
+
+The length of an AHB transfer depends on the phase between ``hclk`` and ``clk``
+(section 11.1), so the shortest and longest single read and write of the run are
+recorded, and each must lie in the derived range.
 
 14 Floorplan
 ============
