@@ -63,8 +63,8 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
    R2-3  serious   A two-flop synchronizer on ``hresetn`` lost a     ``hresetn`` resets the ``hclk`` flops           ``unit:ahb_bridge_tb``,
                    NONSEQ transfer in the first cycle after the      directly; its release is timed as recovery      ``tb:reset_sweep``
                    reset.                                            and removal (section 3.2).
-   R3-1  minor     Re-pipelined demapper (15 carrier stages):        None in the demapper, whose depth does not     ``unit:fe_ready_bound_tb``,
-                   after an 8PSK symbol ``fe_ready`` stays low       move it (1,056 cycles with the earlier         ``tb:diff_switch``
+   R3-1  minor     Re-pipelined demapper (15 carrier stages):        None in the demapper, whose depth does not      ``unit:fe_ready_bound_tb``,
+                   after an 8PSK symbol ``fe_ready`` stays low       move it (1,056 cycles with the earlier          ``tb:diff_switch``
                    1,056 cycles, over the 1,044 that section 4.1     demapper too). Section 4.1 now bounds the
                    stated, because the next transform waits for      low time at 1,132 cycles, the transform plus
                    the readout. Phase, sector and reference          the rest of the previous readout. The marker
