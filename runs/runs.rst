@@ -22,6 +22,7 @@ timing views and are estimates.
    06   ``06_full_signoff``         full sign-off  +0.584    0         +0.089     0         16 (npc.2)  0.498 mm2 [2]_
    07   ``07_npc_padding``          full sign-off  +0.264    0         +0.102     0         0           0.494 mm2 [2]_
    08   ``08_estimates``            routed [3]_    +0.122    0         +0.052     0         0 (router)  2.522 mm2 [1]_
+   09   ``09_repipelined``          routed [3]_    +0.062    0         +0.064     0         0 (router)  2.571 mm2 [1]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -31,4 +32,6 @@ timing views and are estimates.
 Run 01 timed ideal clocks on placement estimates. Runs 02 to 05 ran only some
 sign-off checks between layouts, which each record lists. Runs 06 and 07 ran
 the whole sign-off, and run 07 gave SIGNOFF PASS. Run 08 fitted the wire
-estimates to the extraction and stopped at the routed layout.
+estimates to the extraction and stopped at the routed layout. Run 09 rebuilt
+the layout from the re-pipelined and fully gated RTL, which met every limit
+before the ECO stage.
