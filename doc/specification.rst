@@ -173,7 +173,7 @@ carries ``dec_ready`` from its pin, so that input path ends at the gate's
 setup check.
 
 The table below gives the flops behind a gate by unit in the synthesized
-netlist of commit 77f2b3c, as ``make gating`` measures them. A flop counts as
+netlist of the release RTL, as ``make gating`` measures them. A flop counts as
 gated when its clock pin is reached from a gate output through clock buffers
 and inverters only. The counts are taken before scan insertion, and the routed
 netlist of the same commit (after scan insertion and the clock tree) gives the
@@ -184,9 +184,9 @@ same counts.
    =====================  =====  =====  =====
    Unit                   Flops  Gated  Share
    =====================  =====  =====  =====
-   ``demapper``           1,702  1,570  92.2%
+   ``demapper``           2,759  2,715  98.4%
    ``viterbi_decoder``    1,152  1,054  91.5%
-   ``fft_engine``         1,035    978  94.5%
+   ``fft_engine``         1,073  1,032  96.2%
    ``rs_decoder``           933    841  90.1%
    ``register_file``        862    860  99.8%
    ``channel_estimator``    662    642  97.0%
@@ -197,7 +197,7 @@ same counts.
    ``byte_output``           63     50  79.4%
    ``robo_combiner``         54     52  96.3%
    ``reset_sync``             2      0   0.0%
-   total                  7,859  7,253  92.3%
+   total                  8,954  8,452  94.4%
    =====================  =====  =====  =====
 
 The ungated groups of 8 or more flops are listed below with their reason, as
@@ -219,18 +219,8 @@ find them in the RTL.
    ``deinterleaver``      ``queue_valid``, ``queue_chan``,               13     block queue, loads every cycle
                           ``queue_aborted``
    ``byte_output``        ``ev_block_*``, ``ev_bytes_corrected``         9      one-cycle event pulses, load every cycle
-   ``demapper``           ``queue_end``, ``queue_push_ptr``,             43     load on ``queue_push``, not gated in this
-                          ``queue_value``                                       RTL
-   ``demapper``           ``cmd_*``, ``cur_drop``, ``seq_action``        25     load on a sequencer decision, not gated in
-                                                                                this RTL
-   ``demapper``           ``sym_*`` symbol settings                      12     load on ``sym_ready``, not gated in this
-                                                                                RTL
-   ``demapper``           valid flags of the pipeline stages             10     load on ``ce_ready``, not gated in this
-                                                                                RTL
    ``demapper``           ``credit_count``, ``queue_count``              8      load every cycle
    ``fft_engine``         ``read0_*``, ``read1_*``                       18     load every cycle
-   ``fft_engine``         ``readout_bin``, ``readout_count``             17     load on a readout start or issue, not
-                                                                                gated in this RTL
    =====================  =============================================  =====  ==========================================
 
 4 Input stage

@@ -82,7 +82,7 @@ metrics, an RS write register and several demapper stages, each at about
    Stages above 30 levels                 84 register inputs    0
    Synthesized cells                      36,094                38,160
    Starting utilization, frozen core      45.0%                 45.9%
-   Flops behind a clock gate              86.7%                 92.5% (see below)
+   Flops behind a clock gate              86.7%                 94.4%
    Setup at global route, estimate        +0.265 ns             +0.111 ns
    Setup after extraction, before ECO     -0.513 ns             +0.062 ns
    Hold after extraction, before ECO      not recorded          +0.064 ns
