@@ -169,7 +169,8 @@ of the specification. In short, for integration:
 domain directly, and ``scan_en`` = 1 shifts the eight scan chains. Chains 0 to
 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops. ``scan_in`` and
 ``scan_out`` have 10 ns of input and output delay against their chain's clock
-in both modes, and shift runs at 20 MHz.
+in both modes, and shift runs at 20 MHz. ``rst_n`` stays high from one shift
+period before the first shift edge of a load to the last edge of the unload.
 
 6 Hand-off views
 ================
@@ -179,4 +180,6 @@ section 2 of the specification, Liberty timing models of each mode (``func``
 and ``shift``) at ss_100C_1v60 and ff_n40C_1v95, the final netlist, SPEF at
 maximum and minimum RC and the SDC of each mode. ``make views`` builds them from
 the checkout into ``build/views``. The models leave out the crossing bounds
-between ``clk`` and ``hclk``, which are internal paths.
+between ``clk`` and ``hclk``, which are internal paths. The LEF and the models
+are also committed in ``views/``. The integration notes describe the block as
+the chip sees it: outline and pins, power hook-up, clocks, resets and scan.
