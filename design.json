@@ -64,7 +64,7 @@
       "+test=oversize +seed=5",
       "+test=diff_switch +seed=6",
       "+test=bad_header +seed=7",
-      "+test=backpressure +case=g3_modes +seed=8 +full_stalls",
+      "+test=backpressure +case=g3_modes +seed=15 +full_stalls",
       "+test=reset_sweep +seed=9",
       "+test=reset_clk +case=bad_header +seed=10",
       "+test=reset_ahb +case=diff_switch +seed=11",
