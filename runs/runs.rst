@@ -23,6 +23,7 @@ timing views and are estimates.
    07   ``07_npc_padding``          full sign-off  +0.264    0         +0.102     0         0           0.494 mm2 [2]_
    08   ``08_estimates``            routed [3]_    +0.122    0         +0.052     0         0 (router)  2.522 mm2 [1]_
    09   ``09_repipelined``          routed [3]_    +0.062    0         +0.064     0         0 (router)  2.571 mm2 [1]_
+   10   ``10_clean_signoff``        full sign-off  +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -34,4 +35,4 @@ sign-off checks between layouts, which each record lists. Runs 06 and 07 ran
 the whole sign-off, and run 07 gave SIGNOFF PASS. Run 08 fitted the wire
 estimates to the extraction and stopped at the routed layout. Run 09 rebuilt
 the layout from the re-pipelined and fully gated RTL, which met every limit
-before the ECO stage.
+before the ECO stage. Run 10 signed that layout off from a clean checkout.
