@@ -11,44 +11,61 @@ corner.
 
 ![Layout](doc/layout.png)
 
-The full sign-off of the layout of commit 33e35ca (run 07 in `runs/`) gives
-**SIGNOFF PASS** in both modes, `func` and `shift`, at every corner, and the
-project's own checks pass. The RTL is frozen from that commit on, with a die of
-2783.0 x 1862.1 um (core 2762.8 x 1838.7 um) at 45% starting utilization;
-after freeze an RTL change needs a reason from a report, a review or a failing
-test.
+The full sign-off of a clean checkout of commit bbad2ad (run 10 in `runs/`)
+gives **SIGNOFF PASS** in both modes, `func` and `shift`, at every corner, and
+the project's own checks pass. The die is fixed at the RTL freeze outline of
+2783.0 x 1862.1 um. After the freeze the demapper, FFT and input stage were
+re-pipelined (deepest stage from 39 to 27 cell levels) and every register
+group of 8 or more flops on a shared enable was gated, each change with its
+reason in section 17 of the specification; the routed layout now meets every
+limit before the ECO stage (run 09).
 
-Known weaknesses, not misses: the demapper's path from `sym_mod` to the 8PSK
-projection is about 45 cell levels in one stage and closes only through the
-routed-database ECO (it needs another pipeline stage at the next RTL change);
-figures that pass through the SRAM macros rest on their typical-only timing
-views and are estimates; the DRC deck's density rules are not run, and the
-macros are black boxes to DRC and LVS.
+Release 1.0 has not been cut: its release run (`make signoff` with
+`SIGNOFF_OPTIONS=--release` from a clean checkout) has not been run yet.
+
+Open points and weaknesses: figures that pass through the SRAM macros rest on
+their typical-only timing views and are estimates; the DRC deck's density rules
+are not run, and the macros are black boxes to DRC and LVS; seven mutants
+survive (within the bars), two of which only the unit benches catch; a G3
+frame's latency is specified as a bound, not an exact figure; `fe_ready` can
+stay low up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
+architecture gives for the transform alone.
 
 ## Targets and results
 
-The figures come from the full sign-off of run 07 unless the last column names
+The figures come from the full sign-off of run 10 unless the last column names
 another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.264 ns | run 07 |
-| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 07 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.414 ns (ss), +0.102 ns (ff) | run 07 |
-| Scan shift at 20 MHz | met | setup +21.43 ns, hold +0.102 ns | run 07 |
-| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.14 ns of the mean arrival | run 07 |
-| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 07 (estimate: SRAMs at 8 mW each) |
-| Starting utilization | 45% | 45.0% (48.5% after routing) | `make check`, run 07 |
-| Deinterleaver read address to ACS inputs | 5 cycles | 5 (1, 4 and 6 repetitions) | `make unit` (`deint_path_tb`) |
-| 256-point FFT | <= 1,100 cycles, as specified | 1,032 | `make unit` (`fft_tb`) |
-| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 07 |
-| Size | about 35,000 cells | 36,074 logic cells (`ACS_UNITS` = 8) | run 07 |
-| No 512x32 instance | none | none in the netlists and DEFs | `scripts/check_no_512x32.py` |
+| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.080 ns | run 10 |
+| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 10 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.331 ns (ss), +0.064 ns (ff) | run 10 |
+| Scan shift at 20 MHz | met | setup +20.73 ns, hold +0.064 ns | run 10 |
+| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.17 ns of the mean arrival | run 10 |
+| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 10 (estimate: SRAMs at 8 mW each) |
+| Starting utilization | 45% | 45.0% at the freeze, 45.9% of the fixed core now | `make check` |
+| Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
+| 256-point FFT | <= 1,100 cycles, as specified | 1,033 (512-point 2,313) | `make latencies` (`fft_tb`) |
+| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 10 |
+| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 10 |
+| Clock gating | throughout | 94.4% of the flops behind a gate | `make gating` |
+| No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
-| Scan | 8 chains, clk chains within 5% | 1110 to 1111 flops on clk, 87 on hclk; all continuous | `make scan` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 07 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | run 07 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 85% | run 07 |
+| Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 10 |
+| Coverage | 90% lines and branches | 99.2% lines, 95.9% branches | run 10 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | run 10 |
+
+## Hand-off views
+
+`make views` builds from the routed layout into `build/views`: the GDS, the
+abstract LEF, Liberty models of `func` and `shift` at ss_100C_1v60 and
+ff_n40C_1v95 (each written in a session of one corner), the final netlist,
+SPEF at maximum and minimum RC, and the SDC of each mode. The LEF and the
+models are committed in `views/`, which sign-off holds to the rebuild;
+`make views-commit` renews them. `doc/integration.rst` describes the block as
+the chip sees it.
 
 ## Documents
 
@@ -56,6 +73,7 @@ another source.
   block formats.
 - `doc/interface.rst`: what is seen at the ports and registers, and the outcome where requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests and runs that cover them.
+- `doc/integration.rst`: the integration notes (views, outline and pins, power, clocks, resets, scan).
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Build and test
