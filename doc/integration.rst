@@ -2,8 +2,8 @@
 plcrx_lane: integration notes
 ===================================
 
-.. The figures below come from the routed layout of run 07 unless a table
-   says otherwise. They are renewed from the release run.
+.. The figures below come from the routed layout of run 10 unless a table
+   says otherwise; the release run rebuilds the same layout.
 
 1 Block
 =======
@@ -30,8 +30,8 @@ them equal to a rebuild.
    =================================  =========================================  ==========================================
    View                               File                                       Rests on
    =================================  =========================================  ==========================================
-   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 07
-   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 07
+   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 10
+   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 10
    Timing models                      ``views/plcrx_lane_MODE_CORNER.lib``,      the layout, its extraction, the SDC of
                                       MODE ``func`` or ``shift``, CORNER         the mode without driving cells; SRAMs
                                       ``ss_100C_1v60`` or ``ff_n40C_1v95``       at their typical view (estimates)
@@ -43,10 +43,11 @@ them equal to a rebuild.
 
 Each model was written in a session with its one corner loaded. Its arcs keep
 the 5% on-chip variation of the block's SDC (10% on the SRAMs), so a derate that
-the chip applies to the model counts twice. This was checked on the setup arc of
-``scan_in[5]``, which equals the derated path of the timer (-1.4406 ns, falling
-input, ss). The SRAM macros have a typical view only, so every figure that
-passes through an SRAM, such as the minimum period of ``clk``, is an estimate.
+the chip applies to the model counts twice. This was checked on run 07's
+model, whose setup arc of ``scan_in[5]`` equalled the derated path of the timer
+(-1.4406 ns, falling input, ss). The SRAM macros have a typical view only, so
+every figure that passes through an SRAM, such as the minimum period of
+``clk``, is an estimate.
 No port arc passes through an SRAM. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, and so can be tighter than the block. The
 crossing bounds between ``clk`` and ``hclk`` are internal and are not in the
@@ -59,7 +60,7 @@ Every signal pin is a rectangle 0.3 um wide and 2.0 um deep from the south
 edge, on met2 and met4 in turn. The groups run from west to east in the order
 of section 2 of the specification, and bit 0 of every bus is its westmost pin.
 The pin positions of each group are listed below, as pin centres from the west
-edge (run 07 LEF).
+edge (run 10 LEF).
 
 .. table:: Pin groups on the south edge
 
@@ -93,12 +94,12 @@ is not taken from a view. The drops of the chip and the block add, so the
 chip's own grid must keep its drop at the strap ends within the share of the
 3% limit that the block leaves.
 
-.. table:: Static IR drop (run 07, estimate)
+.. table:: Static IR drop (run 10, estimate)
 
    ====  ===============  ========================  ===========================
    Rail  Block's drop     Worst point               Left to the chip
    ====  ===============  ========================  ===========================
-   VPWR  8.39 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
+   VPWR  8.40 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
    VGND  8.53 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
    ====  ===============  ========================  ===========================
 
@@ -120,25 +121,25 @@ sign-off, and the least and greatest tree path of the timing models at the
 transition that a clkbuf_8 gives at the clock pin. The figures are the same in
 both modes.
 
-.. table:: Clock arrival at the registers (run 07)
+.. table:: Clock arrival at the registers (run 10)
 
    ========  ============  ===============  =============  ================  ========
    Clock     Corner        Mean (sign-off)  Least (model)  Greatest (model)  Spread
    ========  ============  ===============  =============  ================  ========
-   ``clk``   ss_100C_1v60  3.660 ns         3.198 ns       3.729 ns          0.532 ns
-   ``clk``   ff_n40C_1v95  1.359 ns         1.194 ns       1.359 ns          0.165 ns
-   ``hclk``  ss_100C_1v60  1.812 ns         1.573 ns       1.657 ns          0.084 ns
-   ``hclk``  ff_n40C_1v95  0.672 ns         0.567 ns       0.629 ns          0.062 ns
+   ``clk``   ss_100C_1v60  5.362 ns         4.833 ns       5.277 ns          0.444 ns
+   ``clk``   ff_n40C_1v95  1.992 ns         1.781 ns       1.942 ns          0.161 ns
+   ``hclk``  ss_100C_1v60  1.849 ns         1.485 ns       1.618 ns          0.133 ns
+   ``hclk``  ff_n40C_1v95  0.695 ns         0.549 ns       0.601 ns          0.052 ns
    ========  ============  ===============  =============  ================  ========
 
 The model's tree paths count from the clock pin. The means of sign-off count
 from the clock source, so they also hold the delay that the clkbuf_8 driver
-adds for the load of the pin (0.13 ns for ``clk`` at ss in sign-off's path
-report), which puts the mean of ``hclk`` at ss above the model's greatest
-path. The spread of ``clk`` at ss equals the clock skew of sign-off (0.532
-ns). The registers at the ports lie within 0.142 ns (``clk``) and 0.025 ns
-(``hclk``) of the mean at ss. A clkbuf_8 drives the ``clk`` pin (59 fF in the
-ss model) with a transition of 0.18 ns at ss.
+adds for the load of the pin (0.17 ns for ``clk`` at ss in sign-off's path
+report), which puts the means above the model's greatest paths. Sign-off's
+clock skew of ``clk`` at ss, taken on derated arrivals, is 0.532 ns. The
+registers at the ports lie within 0.166 ns (``clk``) and 0.047 ns (``hclk``)
+of the mean at ss. A clkbuf_8 drives the ``clk`` pin (75 fF in the ss model)
+with a transition of 0.22 ns at ss.
 
 7 Port timing
 =============
@@ -150,24 +151,29 @@ less the least tree path, must fit the period less the port's delay and the
 setup uncertainty. Hold must fit the 0 ns minimum delays at both corners. The
 least margins that the check found are listed below.
 
-.. table:: Least margins of the timing models (run 07, make views)
+.. table:: Least margins of the timing models (run 10, make views)
 
    =====  ============  ===================================  ========================
    Mode   Corner        Least budget margin (setup, output)  Least hold margin
    =====  ============  ===================================  ========================
-   func   ss_100C_1v60  0.191 ns, ``scan_in[5]`` setup       0.452 ns, ``hresetn``
-   func   ff_n40C_1v95  not judged                           0.124 ns, ``haddr[2]``
-   shift  ss_100C_1v60  35.158 ns, ``hresetn`` setup         0.452 ns, ``hresetn``
-   shift  ff_n40C_1v95  not judged                           0.124 ns, ``haddr[2]``
+   func   ss_100C_1v60  0.182 ns, ``scan_in[6]`` setup       0.209 ns, ``hresetn``
+   func   ff_n40C_1v95  not judged                           0.079 ns, ``hwdata[31]``
+   shift  ss_100C_1v60  35.859 ns, ``hresetn`` setup         0.209 ns, ``hresetn``
+   shift  ff_n40C_1v95  not judged                           0.079 ns, ``hwdata[31]``
    =====  ============  ===================================  ========================
 
-The check takes the tree-path bounds in place of the mean arrival, so its
-margins are never larger than the block's. For ``scan_in[5]`` sign-off gives a
-slack of 0.276 ns against the check's 0.191 ns. The minimum period of ``clk``
-in the ``func`` model at ss is 12.764 ns, 0.056 ns under the period. The
-session that writes the model, with the views' own extraction and the SDC
-without driving cells, finds 0.056 ns of setup slack where sign-off finds
-0.264 ns, and the figure rests on the typical SRAM view.
+The check takes the model's tree-path bounds for the chip's clock. Sign-off
+instead launches each input's delay from the late, derated arrival of the SDC's
+reference register (5.630 ns for ``clk`` at ss, 0.35 ns after the model's
+greatest tree path), so for ``scan_in[6]`` it finds a slack of 0.080 ns where
+the check finds 0.182 ns. The check is therefore not tighter than sign-off at
+every port: a chip that clocks the register driving ``scan_in[6]`` later
+than the model's greatest tree path takes the difference from the 0.182 ns. The
+minimum period of ``clk`` in the ``func`` model at ss is 12.685 ns, 0.135 ns
+under the period; the session that writes the model, with the views' own
+extraction and the SDC without driving cells, finds 0.135 ns of setup slack
+where sign-off finds 0.080 ns on a port path, and the figure rests on the
+typical SRAM view.
 
 The ports without arcs in the models are ``scan_en`` and ``test_mode``, which
 each mode holds constant, and ``haddr[1:0]`` and ``htrans[0]``, which the bridge
@@ -211,22 +217,22 @@ synchronizer, which ``test_mode`` = 1 bypasses. Its path is bounded to one
 The block has full scan on eight chains, each clocked by one clock. Shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) runs both clocks at 20 MHz (50 ns).
 ``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
-clock of their chain in both modes. The chains of the run 07 netlist, traced by
+clock of their chain in both modes. The chains of the run 10 netlist, traced by
 ``scripts/scan_chains.py`` and shifted through by ``make scan``, are listed
 below.
 
-.. table:: Scan chains (run 07)
+.. table:: Scan chains (run 10)
 
    =====  ===========================================  ========  ======
    Chain  Ports                                        Clock     Flops
    =====  ===========================================  ========  ======
-   0      ``scan_in[0]``, ``scan_out[0]``              ``clk``   1110
-   1      ``scan_in[1]``, ``scan_out[1]``              ``clk``   1110
-   2      ``scan_in[2]``, ``scan_out[2]``              ``clk``   1110
-   3      ``scan_in[3]``, ``scan_out[3]``              ``clk``   1111
-   4      ``scan_in[4]``, ``scan_out[4]``              ``clk``   1110
-   5      ``scan_in[5]``, ``scan_out[5]``              ``clk``   1110
-   6      ``scan_in[6]``, ``scan_out[6]``              ``clk``   1111
+   0      ``scan_in[0]``, ``scan_out[0]``              ``clk``   1266
+   1      ``scan_in[1]``, ``scan_out[1]``              ``clk``   1267
+   2      ``scan_in[2]``, ``scan_out[2]``              ``clk``   1267
+   3      ``scan_in[3]``, ``scan_out[3]``              ``clk``   1266
+   4      ``scan_in[4]``, ``scan_out[4]``              ``clk``   1267
+   5      ``scan_in[5]``, ``scan_out[5]``              ``clk``   1267
+   6      ``scan_in[6]``, ``scan_out[6]``              ``clk``   1267
    7      ``scan_in[7]``, ``scan_out[7]``              ``hclk``  87
    =====  ===========================================  ========  ======
 
@@ -236,7 +242,7 @@ shift period before the first shift edge of a load to the last edge of the
 unload, because its release is not timed against the shift clocks.
 
 No chain inverts, and the SRAMs are not on a chain. The longest chain holds
-1,111 flops, so a full load takes 1,111 shift cycles (55.6 us at 20 MHz).
+1,267 flops, so a full load takes 1,267 shift cycles (63.4 us at 20 MHz).
 
 10 SRAM views at run time
 =========================
