@@ -982,7 +982,7 @@ macros' typical-only timing are estimates.
 The constraints hold ten timing exceptions, listed below with their reasons.
 Case analysis covers no path, so its column gives the register pins that the
 held port reaches. The other six are sourced in both modes, and each covers the
-endpoints of the paths that match it, counted on the run 07 layout by
+endpoints of the paths that match it, counted on the run 11 layout by
 ``make timing-exceptions`` in each mode's own session.
 
 .. table:: Timing exceptions by mode
@@ -990,13 +990,13 @@ endpoints of the paths that match it, counted on the run 07 layout by
    ==============================================  =====  ==================================================  ===========  ===========
    Exception                                       Modes  Reason                                              func         shift
    ==============================================  =====  ==================================================  ===========  ===========
-   ``set_case_analysis 0`` on ``scan_en``          func   functional mode holds the scan enable low           7,960 pins
-   ``set_case_analysis 0`` on ``test_mode``        func   functional mode keeps the reset synchronizer        1,674 pins
-   ``set_case_analysis 1`` on ``scan_en``          shift  shift mode selects the scan data input of a flop                 7,960 pins
-   ``set_case_analysis 1`` on ``test_mode``        shift  shift mode bypasses the reset synchronizer                       1,674 pins
-   ``set_max_delay`` one period from ``rst_n``     both   asserted asynchronously, released through the       3            1,676
+   ``set_case_analysis 0`` on ``scan_en``          func   functional mode holds the scan enable low           9,086 pins
+   ``set_case_analysis 0`` on ``test_mode``        func   functional mode keeps the reset synchronizer        1,682 pins
+   ``set_case_analysis 1`` on ``scan_en``          shift  shift mode selects the scan data input of a flop                 9,086 pins
+   ``set_case_analysis 1`` on ``test_mode``        shift  shift mode bypasses the reset synchronizer                       1,682 pins
+   ``set_max_delay`` one period from ``rst_n``     both   asserted asynchronously, released through the       3            1,684
                                                           reset synchronizer
-   ``set_false_path -hold`` from ``rst_n``         both   a late release delays the synchronizer by a cycle;  3            1,676
+   ``set_false_path -hold`` from ``rst_n``         both   a late release delays the synchronizer by a cycle;  3            1,684
                                                           in shift mode ``rst_n`` stays high from a shift
                                                           period before a load to the end of the unload
    ``set_max_delay`` one ``clk`` period,           both   held words settle before the synchronized           44           44
@@ -1007,11 +1007,11 @@ endpoints of the paths that match it, counted on the run 07 layout by
    ``set_false_path -hold``, ``clk`` to ``hclk``   both   the clocks are asynchronous                         34           34
    ==============================================  =====  ==================================================  ===========  ===========
 
-The path exceptions cover 162 endpoints in func and 3,508 in shift, 3,670 in
-all, which equals the count of the sign-off report of run 07. Counted once in
-each mode, they are 81 and 1,753 endpoints, since a set_max_delay and its
+The path exceptions cover 162 endpoints in func and 3,524 in shift, 3,686 in
+all, which equals the count of the sign-off report of run 11. Counted once in
+each mode, they are 81 and 1,761 endpoints, since a set_max_delay and its
 hold-only false path cover the same ones. In shift mode ``test_mode`` bypasses
-the reset synchronizer, so ``rst_n`` reaches the reset pins of 1,676 flops
+the reset synchronizer, so ``rst_n`` reaches the reset pins of 1,684 flops
 directly and their removal checks are not timed in that mode. The tester
 therefore holds ``rst_n`` high from one shift period before the first shift edge
 of a load to the last edge of the unload, as the integration notes state.
