@@ -61,7 +61,7 @@
       "+test=g3_modes +seed=2",
       "+test=prime_mixed +seed=3",
       "+test=malformed +seed=4",
-      "+test=oversize +seed=5",
+      "+test=oversize +seed=5 +then=margins",
       "+test=diff_switch +seed=6",
       "+test=bad_header +seed=7",
       "+test=backpressure +case=g3_modes +seed=15 +full_stalls",
