@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import subprocess
 import sys
 
 for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -415,4 +416,15 @@ def test_case_is_current(name, tmp_path):
     for file_name in ("config.hex", "samples.hex", "expected.hex", "counters.hex"):
         with open(os.path.join(tmp_path, name, file_name)) as fresh, \
                 open(os.path.join(gen_cases.CASES_DIR, name, file_name)) as stored:
+            assert fresh.read() == stored.read(), file_name
+
+
+def test_margins_case_is_current(tmp_path):
+    # The margins case has its own generator beside its folder
+    folder = os.path.join(gen_cases.CASES_DIR, "margins")
+    script = os.path.join(folder, "make_case.py")
+    result = subprocess.run([sys.executable, script, str(tmp_path)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    for file_name in ("config.hex", "samples.hex", "expected.hex", "counters.hex"):
+        with open(os.path.join(tmp_path, file_name)) as fresh, open(os.path.join(folder, file_name)) as stored:
             assert fresh.read() == stored.read(), file_name
