@@ -51,9 +51,11 @@ what it leaves free, which no testbench may depend on.
    Transform, readout, stall   it rises again without any action of the front end  whether the one sample offered in the cycle after
                                while ``dec_ready`` is high; with ``dec_ready``     the lane became full is taken, which the lane's
                                held low it may stay low indefinitely               own buffer then absorbs
-   Real-time traffic           four FCC-band channels at their line rate are       the cycles of each wait
+   Real-time traffic           four FCC-band channels at their line rate are       the cycles of each wait, within the bound below
                                taken without loss, at the sustained rate of
                                section 13 of the specification
+   256-point symbols without   ``fe_ready`` is low for at most 1,132 cycles at a   the length of each wait up to that bound
+   gaps, ``dec_ready`` high    time (section 4.1 of the specification)
    Symbol that is dropped      the outcome of section 4.1 of the specification     whether a sample of a symbol that the input stage
                                                                                    drops waits in the same cases as a sample of a
                                                                                    good symbol; the last sample of such a symbol may

@@ -274,7 +274,7 @@ with three soft values each therefore gives E at most 4 + 21 + 3 x 110 = 355,
 and ``fe_ready`` is low for at most 1,132 cycles. The workload's 8PSK payload
 symbols of 72 carriers give E = 278 or 279 and low times of 1,055 and 1,056
 cycles, and the unit testbench ``fe_ready_bound_tb`` checks the bound of 1,132
-on that run.
+on that run, as the top-level testbench does on its ``workload`` run.
 
 The architecture's bound of 1,044 cycles (P <= 12, C <= 8) covers the transform
 alone. The transform takes 1,033 of them, and the wait for the previous
