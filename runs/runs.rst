@@ -25,6 +25,7 @@ timing views and are estimates.
    09   ``09_repipelined``          routed [3]_    +0.062    0         +0.064     0         0 (router)  2.571 mm2 [1]_
    10   ``10_clean_signoff``        full sign-off  +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    11   ``11_release_bars``         release bars   +0.080    0         +0.064     0         0           0.602 mm2 [2]_
+   12   ``12_release``              release 1.0    +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -37,4 +38,6 @@ the whole sign-off, and run 07 gave SIGNOFF PASS. Run 08 fitted the wire
 estimates to the extraction and stopped at the routed layout. Run 09 rebuilt
 the layout from the re-pipelined and fully gated RTL, which met every limit
 before the ECO stage. Run 10 signed that layout off from a clean checkout. Run 11 rebuilt it from a
-clean checkout and passed the release bars with the same figures.
+clean checkout and passed the release bars with the same figures. Run 12
+is the release run of 1.0 (commit de8f75d), with the bench's margins case; its
+layout and figures equal those of run 10.

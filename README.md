@@ -11,61 +11,89 @@ corner.
 
 ![Layout](doc/layout.png)
 
-The full sign-off of a clean checkout of commit bbad2ad (run 10 in `runs/`)
-gives **SIGNOFF PASS** in both modes, `func` and `shift`, at every corner, and
-the project's own checks pass. The die is fixed at the RTL freeze outline of
-2783.0 x 1862.1 um. After the freeze the demapper, FFT and input stage were
-re-pipelined (deepest stage from 39 to 27 cell levels) and every register
-group of 8 or more flops on a shared enable was gated, each change with its
-reason in section 17 of the specification; the routed layout now meets every
-limit before the ECO stage (run 09).
+**Release 1.0 is commit de8f75d.** Its release run (run 12 in `runs/`:
+`make signoff SIGNOFF_OPTIONS="--release -j 14"` on a clean checkout of that
+commit with an empty build folder) gives **SIGNOFF PASS** with the sign-off
+command's release bars, in both modes, `func` and `shift`, at every corner,
+with its figures equal to those recorded in `runs/signoff.csv`, and every
+project check passes. The picture above is of that layout. The die is fixed at
+the RTL freeze outline of 2783.0 x 1862.1 um. After the freeze the demapper,
+FFT and input stage were re-pipelined (deepest stage from 39 to 27 cell
+levels) and every register group of 8 or more flops on a shared enable was
+gated, each change with its reason in section 17 of the specification.
 
-Release 1.0 has not been cut: its release run (`make signoff` with
-`SIGNOFF_OPTIONS=--release` from a clean checkout) has not been run yet.
+Closed: the RTL and its review findings (`doc/design_review.rst`), timing
+closure at 78 MHz (setup +0.080 ns, hold +0.064 ns; the ECO stage changes
+nothing), the hand-off views and their checks, the integration notes, and the
+latency table of section 13.1 of the specification, whose every figure equals
+the specified one or, for the G3 frame, lies within its derived bound (`make
+latencies`).
 
 Open points and weaknesses: figures that pass through the SRAM macros rest on
 their typical-only timing views and are estimates; the DRC deck's density rules
-are not run, and the macros are black boxes to DRC and LVS; seven mutants
-survive (within the bars), two of which only the unit benches catch; a G3
-frame's latency is specified as a bound, not an exact figure; `fe_ready` can
-stay low up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
-architecture gives for the transform alone.
+are not run, and the macros are black boxes to DRC and LVS; three mutants
+survive in sign-off (within the bars): an `fe_ready` timing that the interface
+leaves free (28), and two that are argued, not proved, to be unable to change an
+output (91, 108; the unit bench of the RS decoder catches 108); a G3 frame's
+latency is specified as a bound, not an exact figure; `fe_ready` can stay low
+up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
+architecture gives for the transform alone; the bench's twelve runs took 43 s
+together under the release run's load (32 s alone), over the 40 s that the
+sign-off command asks for (a note, not a failure); the RTL proof left 503 of
+27,461 compare points to random simulation.
 
 ## Targets and results
 
-The figures come from the full sign-off of run 10 unless the last column names
+The figures come from the release run (run 12) unless the last column names
 another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.080 ns | run 10 |
-| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 10 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.331 ns (ss), +0.064 ns (ff) | run 10 |
-| Scan shift at 20 MHz | met | setup +20.73 ns, hold +0.064 ns | run 10 |
-| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.17 ns of the mean arrival | run 10 |
-| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 10 (estimate: SRAMs at 8 mW each) |
+| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.080 ns | run 12 |
+| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 12 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.331 ns (ss), +0.064 ns (ff) | run 12 |
+| Scan shift at 20 MHz | met | setup +20.73 ns, hold +0.064 ns | run 12 |
+| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.17 ns of the mean arrival | run 12 |
+| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 12 (estimate: SRAMs at 8 mW each) |
+| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 12 |
 | Starting utilization | 45% | 45.0% at the freeze, 45.9% of the fixed core now | `make check` |
 | Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
 | 256-point FFT | <= 1,100 cycles, as specified | 1,033 (512-point 2,313) | `make latencies` (`fft_tb`) |
-| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 10 |
-| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 10 |
+| AHB read and write | as section 11.1 of the specification derives | 8 to 9 `hclk` cycles | `make latencies` (`reset_sweep`) |
+| G3 frame, last sample to last byte | 8,988 to 9,052 cycles (section 13.1) | 9,033 | `make latencies` (`workload`) |
+| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 12 |
+| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 12 |
 | Clock gating | throughout | 94.4% of the flops behind a gate | `make gating` |
 | No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
 | Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 10 |
-| Coverage | 90% lines and branches | 99.2% lines, 95.9% branches | run 10 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | run 10 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 12 |
+| Coverage | 90% lines and branches | 99.2% lines, 96.1% branches | run 12 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | run 12 |
 
 ## Hand-off views
 
-`make views` builds from the routed layout into `build/views`: the GDS, the
-abstract LEF, Liberty models of `func` and `shift` at ss_100C_1v60 and
-ff_n40C_1v95 (each written in a session of one corner), the final netlist,
-SPEF at maximum and minimum RC, and the SDC of each mode. The LEF and the
-models are committed in `views/`, which sign-off holds to the rebuild;
-`make views-commit` renews them. `doc/integration.rst` describes the block as
-the chip sees it.
+`make views` builds every hand-off view from the routed layout into
+`build/views`, and checks them (`scripts/check_views.py`, with 17 faulty
+copies that it must reject):
+
+| View | File | Committed |
+|---|---|---|
+| Routed GDS | `plcrx_lane.gds` | no |
+| Abstract LEF, pins in the agreed order | `plcrx_lane.lef` | `views/` |
+| Liberty, mode `func`, ss_100C_1v60 and ff_n40C_1v95 | `plcrx_lane_func_ss_100C_1v60.lib`, `plcrx_lane_func_ff_n40C_1v95.lib` | `views/` |
+| Liberty, mode `shift`, ss_100C_1v60 and ff_n40C_1v95 | `plcrx_lane_shift_ss_100C_1v60.lib`, `plcrx_lane_shift_ff_n40C_1v95.lib` | `views/` |
+| Final netlist | `plcrx_lane.v` | no |
+| SPEF at maximum and minimum RC | `plcrx_lane_ss_100C_1v60.spef`, `plcrx_lane_ff_n40C_1v95.spef` | no |
+| SDC of each mode | `plcrx_lane_func.sdc`, `plcrx_lane_shift.sdc` | no |
+
+Each model is written in a session with its one corner loaded, from the SDC
+without driving cells. The committed views are generated files (their headers
+and `views/README.rst` name the generator); sign-off holds them equal to a
+rebuild, and `make views-commit` renews them after a layout change.
+`doc/integration.rst` describes the block as the chip sees it: views, outline
+and pins, power hook-up, clocks, resets, scan and the run-time edits to the
+SRAM views.
 
 ## Documents
 
@@ -90,7 +118,9 @@ tests of the project's own checks, and finally
 `signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`.
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
-sign-off and the project's own scripts. `make views` builds the hand-off views.
+sign-off and the project's own scripts; with
+`SIGNOFF_OPTIONS=--release` on a clean checkout it is the release run, and with
+`SIGNOFF_OPTIONS=--record` it renews `runs/signoff.csv`. `make views` builds the hand-off views.
 Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the machine's `signoff` command (the project's sign-off),
