@@ -3,10 +3,14 @@ plcrx_lane: integration notes
 ===================================
 
 .. The figures below come from the routed layout of run 10 unless a table
-   says otherwise; the release run rebuilds the same layout.
+   says otherwise. The release run of 1.0 (run 12) rebuilt that layout and
+   its views byte for byte.
 
 1 Block
 =======
+
+This note describes release 1.0 of ``plcrx_lane``, whose layout and views
+equal those of run 10 (the release run 12 rebuilt them byte for byte).
 
 ``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
 um wide and 1862.095 um high, with its long edge south. All 166 signal pins sit
