@@ -286,5 +286,6 @@ include tb/scan.mk
 include flow/views.mk
 include flow/timing.mk
 include flow/gating.mk
+include flow/power.mk
 
 .DEFAULT_GOAL := all
