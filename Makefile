@@ -244,6 +244,22 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Release 1.0, the start of the frozen comparison
+# ----------------------------------------------------------------------------
+# Release 1.1 replaces 1.0 in the chip without a change to its floorplan, so
+# sign-off holds the ports, pins, pin order and outline of the new layout to
+# 1.0's routed layout, rebuilt here from its commit by its own flow.
+RELEASE_1_0     := de8f75d3a3c6c15937dfccf553ed253b42b4f05c
+RELEASE_1_0_DIR := build/release-1.0
+
+.PHONY: release-1.0
+release-1.0:
+	@mkdir -p $(RELEASE_1_0_DIR)
+	@test -f $(RELEASE_1_0_DIR)/src/Makefile || \
+	    git archive --prefix=src/ $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_1_0_DIR)/src antenna THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Slack and limits alone, between layouts
@@ -253,7 +269,7 @@ quick: gds
 # The hand-off views, which sign-off compares with the committed ones, then
 # the whole sign-off in both modes at every corner and the project's own
 # checks. Every part runs, and the target fails if any of them failed.
-signoff: gds final-picture
+signoff: gds final-picture release-1.0
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \

@@ -11,6 +11,16 @@ def = "build/flow/final.def"
 gds = "build/flow/plcrx_lane.gds"
 
 # ----------------------------------------------------------------------------
+# Drop-in replacement
+# ----------------------------------------------------------------------------
+# Release 1.1 takes the place of 1.0 in the chip, so its ports, pin shapes,
+# pin order and outline are those of 1.0's routed layout, which make rebuilds
+# from its commit (make release-1.0)
+[frozen]
+start = "build/release-1.0/src/build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
