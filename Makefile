@@ -15,6 +15,7 @@ STAMP     := python3 scripts/stamp.py
 export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
 export DIE_AREA CORE_AREA PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+export CLOCK_GATE_MAX_REGISTERS CLOCK_GATE_MAX_SPAN
 export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN
 export FLOW_DIR := $(BUILD)
 export QT_QPA_PLATFORM := offscreen
@@ -102,11 +103,11 @@ drivers: export DONT_USE := $(DONT_USE)
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-CTS_INPUTS := $(BUILD)/drivers.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/drivers.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 
 cts: drivers
 	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
-	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
+	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(CLOCK_GATE_MAX_REGISTERS) $(CLOCK_GATE_MAX_SPAN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/cts.odb -- "$(call layout_stage,cts)"
 
 cts: export DONT_USE := $(DONT_USE)

@@ -16,19 +16,24 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use $::env(DONT_USE)
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+source flow/clock_gates.tcl
+
+# ============================================================================
 # Clock trees
 # ============================================================================
-# clk reaches the flops, the clock gates and both clock pins of every macro,
-# hclk the bridge and chain 7. Skew is bounded, or the tree builder would
-# spend it on data paths and move the port registers off the mean arrival.
-# The trunk across the die is buffered at a bounded distance, or its first
-# branches see a slew near the limit after extraction. Leaves aim at a slew
-# well below the clock pin limit at the typical corner, since extraction adds
-# about a third to the estimate.
+# clk reaches the gates, the free flops and both clock pins of every macro,
+# hclk the bridge and chain 7. A stage of the tree costs about 0.25 ns at
+# ss_100C_1v60 whatever it drives, so the tree is built of inverters, which
+# take half that, and of large buffers only. Leaves aim at 0.18 ns, which
+# extraction takes to about 0.12 ns at the typical corner where sign-off
+# allows 0.15 ns. Skew is bounded, or the tree builder would spend it on data
+# paths and move the port registers off the mean arrival.
 set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)

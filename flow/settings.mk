@@ -78,7 +78,10 @@ SRAM_DRIVER        := sky130_fd_sc_hd__buf_8
 CTS_MAX_SKEW        := 0.2
 CTS_BUFFER_DISTANCE := 1000
 # Leaf slew at the slow corner, in ns
-CTS_MAX_SLEW        := 0.12
+CTS_MAX_SLEW        := 0.18
+# A clock gate serves at most this many registers within this span, in um
+CLOCK_GATE_MAX_REGISTERS := 400
+CLOCK_GATE_MAX_SPAN      := 500
 HOLD_MARGIN         := 0.05
 # Percent of the slew and load limits kept for what extraction adds to the
 # placement and global route estimates

@@ -1,0 +1,90 @@
+# ============================================================================
+# clock_gates.tcl : one clock gate for each local register group
+# ============================================================================
+
+# Placement pulls a clock gate towards the clk pin and its enable logic, far
+# from registers that may span 1.6 mm, and the tree behind it then costs
+# 2.4 ns and as much again in balancing delay on the free branches. Each
+# gate's registers are split in halves across their longer side until a group
+# is small enough, and every group gets its own copy of the gate at its centre.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set gate_sinks   $::env(CLOCK_GATE_MAX_REGISTERS)
+set gate_span    [expr {round($::env(CLOCK_GATE_MAX_SPAN) * $dbu)}]
+
+proc register_groups {sinks} {
+    global gate_sinks gate_span
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] <= $gate_sinks && max($width, $height) <= $gate_span} {
+        return [list $sinks]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [register_groups [lrange $sorted $half end]]]
+}
+
+# ============================================================================
+# Gates and their register groups
+# ============================================================================
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+if {[llength $gates] == 0} {
+    error "clock gates: no clock gate in the netlist"
+}
+
+set copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] == 0} {
+        error "clock gates: [$gate getName] drives no register"
+    }
+
+    # The first group keeps the gate, the others get copies
+    set index 0
+    foreach group [register_groups $sinks] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set net  [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$cell findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $cell setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $gates] gates, $copies copies for register groups"
+
+global_connect
+detailed_placement
