@@ -5,6 +5,11 @@
 include = "signoff/plcrx_lane.limits.toml"
 design = "design.json"
 
+# The rtl check's proof of this design takes about 130 s against a time-out
+# of about 120 s. Cut off, it leaves 503 compare points to random runs, and
+# 231 when it finishes.
+patience = 2
+
 [files]
 synth = "build/flow/synth/plcrx_lane.v"
 def = "build/flow/final.def"
