@@ -16,7 +16,7 @@ export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
 export DIE_AREA CORE_AREA PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export CLOCK_GATE_MAX_REGISTERS CLOCK_GATE_MAX_SPAN
-export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN
+export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN CLOCK_SKEW_TARGET CLOCK_BALANCE_WINDOW
 export FLOW_DIR := $(BUILD)
 export QT_QPA_PLATFORM := offscreen
 
@@ -134,13 +134,13 @@ groute droute: export DONT_USE := $(DONT_USE)
 # ----------------------------------------------------------------------------
 # Each round extracts the layout at both RC corners and repairs it only where
 # that shows a miss. Rounds stop at the first that changes nothing.
-ECO_INPUTS := $(BUILD)/routed.odb flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/corners.tcl \
+ECO_INPUTS := $(BUILD)/routed.odb flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl flow/corners.tcl \
               flow/checks.tcl $(SDC_FILES)
 ECO_DIR    := $(BUILD)/eco
 
 eco: droute
 	@$(STAMP) $(BUILD)/eco.stamp --inputs $(ECO_INPUTS) \
-	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
+	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_BALANCE_WINDOW) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v -- \
 	    "rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
 	     for ext in odb def v; do cp $(BUILD)/routed.\$$ext $(ECO_DIR)/round0.\$$ext; done && \

@@ -5,6 +5,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/repair.tcl
+source flow/clock_balance.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -38,10 +39,15 @@ report_checks -path_delay min -group_path_count 10 > $reports/eco_${round}_hold.
 # ============================================================================
 # Repair round
 # ============================================================================
-# The round runs only when the extracted design misses. Cells that are added,
-# resized or moved lose the wires of all their nets, which the incremental
-# global route and the detailed router then lay again.
-if {[misses before] == 0} {
+# The round runs only when the extracted design misses, or when its clk
+# arrivals spread wider than the target. Cells that are added, resized or
+# moved lose the wires of all their nets, which the incremental global route
+# and the detailed router then lay again.
+lassign [clock_spread [clock_leaves]] earliest mean latest
+set skew [expr {$latest - $earliest}]
+puts [format "eco: before clk arrivals %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $earliest $latest $mean $skew]
+set skewed [expr {$skew > $::env(CLOCK_SKEW_TARGET)}]
+if {[misses before] == 0 && !$skewed} {
     puts "eco: the routed design meets its limits, so it is kept as it is"
     set changed 0
 } else {
@@ -53,6 +59,9 @@ if {[misses before] == 0} {
 
     remove_fillers
     global_route -start_incremental
+    if {$skewed} {
+        balance_clock [clock_leaves] $::env(CLOCK_BALANCE_WINDOW)
+    }
     repair_limits
     repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
     set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
