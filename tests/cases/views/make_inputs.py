@@ -106,6 +106,14 @@ def shift_values(text, spans, tables, offset):
     return text
 
 
+def period_margin(text, clock, period):
+    """What a clock's minimum_period arcs leave of its period."""
+    values = []
+    for first, last in timing_spans(text, clock, {"minimum_period"}):
+        values += [float(value) for value in re.findall(r'values\("([^"]+)"\)', text[first:last])]
+    return period - max(values)
+
+
 def set_library(text, name, voltage, temperature):
     text = re.sub(r"^library \(\S+\)", f"library ({name})", text, count=1, flags=re.M)
     text = re.sub(r"nom_voltage : [^;]*;", f"nom_voltage : {voltage:.2f};", text, count=1)
@@ -156,6 +164,7 @@ def main():
     found = margins(args.views / slow_name, args.tech, top)
     setup_margin = found["scan_in[5]"]
     output_margin = found["dec_data[0]"]
+    clock_margin = period_margin(slow, "clk", check_views.CLOCKS["func"]["clk"][0])
 
     # Each case: the file that it changes, its new content (None leaves it
     # out) and the failure that the check must report
@@ -180,7 +189,7 @@ def main():
         "reset_removal": (slow_name, cut(slow, timing_spans(slow, "hresetn", {"hold_rising"})),
                           "input hresetn has no hold arc to hclk"),
         "slow_clock": (slow_name, shift_values(slow, timing_spans(slow, "clk", {"minimum_period"}),
-                                               ["rise_constraint", "fall_constraint"], 0.5),
+                                               ["rise_constraint", "fall_constraint"], clock_margin + OVERRUN_NS),
                        "clk needs a period of"),
         "setup_budget": (slow_name, shift_values(slow, timing_spans(slow, "scan_in[5]", {"setup_rising"}),
                                                  ["rise_constraint", "fall_constraint"], setup_margin + OVERRUN_NS),
