@@ -134,7 +134,7 @@ groute droute: export DONT_USE := $(DONT_USE)
 # ----------------------------------------------------------------------------
 # Each round extracts the layout at both RC corners and repairs it only where
 # that shows a miss. Rounds stop at the first that changes nothing.
-ECO_INPUTS := $(BUILD)/routed.odb flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl flow/corners.tcl \
+ECO_INPUTS := $(BUILD)/routed.odb flow/extract_def.tcl flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl flow/corners.tcl \
               flow/checks.tcl $(SDC_FILES)
 ECO_DIR    := $(BUILD)/eco
 
@@ -146,7 +146,8 @@ eco: droute
 	     for ext in odb def v; do cp $(BUILD)/routed.\$$ext $(ECO_DIR)/round0.\$$ext; done && \
 	     round=0; while [ \$$round -lt $(ECO_ROUNDS) ]; do \
 	         next=\$$((round + 1)); \
-	         EXTRACT_ODB=$(ECO_DIR)/round\$$round.odb $(call layout_stage,extract) && \
+	         EXTRACT_DEF=$(ECO_DIR)/round\$$round.def openroad -no_init -exit -threads $(THREADS) flow/extract_def.tcl \
+	             > $(ECO_DIR)/extract\$$round.log 2>&1 || { tail -20 $(ECO_DIR)/extract\$$round.log; exit 1; }; \
 	         ECO_IN=$(ECO_DIR)/round\$$round ECO_OUT=$(ECO_DIR)/round\$$next $(call layout_stage,eco) && \
 	         cp $(BUILD)/eco.log $(ECO_DIR)/round\$$next.log || exit 1; \
 	         round=\$$next; \

@@ -4,7 +4,7 @@
 
 # The tree builder balances the branches behind the clock gates against the
 # free ones only coarsely, and routing widens what it leaves (0.23 ns placed,
-# 0.36 ns extracted). On the extracted layout, a leaf net whose flops arrive
+# 0.45 ns extracted). On the extracted layout, a leaf net whose flops arrive
 # well before the mean gets one large buffer after its driver, which delays
 # it by about one stage.
 
