@@ -2,15 +2,18 @@
 plcrx_lane: integration notes
 ===================================
 
-.. The figures below come from the routed layout of run 10 unless a table
-   says otherwise. The release run of 1.0 (run 12) rebuilt that layout and
-   its views byte for byte.
+.. The figures below come from the routed layout of run 14 (release 1.1)
+   unless a table says otherwise.
 
 1 Block
 =======
 
-This note describes release 1.0 of ``plcrx_lane``, whose layout and views
-equal those of run 10 (the release run 12 rebuilt them byte for byte).
+This note describes release 1.1 of ``plcrx_lane``, whose layout and views are
+those of run 14. Release 1.1 replaces release 1.0 without a change to the
+outline, pins, power hook-up, scan chains or function. What the chip sees
+change is the clock timing: the ``clk`` insertion delay fell from about 5.4 ns
+to about 3.4 ns at ss (section 6), so the chip's clock tree must be balanced
+anew on the figures below, and the timing models of ``views/`` are new.
 
 ``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
 um wide and 1862.095 um high, with its long edge south. All 166 signal pins sit
@@ -34,8 +37,8 @@ them equal to a rebuild.
    =================================  =========================================  ==========================================
    View                               File                                       Rests on
    =================================  =========================================  ==========================================
-   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 10
-   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 10
+   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 14
+   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 14
    Timing models                      ``views/plcrx_lane_MODE_CORNER.lib``,      the layout, its extraction, the SDC of
                                       MODE ``func`` or ``shift``, CORNER         the mode without driving cells; SRAMs
                                       ``ss_100C_1v60`` or ``ff_n40C_1v95``       at their typical view (estimates)
@@ -64,7 +67,7 @@ Every signal pin is a rectangle 0.3 um wide and 2.0 um deep from the south
 edge, on met2 and met4 in turn. The groups run from west to east in the order
 of section 2 of the specification, and bit 0 of every bus is its westmost pin.
 The pin positions of each group are listed below, as pin centres from the west
-edge (run 10 LEF).
+edge (run 14 LEF, equal to that of release 1.0).
 
 .. table:: Pin groups on the south edge
 
@@ -98,13 +101,13 @@ is not taken from a view. The drops of the chip and the block add, so the
 chip's own grid must keep its drop at the strap ends within the share of the
 3% limit that the block leaves.
 
-.. table:: Static IR drop (run 10, estimate)
+.. table:: Static IR drop (run 14, estimate)
 
    ====  ===============  ========================  ===========================
    Rail  Block's drop     Worst point               Left to the chip
    ====  ===============  ========================  ===========================
-   VPWR  8.40 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
-   VGND  8.53 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
+   VPWR  8.39 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
+   VGND  8.56 mV (0.48%)  ``u_deint_mem0``          2.52% of 1.8 V (45.4 mV)
    ====  ===============  ========================  ===========================
 
 5 Routing over the block
@@ -125,25 +128,26 @@ sign-off, and the least and greatest tree path of the timing models at the
 transition that a clkbuf_8 gives at the clock pin. The figures are the same in
 both modes.
 
-.. table:: Clock arrival at the registers (run 10)
+.. table:: Clock arrival at the registers (run 14)
 
    ========  ============  ===============  =============  ================  ========
    Clock     Corner        Mean (sign-off)  Least (model)  Greatest (model)  Spread
    ========  ============  ===============  =============  ================  ========
-   ``clk``   ss_100C_1v60  5.362 ns         4.833 ns       5.277 ns          0.444 ns
-   ``clk``   ff_n40C_1v95  1.992 ns         1.781 ns       1.942 ns          0.161 ns
-   ``hclk``  ss_100C_1v60  1.849 ns         1.485 ns       1.618 ns          0.133 ns
-   ``hclk``  ff_n40C_1v95  0.695 ns         0.549 ns       0.601 ns          0.052 ns
+   ``clk``   ss_100C_1v60  3.416 ns         2.905 ns       3.367 ns          0.462 ns
+   ``clk``   ff_n40C_1v95  1.294 ns         1.097 ns       1.290 ns          0.194 ns
+   ``hclk``  ss_100C_1v60  1.525 ns         1.309 ns       1.416 ns          0.106 ns
+   ``hclk``  ff_n40C_1v95  0.571 ns         0.474 ns       0.533 ns          0.059 ns
    ========  ============  ===============  =============  ================  ========
 
 The model's tree paths count from the clock pin. The means of sign-off count
 from the clock source, so they also hold the delay that the clkbuf_8 driver
-adds for the load of the pin (0.17 ns for ``clk`` at ss in sign-off's path
-report), which puts the means above the model's greatest paths. Sign-off's
-clock skew of ``clk`` at ss, taken on derated arrivals, is 0.532 ns. The
-registers at the ports lie within 0.166 ns (``clk``) and 0.047 ns (``hclk``)
-of the mean at ss. A clkbuf_8 drives the ``clk`` pin (75 fF in the ss model)
-with a transition of 0.22 ns at ss.
+adds for the load of the pin, which puts the means above the model's greatest
+paths. Sign-off's clock skew of ``clk``, taken on derated arrivals, is
+0.300 ns (release 1.0: 0.532 ns). The registers at the ports lie within
+0.105 ns of the mean. The ``clk`` pin now drives one clkbuf_16 (22.6 fF in
+the ss model, 75 fF in release 1.0), which a clkbuf_8 drives with a
+transition of 0.09 ns at ss. In release 1.0 the same table read 5.362 ns
+(``clk``, ss), 1.992 ns (``clk``, ff), 1.849 ns and 0.695 ns (``hclk``).
 
 7 Port timing
 =============
@@ -155,29 +159,25 @@ less the least tree path, must fit the period less the port's delay and the
 setup uncertainty. Hold must fit the 0 ns minimum delays at both corners. The
 least margins that the check found are listed below.
 
-.. table:: Least margins of the timing models (run 10, make views)
+.. table:: Least margins of the timing models (run 14, make views)
 
    =====  ============  ===================================  ========================
    Mode   Corner        Least budget margin (setup, output)  Least hold margin
    =====  ============  ===================================  ========================
-   func   ss_100C_1v60  0.182 ns, ``scan_in[6]`` setup       0.209 ns, ``hresetn``
-   func   ff_n40C_1v95  not judged                           0.079 ns, ``hwdata[31]``
-   shift  ss_100C_1v60  35.859 ns, ``hresetn`` setup         0.209 ns, ``hresetn``
-   shift  ff_n40C_1v95  not judged                           0.079 ns, ``hwdata[31]``
+   func   ss_100C_1v60  0.381 ns, ``scan_out[0]`` output     0.380 ns, ``haddr[9]``
+   func   ff_n40C_1v95  not judged                           0.078 ns, ``haddr[9]``
+   shift  ss_100C_1v60  34.567 ns, ``hresetn`` setup         0.380 ns, ``haddr[9]``
+   shift  ff_n40C_1v95  not judged                           0.078 ns, ``haddr[9]``
    =====  ============  ===================================  ========================
 
 The check takes the model's tree-path bounds for the chip's clock. Sign-off
 instead launches each input's delay from the late, derated arrival of the SDC's
-reference register (5.630 ns for ``clk`` at ss, 0.35 ns after the model's
-greatest tree path), so for ``scan_in[6]`` it finds a slack of 0.080 ns where
-the check finds 0.182 ns. The check is therefore not tighter than sign-off at
-every port: a chip that clocks the register driving ``scan_in[6]`` later
-than the model's greatest tree path takes the difference from the 0.182 ns. The
-minimum period of ``clk`` in the ``func`` model at ss is 12.685 ns, 0.135 ns
-under the period; the session that writes the model, with the views' own
-extraction and the SDC without driving cells, finds 0.135 ns of setup slack
-where sign-off finds 0.080 ns on a port path, and the figure rests on the
-typical SRAM view.
+reference register, which lies after the model's greatest tree path, so at a
+scan input it finds less slack than the check (+0.428 ns on ``scan_in[1]`` in
+the timing summary of run 14). A chip that clocks the register driving a port
+later than the model's greatest tree path takes the difference from the
+margin above. The minimum period of ``clk`` in the ``func`` model at ss is
+12.167 ns, 0.653 ns under the period, and rests on the typical SRAM view.
 
 The ports without arcs in the models are ``scan_en`` and ``test_mode``, which
 each mode holds constant, and ``haddr[1:0]`` and ``htrans[0]``, which the bridge
@@ -221,11 +221,11 @@ synchronizer, which ``test_mode`` = 1 bypasses. Its path is bounded to one
 The block has full scan on eight chains, each clocked by one clock. Shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) runs both clocks at 20 MHz (50 ns).
 ``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
-clock of their chain in both modes. The chains of the run 10 netlist, traced by
+clock of their chain in both modes. The chains of the run 14 netlist, equal to those of release 1.0, traced by
 ``scripts/scan_chains.py`` and shifted through by ``make scan``, are listed
 below.
 
-.. table:: Scan chains (run 10)
+.. table:: Scan chains (run 14)
 
    =====  ===========================================  ========  ======
    Chain  Ports                                        Clock     Flops

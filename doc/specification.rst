@@ -161,7 +161,8 @@ The cell's latch takes the enable while the clock is low, so an enable from
 logic on the same clock reaches the gated clock without a glitch. Registers on
 ``hclk`` have their gates on ``hclk``. The test enable of every gate is
 ``scan_en``, so every gated flop is clocked during scan shift. Synthesis infers
-no gates of its own.
+no gates of its own. The layout gives each local group of a gate's registers
+a copy of the gate (section 3.4), which shares its enable and test enable.
 
 Every group of 8 or more flops on one enable is gated, and a group whose enable
 equals that of an existing gate shares that gate. Registers that load in every
@@ -222,6 +223,99 @@ find them in the RTL.
    ``demapper``           ``credit_count``, ``queue_count``              8      load every cycle
    ``fft_engine``         ``read0_*``, ``read1_*``                       18     load every cycle
    =====================  =============================================  =====  ==========================================
+
+3.4 Clock tree
+--------------
+
+The ``clk`` pin stands at x = 1,053 um on the south edge. Its tree reaches the
+8,867 flops of the ``clk`` domain, the 20 clock pins of the ten macros and the
+clock gates. Behind the gates stand 8,377 of the flops, and 490 run free
+(section 3.3). ``hclk`` reaches the 87 flops of the bridge and of scan chain 7
+from its own pin.
+
+The tree of release 1.0 was built with the tree builder's defaults. In its
+layout three causes of its 16 levels and 263 mm of wire were found:
+
+- Placement put each gate between the ``clk`` pin and its enable logic, often
+  far from its registers. The demapper's pipeline gate drives 2,228 flops spread
+  over 1.6 mm by 0.7 mm, and the gates of the estimator's entries stood 1 mm
+  from theirs. The tree behind such a gate was 2.4 ns deep.
+- The tree builder delays the free-running flops and the macro pins to the
+  deepest gated branch. The part of the tree that switches on every edge held
+  284 cells and drew 5.5 mW, largely in delay.
+- A buffer stage takes about 0.22 ns at ss_100C_1v60 however lightly it is
+  loaded, and the builder branches by two to four. With a leaf slew of 0.12 ns,
+  8,887 sinks took 16 levels.
+
+The macros' clock pins (6.9 fF each) were no cause, since they arrive within
+the range of the flops.
+
+The tree of release 1.1 is built in four steps, whose settings are listed
+below.
+
+1. After placement each gate's registers are split in halves across the longer
+   side of their box until a group holds at most 400 registers within 500 um.
+   Each further group gets a copy of the gate at its centre
+   (``flow/clock_gates.tcl``). The 132 gates of the RTL become 232, and the
+   deepest branch behind a gate falls to 1.25 ns.
+2. The tree builder builds the tree from the pin. The root is a clkbuf_16, and
+   the other levels are inverters, whose stage takes about half that of a
+   buffer, and large buffers. The 20 nets of the upper levels get the
+   builder's non-default rule of double spacing, which lowers their coupling.
+3. Leaves aim at a slew of 0.18 ns at ss_100C_1v60, which extraction takes to
+   0.12 ns at the typical corner, within the 0.15 ns that sign-off allows.
+4. Each ECO round extracts the routed layout as sign-off does and delays
+   every leaf net whose flops arrive 0.08 ns or more before the mean by one
+   clkbuf_16, while the arrivals spread wider than 0.28 ns
+   (``flow/clock_balance.tcl``). The layout tool's own extraction puts the
+   arrivals 0.09 to 0.26 ns earlier than sign-off's, so it is not used here.
+
+.. table:: Clock tree settings by level
+
+   ============  ===========================================  ==========================================
+   Level         Cells                                        Target
+   ============  ===========================================  ==========================================
+   Root          clkbuf_16 at the ``clk`` pin                 drives the upper levels
+   Upper levels  clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     1,000 um between cells, double spacing
+   Gates         sdlclkp_2 and its copies                     400 registers within 500 um at most
+   Leaves        clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     0.18 ns slew at ss, 64 pins at most
+   Balance       clkbuf_16 on an early leaf net               spread of 0.28 ns at ss, window 0.08 ns
+   ============  ===========================================  ==========================================
+
+The figures of both trees are compared below, from the tree builder's log, the
+power breakdown and the project's timing summary of the routed layout on
+sign-off's parasitics (late arrival at the flop clock pins with derates).
+Release 1.0 is run 12, and release 1.1 is run 14.
+
+.. table:: Clock tree of release 1.0 and release 1.1
+
+   ===========================================  ===============  ===============
+   Figure                                       Release 1.0      Release 1.1
+   ===========================================  ===============  ===============
+   ``clk`` clock cells (builder, balance)       1,814            1,347
+   ``clk`` clock gates                          132              232
+   ``clk`` levels of the tree                   16               11
+   ``clk`` wire, builder's estimate             263 mm           240 mm
+   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810
+   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns
+   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns
+   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns
+   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns
+   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns
+   Hold buffers                                 1,572            683
+   Clock power on the workload                  8.50 mW          8.31 mW
+   ===========================================  ===============  ===============
+
+Hold buffers follow the skew, so they fell with it. The targets of this
+release, a mean insertion of at most 3.5 ns and a skew of at most 0.30 ns at
+ss, are missed, at 3.587 ns and 0.315 ns. Before the balance the flops
+arrive at 3.360 to 3.810 ns, mean 3.542 ns. The late tail comes from small gate
+copies whose registers spread over up to 500 um, behind which the tree builder
+puts two levels, and the balance can only delay the early leaves. Smaller or
+larger groups (200 to 800 registers, 200 to 700 um), a leaf slew of 0.20 ns
+and a buffer distance of 600 um all gave later trees, from 3.70 to 4.97 ns on
+the mean. Upsizing the drivers of late leaves made the tail later. The
+balance adds 180 clkbuf_16 and about 0.5 mW of clock power.
 
 4 Input stage
 =============

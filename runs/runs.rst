@@ -26,6 +26,8 @@ timing views and are estimates.
    10   ``10_clean_signoff``        full sign-off  +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    11   ``11_release_bars``         release bars   +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    12   ``12_release``              release 1.0    +0.080    0         +0.064     0         0           0.602 mm2 [2]_
+   13   ``13_clock_tree``           full sign-off  +0.363    0         +0.060     0         0           0.611 mm2 [2]_
+   14   ``14_balance_extraction``   full sign-off  +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -40,4 +42,6 @@ the layout from the re-pipelined and fully gated RTL, which met every limit
 before the ECO stage. Run 10 signed that layout off from a clean checkout. Run 11 rebuilt it from a
 clean checkout and passed the release bars with the same figures. Run 12
 is the release run of 1.0 (commit de8f75d), with the bench's margins case; its
-layout and figures equal those of run 10.
+layout and figures equal those of run 10. Run 13 rebuilt the clock tree of
+release 1.1 on 1.0's placement and failed only the logic power goal. Run 14
+balanced the tree on sign-off's extraction and renewed ``runs/signoff.csv``.

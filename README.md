@@ -11,65 +11,99 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.0 is commit de8f75d.** Its release run (run 12 in `runs/`:
-`make signoff SIGNOFF_OPTIONS="--release -j 14"` on a clean checkout of that
-commit with an empty build folder) gives **SIGNOFF PASS** with the sign-off
-command's release bars, in both modes, `func` and `shift`, at every corner,
-with its figures equal to those recorded in `runs/signoff.csv`, and every
-project check passes. The picture above is of that layout. The die is fixed at
-the RTL freeze outline of 2783.0 x 1862.1 um. After the freeze the demapper,
-FFT and input stage were re-pipelined (deepest stage from 39 to 27 cell
-levels) and every register group of 8 or more flops on a shared enable was
-gated, each change with its reason in section 17 of the specification.
+**Release 1.1 is the head of main with tag `v1.1`.** It replaces release 1.0 (commit de8f75d,
+tag `v1.0`) in the chip without a change to the floorplan or the tests: the
+outline, ports, pin shapes and pin order are those of 1.0's routed layout,
+which sign-off rebuilds from 1.0's commit and compares (`make release-1.0`, the
+`frozen` check), and the RTL, testbench and test stimulus are those of 1.0.
+**Release 1.1 is not signed off.** Its last full sign-off (run 14,
+`make signoff SIGNOFF_OPTIONS="--record -j 14"`) gives SIGNOFF OPEN, with three
+targets of this release missed and listed in `tb/pending`:
+
+- logic power on the workload (the specification's goal `logic_power_mw`):
+  19.93 mW against at most 16.0 mW (1.0: 19.75 mW). The free-running part of
+  the `clk` tree and the 490 free-running flops draw most of what is left, and
+  only gating those registers in the RTL removes it (`runs/13_clock_tree.rst`);
+- mean `clk` insertion at ss on sign-off's parasitics: 3.59 ns against at most
+  3.5 ns (1.0: 5.63 ns);
+- `clk` skew over the flops at ss: 0.32 ns against at most 0.30 ns (1.0: 0.56 ns).
+
+Every other check of the sign-off command and every project check passes.
+The picture above is of the 1.1 layout.
+
+What changed from 1.0 to 1.1, all in the layout flow:
+
+- every local group of a clock gate's registers (at most 400 within 500 um) has
+  its own copy of the gate at its centre, 232 gates from the RTL's 132;
+- the `clk` tree is built of inverters and large buffers with a 0.18 ns leaf
+  slew, 1,347 cells and 11 levels against 1,814 and 16;
+- the ECO rounds extract the layout as sign-off does and delay the early `clk`
+  leaves (180 buffers);
+- sign-off's tool time-outs are doubled, so that the RTL proof finishes
+  (228 compare points left to random runs, 503 in 1.0);
+- `make power-breakdown` splits sign-off's power by class and unit.
+
+The changes are described in section 3.4 of the specification and in runs 13
+and 14; the hand-off views and the integration notes are renewed from the 1.1
+layout. Setup slack rose from +0.080 to +0.403 ns and hold buffers fell
+from 1,572 to 683.
+
+Release 1.0 stays commit de8f75d, whose release run (run 12) gave SIGNOFF PASS
+with the release bars. The die is fixed at the RTL freeze outline of
+2783.0 x 1862.1 um in both releases.
 
 Closed: the RTL and its review findings (`doc/design_review.rst`), timing
-closure at 78 MHz (setup +0.080 ns, hold +0.064 ns; the ECO stage changes
-nothing), the hand-off views and their checks, the integration notes, and the
-latency table of section 13.1 of the specification, whose every figure equals
-the specified one or, for the G3 frame, lies within its derived bound (`make
-latencies`).
+closure at 78 MHz before any ECO round, the hand-off views and their checks,
+the integration notes, and the latency table of section 13.1 of the
+specification, whose every figure equals the specified one or, for the G3
+frame, lies within its derived bound (`make latencies`).
 
-Open points and weaknesses: figures that pass through the SRAM macros rest on
-their typical-only timing views and are estimates; the DRC deck's density rules
-are not run, and the macros are black boxes to DRC and LVS; three mutants
-survive in sign-off (within the bars): an `fe_ready` timing that the interface
-leaves free (28), and two that are argued, not proved, to be unable to change an
-output (91, 108; the unit bench of the RS decoder catches 108); a G3 frame's
-latency is specified as a bound, not an exact figure; `fe_ready` can stay low
-up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
-architecture gives for the transform alone; the bench's twelve runs took 43 s
-together under the release run's load (32 s alone), over the 40 s that the
-sign-off command asks for (a note, not a failure); the RTL proof left 503 of
-27,461 compare points to random simulation.
+Open points and weaknesses: the three targets above; figures that pass through
+the SRAM macros rest on their typical-only timing views and are estimates; the
+DRC deck's density rules are not run, and the macros are black boxes to DRC and
+LVS; three mutants survive in sign-off (within the bars): an `fe_ready` timing
+that the interface leaves free (28), and two that are argued, not proved, to be
+unable to change an output (91, 108; the unit bench of the RS decoder catches
+108); a G3 frame's latency is specified as a bound, not an exact figure;
+`fe_ready` can stay low up to 1,132 cycles (1,056 measured), beyond the 1,044
+cycles that the architecture gives for the transform alone; the RTL proof
+leaves 228 compare points (products and sums that synthesis rebuilds) to
+random simulation, which the `equiv` check and the proof of the placed netlist
+settle; the macros' clock pins are not gated by their port selects, which would
+lower the macros' modelled power but not the logic power.
 
 ## Targets and results
 
-The figures come from the release run (run 12) unless the last column names
-another source.
+The figures come from run 14 (`make signoff SIGNOFF_OPTIONS="--record -j 14"`
+on the release 1.1 layout) unless the last column names another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.080 ns | run 12 |
-| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 12 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.331 ns (ss), +0.064 ns (ff) | run 12 |
-| Scan shift at 20 MHz | met | setup +20.73 ns, hold +0.064 ns | run 12 |
-| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.17 ns of the mean arrival | run 12 |
-| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 12 (estimate: SRAMs at 8 mW each) |
-| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 12 |
+| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.403 ns, before any ECO round +0.55 ns | run 14 |
+| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 14 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.336 ns (ss), +0.060 ns (ff) | run 14 |
+| Scan shift at 20 MHz | met | setup +20.79 ns, hold +0.060 ns | run 14 |
+| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.11 ns of the mean arrival | run 14 |
+| clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.587 ns (missed, pending)**; 1.0: 5.632 ns | run 14 |
+| clk skew over the flops at ss | <= 0.30 ns | **0.315 ns (missed, pending)**; 1.0: 0.560 ns | run 14 |
+| Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | **19.93 mW (missed, pending)**; 1.0: 19.75 mW | run 14 |
+| Static IR drop, each rail | <= 3% | 0.48% (8.6 mV) | run 14 (estimate: SRAMs at 8 mW each) |
+| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 14 |
+| Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | equal (`frozen` check against 1.0 rebuilt from de8f75d) | run 14 |
 | Starting utilization | 45% | 45.0% at the freeze, 45.9% of the fixed core now | `make check` |
 | Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
 | 256-point FFT | <= 1,100 cycles, as specified | 1,033 (512-point 2,313) | `make latencies` (`fft_tb`) |
 | AHB read and write | as section 11.1 of the specification derives | 8 to 9 `hclk` cycles | `make latencies` (`reset_sweep`) |
 | G3 frame, last sample to last byte | 8,988 to 9,052 cycles (section 13.1) | 9,033 | `make latencies` (`workload`) |
-| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 12 |
-| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 12 |
+| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 14 |
+| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 14 |
 | Clock gating | throughout | 94.4% of the flops behind a gate | `make gating` |
 | No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
 | Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 12 |
-| Coverage | 90% lines and branches | 99.2% lines, 96.1% branches | run 12 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | run 12 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 14 |
+| Coverage | 90% lines and branches | 99.2% lines, 96.1% branches | run 14 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | run 14 |
 
 ## Hand-off views
 
