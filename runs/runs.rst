@@ -28,6 +28,7 @@ timing views and are estimates.
    12   ``12_release``              release 1.0    +0.080    0         +0.064     0         0           0.602 mm2 [2]_
    13   ``13_clock_tree``           full sign-off  +0.363    0         +0.060     0         0           0.611 mm2 [2]_
    14   ``14_balance_extraction``   full sign-off  +0.403    0         +0.060     0         0           0.616 mm2 [2]_
+   15   ``15_release``              release 1.1    +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -45,3 +46,5 @@ is the release run of 1.0 (commit de8f75d), with the bench's margins case; its
 layout and figures equal those of run 10. Run 13 rebuilt the clock tree of
 release 1.1 on 1.0's placement and failed only the logic power goal. Run 14
 balanced the tree on sign-off's extraction and renewed ``runs/signoff.csv``.
+Run 15 ran the release bars on a clean checkout of release 1.1 and failed on
+the logic power goal alone.

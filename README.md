@@ -28,7 +28,10 @@ targets of this release missed and listed in `tb/pending`:
   3.5 ns (1.0: 5.63 ns);
 - `clk` skew over the flops at ss: 0.32 ns against at most 0.30 ns (1.0: 0.56 ns).
 
-Every other check of the sign-off command and every project check passes.
+Every other check of the sign-off command and every project check passes. The
+release run (run 15: `make signoff SIGNOFF_OPTIONS="--release -j 10"` on a
+clean checkout of `v1.1`) gives SIGNOFF FAIL on the logic power goal alone,
+since the release bars count a pending item as failed.
 The picture above is of the 1.1 layout.
 
 What changed from 1.0 to 1.1, all in the layout flow:
