@@ -56,6 +56,10 @@ module byte_output
 
   logic push_clk;
   logic pop_clk;
+  logic buffer_active;
+  logic buffer_clk;
+
+  assign buffer_active = rb_valid || buffer_count != 2'd0 || dec_valid || !rb_ready;
 
   clock_gate u_push_gate (
     .clk         (clk),
@@ -71,13 +75,25 @@ module byte_output
     .gated_clk   (pop_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_active),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  // Ready rises once after reset, and otherwise follows the count
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count <= 2'd0;
       rb_ready     <= 1'b0;
     end else begin
-      buffer_count <= buffer_count_next;
-      rb_ready     <= buffer_count_next != 2'd2;
+      if (push || pop) begin
+        buffer_count <= buffer_count_next;
+      end
+      if (push || pop || !rb_ready) begin
+        rb_ready <= buffer_count_next != 2'd2;
+      end
     end
   end
 
@@ -98,7 +114,7 @@ module byte_output
   // ==========================================================================
   // Output registers, loaded by dec_ready
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
     end else if (load_out) begin
@@ -131,17 +147,30 @@ module byte_output
   // Block events, counted as the first byte enters
   // ==========================================================================
   logic block_start;
+  logic event_load;
+  logic event_clk;
 
+  // A pulse loads as it is set and again to clear. The byte count is
+  // nonzero only beside one of the four block pulses.
   assign block_start = push && rb_first;
+  assign event_load  = block_start || ev_block_ok || ev_block_corrected
+                       || ev_block_failed || ev_block_aborted;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_block_ok        <= 1'b0;
       ev_block_corrected <= 1'b0;
       ev_block_failed    <= 1'b0;
       ev_block_aborted   <= 1'b0;
       ev_bytes_corrected <= 5'd0;
-    end else begin
+    end else if (event_load) begin
       ev_block_ok        <= block_start && rb_status[3:2] == RESULT_OK;
       ev_block_corrected <= block_start && rb_status[3:2] == RESULT_CORRECTED;
       ev_block_failed    <= block_start && rb_status[3:2] == RESULT_FAILED;
