@@ -213,10 +213,23 @@ module deinterleaver
     write_data <= {(word_full ? soft_value : 4'd0), cur_pack};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bank write enables
+  logic write_enable_load;
+  logic write_enable_clk;
+
+  assign write_enable_load = write_any | (mem_wr_en != 4'd0);
+
+  clock_gate u_write_enable_gate (
+    .clk         (clk),
+    .enable      (write_enable_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_enable_clk)
+  );
+
+  always_ff @(posedge write_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wr_en <= 4'd0;
-    end else begin
+    end else if (write_enable_load) begin
       for (int b = 0; b < 4; b++) begin
         mem_wr_en[b] <= write_any & (soft_chan == 2'(b));
       end
@@ -229,16 +242,40 @@ module deinterleaver
   end
 
   // --------------------------------------------------------------------------
+  // Block events
+  // --------------------------------------------------------------------------
+  // Check chain, buffer flags, overflow pulses and the queue head change
+  // only around a command, a check, a block end or a hand-over.
+  logic command_fire;
+  logic check1_valid;
+  logic check2_valid;
+  logic check3_valid;
+  logic context_init;
+  logic read_end0;
+  logic take;
+  logic event_active;
+  logic event_clk;
+
+  assign command_fire = soft_fire & (soft_op != OP_VALUE);
+  assign event_active = command_fire | value_overflow | check1_valid | check2_valid | check3_valid
+                      | ~soft_ready | (blk_overflow != 4'd0) | read_end0 | take | blk_valid
+                      | context_init;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_active),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Short-block check after CLOSE
   // --------------------------------------------------------------------------
   // The three check cycles hold soft_ready low, so no command enqueues
   // at the same time as the check.
-  logic        check1_valid;
   logic [1:0]  check1_chan;
-  logic        check2_valid;
   logic [1:0]  check2_chan;
   logic [12:0] check2_coded;
-  logic        check3_valid;
   logic [1:0]  check3_chan;
   logic [14:0] check3_needed;
   logic [8:0]  check_bytes;
@@ -267,13 +304,13 @@ module deinterleaver
                      | (ch_rows[check3_chan] == 8'd0)
                      | ~ch_cols_known[check3_chan];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       check1_valid <= 1'b0;
       check2_valid <= 1'b0;
       check3_valid <= 1'b0;
       soft_ready   <= 1'b0;
-    end else begin
+    end else if (close_ok | check1_valid | check2_valid | check3_valid | ~soft_ready) begin
       check1_valid <= close_ok;
       check2_valid <= check1_valid;
       check3_valid <= check2_valid;
@@ -298,7 +335,7 @@ module deinterleaver
     .gated_clk   (check3_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (close_ok) begin
       check1_chan <= soft_chan;
     end
@@ -331,8 +368,9 @@ module deinterleaver
   logic [3:0][1:0] next_chan;
   logic [3:0]      next_aborted;
   logic [1:0]      select;
-  logic            take;
   logic            handshake;
+  logic            queue_load;
+  logic            queue_clk;
   logic            placed;
 
   always_comb begin
@@ -394,12 +432,21 @@ module deinterleaver
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign queue_load = take | enqueue;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid   <= 4'd0;
       queue_chan    <= '0;
       queue_aborted <= 4'd0;
-    end else begin
+    end else if (queue_load) begin
       queue_valid   <= next_valid;
       queue_chan    <= next_chan;
       queue_aborted <= next_aborted;
@@ -419,7 +466,7 @@ module deinterleaver
     .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
     end else if (take) begin
@@ -445,7 +492,6 @@ module deinterleaver
   // Block being read
   logic        context_clk;
   logic        context_load;
-  logic        context_init;
   logic [1:0]  read_chan;
   logic [2:0]  read_reps_m1;
   logic [3:0]  read_per_step;
@@ -483,10 +529,10 @@ module deinterleaver
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_init <= 1'b0;
-    end else begin
+    end else if (context_load | context_init) begin
       context_init <= context_load;
     end
   end
@@ -496,11 +542,22 @@ module deinterleaver
   logic       issue_last_step;
   logic       issuing;
   logic       issue_end;
+  logic       read_valid0;
+  logic       issue_active;
+  logic       issue_clk;
 
-  assign issuing   = issue_left != 4'd0;
-  assign issue_end = issuing & issue_last_step & (issue_left == 4'd1);
+  assign issuing      = issue_left != 4'd0;
+  assign issue_end    = issuing & issue_last_step & (issue_left == 4'd1);
+  assign issue_active = rd_step | issuing | read_valid0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_active),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_left      <= 4'd0;
       issue_last_step <= 1'b0;
@@ -587,22 +644,20 @@ module deinterleaver
   // --------------------------------------------------------------------------
   // Edge 0: read address beside each bank
   // --------------------------------------------------------------------------
-  logic            read_valid0;
   logic            read_first0;
   logic            read_last0;
   logic            read_bit0;
-  logic            read_end0;
   logic [3:0][2:0] read_nibble0;
   logic [3:0]      read_bank0;
 
   assign read_bank0 = mem_rd_en;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_rd_en   <= 4'd0;
       read_valid0 <= 1'b0;
       read_end0   <= 1'b0;
-    end else begin
+    end else if (issuing | read_valid0) begin
       for (int b = 0; b < 4; b++) begin
         mem_rd_en[b] <= issuing & (read_chan == 2'(b));
       end
@@ -643,27 +698,40 @@ module deinterleaver
   logic            read_bit1;
   logic [3:0]      read_bank1;
   logic [3:0][2:0] read_nibble1;
+  logic            read_active1;
+  logic            read_clk1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_active1 = read_valid0 | read_valid1;
+
+  clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read_active1),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk1)
+  );
+
+  always_ff @(posedge read_clk1 or negedge rst_n) begin
     if (!rst_n) begin
       read_valid1 <= 1'b0;
       read_bank1  <= 4'd0;
-    end else begin
+    end else if (read_active1) begin
       read_valid1 <= read_valid0;
       read_bank1  <= read_bank0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_first1  <= read_first0;
-    read_last1   <= read_last0;
-    read_bit1    <= read_bit0;
+  always_ff @(posedge read_clk1) begin
+    if (read_valid0) begin
+      read_first1 <= read_first0;
+      read_last1  <= read_last0;
+      read_bit1   <= read_bit0;
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_read_nibble
     logic [2:0] nibble_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk1) begin
       if (read_bank0[b]) begin
         nibble_q <= read_nibble0[b];
       end
@@ -673,7 +741,7 @@ module deinterleaver
   end
 
   // Free the buffer once its last value has been addressed
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_busy <= 4'd0;
     end else begin
@@ -699,11 +767,22 @@ module deinterleaver
   logic            read_first2;
   logic            read_last2;
   logic            read_bit2;
+  logic            read_active2;
+  logic            read_clk2;
+
+  assign read_active2 = read_valid1 | read_valid2;
+
+  clock_gate u_read2_gate (
+    .clk         (clk),
+    .enable      (read_active2),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk2)
+  );
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_select
     logic [3:0] value_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk2) begin
       if (read_bank1[b]) begin
         value_q <= mem_rd_data[b][4*read_nibble1[b] +: 4];
       end
@@ -712,32 +791,46 @@ module deinterleaver
     assign bank_value[b] = value_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk2 or negedge rst_n) begin
     if (!rst_n) begin
       read_valid2 <= 1'b0;
-    end else begin
+    end else if (read_active2) begin
       read_valid2 <= read_valid1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_first2 <= read_first1;
-    read_last2  <= read_last1;
-    read_bit2   <= read_bit1;
+  always_ff @(posedge read_clk2) begin
+    if (read_valid1) begin
+      read_first2 <= read_first1;
+      read_last2  <= read_last1;
+      read_bit2   <= read_bit1;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Edge 3: bank mux
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_active3;
+  logic read_clk3;
+
+  assign read_active3 = read_valid2 | ds_valid;
+
+  clock_gate u_read3_gate (
+    .clk         (clk),
+    .enable      (read_active3),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk3)
+  );
+
+  always_ff @(posedge read_clk3 or negedge rst_n) begin
     if (!rst_n) begin
       ds_valid <= 1'b0;
-    end else begin
+    end else if (read_active3) begin
       ds_valid <= read_valid2;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk3) begin
     if (read_valid2) begin
       ds_value <= bank_value[read_chan];
       ds_first <= read_first2;
@@ -749,10 +842,10 @@ module deinterleaver
   // --------------------------------------------------------------------------
   // Write side events
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_overflow <= 4'd0;
-    end else begin
+    end else if (value_overflow | (blk_overflow != 4'd0)) begin
       for (int c = 0; c < 4; c++) begin
         blk_overflow[c] <= value_overflow & (soft_chan == 2'(c));
       end
