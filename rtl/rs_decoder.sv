@@ -125,6 +125,8 @@ module rs_decoder
   logic             start_half;
   logic             syn_claim_next;
   logic             fill_clk;
+  logic             flag_active;
+  logic             flag_clk;
 
   // Syndromes
   logic [15:0][7:0] syn;
@@ -149,6 +151,8 @@ module rs_decoder
   logic [1:0]       finish_result;
   logic [3:0]       finish_corrected;
   logic             drain_done;
+  logic             decode_active;
+  logic             state_clk;
 
   // Key equation
   logic [8:0][7:0]  lambda;
@@ -264,6 +268,8 @@ module rs_decoder
   logic             fifo_pop;
   logic             free_valid;
   logic             free_half;
+  logic             readout_active;
+  logic             readout_clk;
   logic             issue_clk;
   logic             read1_clk;
   logic             read2_clk;
@@ -289,31 +295,36 @@ module rs_decoder
     .gated_clk   (fill_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vb_ready    <= 1'b0;
       fill_half   <= 1'b0;
       fill_open   <= 1'b0;
       header_half <= 1'b0;
-      mem_wr_en   <= 1'b0;
-    end else begin
-      vb_ready  <= fill_open_next || (!half_busy[start_half] && !syn_claim_next);
-      fill_open <= fill_open_next;
-      mem_wr_en <= vb_accept;
-      if (vb_accept && vb_last) begin
+      fill_index  <= 9'd0;
+    end else if (vb_accept) begin
+      fill_open  <= fill_open_next;
+      fill_index <= beat_index + 9'd1;
+      if (vb_last) begin
         fill_half <= !fill_half;
       end
-      if (vb_accept && vb_last && vb_kind == KIND_HEADER && !vb_aborted) begin
+      if (vb_last && vb_kind == KIND_HEADER && !vb_aborted) begin
         header_half <= fill_half;
       end
     end
   end
 
-  always_ff @(posedge fill_clk or negedge rst_n) begin
+  // Ready can fall only with a beat, so it is otherwise loaded only while low
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_index <= 9'd0;
-    end else if (vb_accept) begin
-      fill_index <= beat_index + 9'd1;
+      vb_ready  <= 1'b0;
+      mem_wr_en <= 1'b0;
+    end else begin
+      if (vb_accept || !vb_ready) begin
+        vb_ready <= fill_open_next || (!half_busy[start_half] && !syn_claim_next);
+      end
+      if (vb_accept || mem_wr_en) begin
+        mem_wr_en <= vb_accept;
+      end
     end
   end
 
@@ -435,16 +446,28 @@ module rs_decoder
     endcase
   end
 
+  // The state leaves DEC_WAIT only for a complete block. The Chien pipeline
+  // is empty in DEC_WAIT, because DEC_DRAIN ends only once it is, so its
+  // valids share this gate.
+  assign decode_active = dec_state != DEC_WAIT || dec_block_ready;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (decode_active),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // Multiplier selects come from registers, one copy per multiplier, because
   // a state decode driving all 150 operand muxes is too slow for the
   // discrepancy path.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_state     <= DEC_WAIT;
       select_scale  <= '0;
       select_update <= '0;
       select_forney <= 1'b0;
-    end else begin
+    end else if (decode_active) begin
       dec_state     <= dec_state_next;
       select_scale  <= {9{dec_state_next == DEC_SCALE}};
       select_update <= {9{dec_state_next == DEC_UPDATE}};
@@ -452,7 +475,19 @@ module rs_decoder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Syndromes are held from the first beat until Omega is known
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syn_busy <= 1'b0;
+    end else if (vb_accept && vb_first && vb_is_rs) begin
+      syn_busy <= 1'b1;
+    end else if ((finish && dec_state == DEC_WAIT && dec_is_rs)
+                 || (dec_state == DEC_OMEGA && step == 4'd7)) begin
+      syn_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_half       <= 1'b0;
       step           <= 4'd0;
@@ -461,18 +496,9 @@ module rs_decoder
       swap           <= 1'b0;
       fail           <= 1'b0;
       t_is_8         <= 1'b0;
-      syn_busy       <= 1'b0;
     end else begin
       if (finish) begin
         dec_half <= !dec_half;
-      end
-
-      // Syndromes are held from the first beat until Omega is known
-      if (vb_accept && vb_first && vb_is_rs) begin
-        syn_busy <= 1'b1;
-      end else if ((finish && dec_state == DEC_WAIT && dec_is_rs)
-                   || (dec_state == DEC_OMEGA && step == 4'd7)) begin
-        syn_busy <= 1'b0;
       end
 
       if (bm_init) begin
@@ -694,7 +720,7 @@ module rs_decoder
   assign take1         = root1 && !take0;
   assign chien_advance = !(take0 && root1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       lane0_taken  <= 1'b0;
@@ -704,9 +730,15 @@ module rs_decoder
       if (chien_advance) begin
         stage2_valid <= dec_state == DEC_CHIEN;
       end
-      lane0_taken <= take0 && root1;
-      root_valid  <= take0 || take1;
-      push_valid  <= root_valid;
+      if (stage2_valid || lane0_taken) begin
+        lane0_taken <= take0 && root1;
+      end
+      if (stage2_valid || root_valid) begin
+        root_valid <= take0 || take1;
+      end
+      if (root_valid || push_valid) begin
+        push_valid <= root_valid;
+      end
     end
   end
 
@@ -799,7 +831,7 @@ module rs_decoder
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flag_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= 4'd0;
       end else if (stack_clear[h]) begin
@@ -823,7 +855,18 @@ module rs_decoder
   assign free_valid = fifo_pop && fifo_last[fifo_head];
   assign free_half  = fifo_half[fifo_head];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Buffer flags, stack counts and the fill handshake
+  assign flag_active = vb_accept || !vb_ready || mem_wr_en || hp_done || decode_active
+                       || readout_active;
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_active),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_busy    <= 2'b00;
       half_full    <= 2'b00;
@@ -859,7 +902,7 @@ module rs_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fill_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (vb_accept && vb_first && fill_half == h[0]) begin
         half_chan[h]    <= vb_chan;
@@ -867,6 +910,11 @@ module rs_decoder
         half_aborted[h] <= vb_aborted;
         half_rs[h]      <= vb_rs;
       end
+    end
+  end
+
+  always_ff @(posedge flag_clk) begin
+    for (int h = 0; h < 2; h++) begin
       if (hp_done && header_half == h[0]) begin
         half_hp_pass[h] <= hp_ok;
       end
@@ -935,6 +983,18 @@ module rs_decoder
   assign issue      = half_decided[read_half] && !half_issued[read_half]
                       && (occupancy < 3'd4 || (occupancy == 3'd4 && fifo_pop));
 
+  // Read stage valids and queue pointers, from the decision until the
+  // queue drains
+  assign readout_active = (half_decided[read_half] && !half_issued[read_half])
+                          || read0_valid || read1_valid || read2_valid || fifo_pop;
+
+  clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_active),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
   clock_gate u_issue_gate (
     .clk         (clk),
     .enable      (issue),
@@ -956,7 +1016,7 @@ module rs_decoder
     .gated_clk   (read2_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_half   <= 1'b0;
       mem_rd_en   <= 1'b0;
@@ -964,10 +1024,16 @@ module rs_decoder
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      mem_rd_en   <= issue;
-      read0_valid <= issue;
-      read1_valid <= read0_valid;
-      read2_valid <= read1_valid;
+      if (issue || read0_valid) begin
+        mem_rd_en   <= issue;
+        read0_valid <= issue;
+      end
+      if (read0_valid || read1_valid) begin
+        read1_valid <= read0_valid;
+      end
+      if (read1_valid || read2_valid) begin
+        read2_valid <= read1_valid;
+      end
       if (issue && issue_last) begin
         read_half <= !read_half;
       end
@@ -1019,7 +1085,7 @@ module rs_decoder
     .gated_clk   (fifo_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_head  <= 2'd0;
       fifo_count <= 3'd0;
@@ -1027,7 +1093,9 @@ module rs_decoder
       if (fifo_pop) begin
         fifo_head <= fifo_head + 2'd1;
       end
-      fifo_count <= fifo_count + {2'b00, read2_valid} - {2'b00, fifo_pop};
+      if (read2_valid || fifo_pop) begin
+        fifo_count <= fifo_count + {2'b00, read2_valid} - {2'b00, fifo_pop};
+      end
     end
   end
 
