@@ -78,8 +78,11 @@ module viterbi_decoder
   logic        block_done;
   logic        running;
   logic        metric_init;
+  logic        acs_active;
 
   logic        block_clk;
+  logic        control_active;
+  logic        control_clk;
   logic [1:0]  block_chan;
   logic        block_kind;
   logic [1:0]  block_rs;
@@ -125,11 +128,23 @@ module viterbi_decoder
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Ready stays low from the hand-over to the first idle cycle after the
+  // block, so this gate is open whenever the state or a request can change.
+  // The last survivor write and beat may still be leaving after that cycle.
+  assign control_active = blk_valid | ~blk_ready | acs_active | mem_wr_en | vb_valid;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= STATE_IDLE;
       blk_ready <= 1'b0;
-    end else begin
+    end else if (blk_valid || !blk_ready) begin
       case (state)
         STATE_IDLE: begin
           if (handshake) begin
@@ -176,12 +191,12 @@ module viterbi_decoder
     .gated_clk   (counter_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_step      <= 1'b0;
       rd_last      <= 1'b0;
       request_room <= 1'b0;
-    end else begin
+    end else if (running || request_room || rd_step) begin
       rd_step      <= request_now;
       rd_last      <= request_now & (request_count == block_steps - 12'd1);
       request_room <= running & (request_ahead < 12'd127);
@@ -204,14 +219,26 @@ module viterbi_decoder
   // Add-compare-select array
   // ==========================================================================
   logic [GROUP_BITS-1:0] group;
-  logic                  acs_active;
   logic                  step_end;
   logic [6:0]            survivor_step;
+  logic                  select_load;
+  logic                  select_clk;
 
   assign acs_active = bm_valid | (group != '0);
   assign step_end   = acs_active & (group == GROUP_BITS'(CYCLES - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Selects and labels also load as a block starts, so that they are set
+  // for its first step after a reset
+  assign select_load = metric_init | acs_active;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= '0;
     end else if (acs_active) begin
@@ -258,8 +285,10 @@ module viterbi_decoder
     assign label_next = {state_next[4] ^ state_next[3] ^ state_next[2],
                          state_next[3] ^ state_next[2] ^ state_next[0]};
 
-    always_ff @(posedge clk) begin
-      pick <= CYCLES'(1) << group_next;
+    always_ff @(posedge select_clk) begin
+      if (select_load) begin
+        pick <= CYCLES'(1) << group_next;
+      end
     end
 
     always_comb begin
@@ -283,8 +312,10 @@ module viterbi_decoder
       // One-hot label of the even predecessor's branch, a copy per unit
       (* keep *) logic [3:0] branch;
 
-      always_ff @(posedge clk) begin
-        branch <= 4'(1) << (label_next ^ {2{1'(u)}});
+      always_ff @(posedge select_clk) begin
+        if (select_load) begin
+          branch <= 4'(1) << (label_next ^ {2{1'(u)}});
+        end
       end
 
       // The odd predecessor's branch carries the complement label
@@ -480,10 +511,10 @@ module viterbi_decoder
 
   assign mem_wr_data = survivor_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wr_en <= 1'b0;
-    end else begin
+    end else if (word_done || mem_wr_en) begin
       mem_wr_en <= word_done;
     end
   end
@@ -526,6 +557,9 @@ module viterbi_decoder
   logic        output_empty;
   logic [5:0]  state_now;
   logic        word_select;
+  logic        transfer;
+  logic        trace_active;
+  logic        trace_clk;
 
   assign trace_last_issue = trace_issuing & (trace_step == trace_low);
   assign trace_free       = ~trace_issuing | trace_last_issue;
@@ -551,7 +585,7 @@ module viterbi_decoder
 
   assign floor_step = trace_issuing ? trace_low : next_low;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_issuing <= 1'b0;
     end else if (trace_start) begin
@@ -586,11 +620,23 @@ module viterbi_decoder
   logic trace_first_a;
   logic trace_decode_a;
   logic trace_last_a;
+  logic trace_valid_b;
+  logic trace_valid_c;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Traceback pipeline and decoded bit count
+  assign trace_active = trace_issuing | mem_rd_en | trace_valid_b | trace_valid_c | transfer;
+
+  clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (trace_active),
+    .test_enable (scan_en),
+    .gated_clk   (trace_clk)
+  );
+
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_rd_en <= 1'b0;
-    end else begin
+    end else if (trace_issuing || mem_rd_en) begin
       mem_rd_en <= trace_issuing;
     end
   end
@@ -614,29 +660,29 @@ module viterbi_decoder
   end
 
   // Macro access
-  logic trace_valid_b;
   logic trace_first_b;
   logic trace_decode_b;
   logic trace_last_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_valid_b <= 1'b0;
-    end else begin
+    end else if (mem_rd_en || trace_valid_b) begin
       trace_valid_b <= mem_rd_en;
     end
   end
 
-  always_ff @(posedge clk) begin
-    trace_first_b  <= trace_first_a;
-    trace_decode_b <= trace_decode_a;
-    trace_last_b   <= trace_last_a;
+  always_ff @(posedge trace_clk) begin
+    if (mem_rd_en) begin
+      trace_first_b  <= trace_first_a;
+      trace_decode_b <= trace_decode_a;
+      trace_last_b   <= trace_last_a;
+    end
   end
 
   // Decision word and state update
   logic        word_clk;
   logic [31:0] trace_word;
-  logic        trace_valid_c;
   logic        trace_first_c;
   logic        trace_decode_c;
   logic        trace_last_c;
@@ -658,10 +704,10 @@ module viterbi_decoder
     trace_last_c   <= trace_last_b;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_valid_c <= 1'b0;
-    end else begin
+    end else if (trace_valid_b || trace_valid_c) begin
       trace_valid_c <= trace_valid_b;
     end
   end
@@ -672,7 +718,7 @@ module viterbi_decoder
                         | 5'(state_now[3:0] & 4'(HALF - 1));
   assign decision_bit   = trace_word[decision_index];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge trace_clk) begin
     if (trace_valid_c) begin
       trace_state <= {state_now[4:0], decision_bit};
     end
@@ -688,7 +734,6 @@ module viterbi_decoder
   logic [5:0]  decoded_count;
   logic        decoded_full;
   logic        decoded_shift;
-  logic        transfer;
   logic        output_clk;
   logic [39:0] output_bits;
   logic [2:0]  output_count;
@@ -714,7 +759,7 @@ module viterbi_decoder
     decoded_bits <= {state_now[5], decoded_bits[39:1]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       decoded_count <= 6'd0;
       decoded_full  <= 1'b0;
@@ -748,7 +793,7 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= 3'd0;
     end else if (transfer) begin
@@ -773,7 +818,7 @@ module viterbi_decoder
     .gated_clk   (vb_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       vb_valid <= 1'b0;
     end else if (beat_load) begin
