@@ -79,6 +79,7 @@ module viterbi_decoder
   logic        running;
   logic        metric_init;
   logic        acs_active;
+  logic        beat_byte;
 
   logic        block_clk;
   logic        control_active;
@@ -223,6 +224,8 @@ module viterbi_decoder
   logic [6:0]            survivor_step;
   logic                  select_load;
   logic                  select_clk;
+  logic                  progress_load;
+  logic                  progress_clk;
 
   assign acs_active = bm_valid | (group != '0);
   assign step_end   = acs_active & (group == GROUP_BITS'(CYCLES - 1));
@@ -246,8 +249,19 @@ module viterbi_decoder
     end
   end
 
+  // Step, survivor write and byte counts
+  assign progress_load = metric_init
+                       | (running & (step_end | (mem_wr_en & mem_wr_addr[0]) | beat_byte));
+
+  clock_gate u_progress_gate (
+    .clk         (clk),
+    .enable      (progress_load),
+    .test_enable (scan_en),
+    .gated_clk   (progress_clk)
+  );
+
   // Survivor slot of the step in the ACS array
-  always_ff @(posedge counter_clk) begin
+  always_ff @(posedge progress_clk) begin
     if (metric_init) begin
       survivor_step <= 7'd0;
     end else if (step_end) begin
@@ -525,7 +539,7 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge counter_clk) begin
+  always_ff @(posedge progress_clk) begin
     if (metric_init) begin
       steps_written <= 12'd0;
     end else if (mem_wr_en && mem_wr_addr[0]) begin
@@ -560,6 +574,8 @@ module viterbi_decoder
   logic        transfer;
   logic        trace_active;
   logic        trace_clk;
+  logic        pass_load;
+  logic        pass_clk;
 
   assign trace_last_issue = trace_issuing & (trace_step == trace_low);
   assign trace_free       = ~trace_issuing | trace_last_issue;
@@ -595,7 +611,17 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge counter_clk) begin
+  // Bounds and position of the traceback pass
+  assign pass_load = metric_init | trace_start | (running & trace_issuing);
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
     if (metric_init) begin
       next_low <= 12'd0;
     end else if (trace_start) begin
@@ -739,7 +765,6 @@ module viterbi_decoder
   logic [2:0]  output_count;
   logic        beat_free;
   logic        beat_abort;
-  logic        beat_byte;
   logic        beat_load;
   logic        vb_clk;
   logic [8:0]  bytes_sent;
@@ -803,7 +828,7 @@ module viterbi_decoder
     end
   end
 
-  always_ff @(posedge counter_clk) begin
+  always_ff @(posedge progress_clk) begin
     if (metric_init) begin
       bytes_sent <= 9'd0;
     end else if (beat_byte) begin
