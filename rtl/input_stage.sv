@@ -53,20 +53,42 @@ module input_stage (
 
   assign accept = fe_valid && fe_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers, gated while idle
+  logic control_clk;
+  logic control_active;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       pin_valid <= 1'b0;
-    else
+    else if (control_active)
       pin_valid <= accept;
   end
 
-  always_ff @(posedge clk) begin
-    pin_i     <= fe_i;
-    pin_q     <= fe_q;
-    pin_chan  <= fe_chan;
-    pin_type  <= fe_type;
-    pin_first <= fe_first;
-    pin_last  <= fe_last;
+  logic pin_clk;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    if (accept) begin
+      pin_i     <= fe_i;
+      pin_q     <= fe_q;
+      pin_chan  <= fe_chan;
+      pin_type  <= fe_type;
+      pin_first <= fe_first;
+      pin_last  <= fe_last;
+    end
   end
 
   // ==========================================================================
@@ -126,11 +148,11 @@ module input_stage (
       skid_entry1 <= pin_beat;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       fe_ready   <= 1'b0;
-    end else begin
+    end else if (control_active) begin
       skid_count <= skid_count_next;
       fe_ready   <= (skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !accept);
     end
@@ -270,11 +292,11 @@ module input_stage (
   end
 
   // A dropped symbol marks its channel, and the next good symbol carries it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       resync         <= 4'd0;
       ev_sym_dropped <= 1'b0;
-    end else begin
+    end else if (control_active) begin
       ev_sym_dropped <= advance && drop;
       if (advance && drop)
         resync[drop_chan] <= 1'b1;
@@ -300,11 +322,11 @@ module input_stage (
   logic [8:0]  check_index;
   logic        check_resync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid  <= 1'b0;
       check_sample <= 1'b0;
-    end else if (advance) begin
+    end else if (control_active && advance) begin
       check_valid  <= emit;
       check_sample <= emit_sample;
     end
@@ -348,11 +370,11 @@ module input_stage (
   assign i_major_sum = check_abs_i + {1'b0, check_abs_q[15:1]};
   assign q_major_sum = check_abs_q + {1'b0, check_abs_i[15:1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid  <= 1'b0;
       magnitude_sample <= 1'b0;
-    end else if (advance) begin
+    end else if (control_active && advance) begin
       magnitude_valid  <= check_valid;
       magnitude_sample <= check_sample;
     end
@@ -526,22 +548,29 @@ module input_stage (
 
   assign noise_level = level;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       ev_sample_blanked <= 1'b0;
-    else
+    else if (control_active)
       ev_sample_blanked <= track && blanked;
   end
 
   // ==========================================================================
   // Output register
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       ld_valid <= 1'b0;
-    else if (advance)
+    else if (control_active && advance)
       ld_valid <= magnitude_valid;
   end
+
+  // Control registers hold while no beat is in flight and no stall or event
+  // pulse is left to clear. Their gate also opens in reset, because a
+  // simulation that starts with rst_n low gives the asynchronous clear no edge.
+  assign control_active = !rst_n || accept || pin_valid || (skid_count != 2'd0) || !fe_ready
+                       || check_valid || magnitude_valid || ld_valid
+                       || ev_sym_dropped || ev_sample_blanked;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
