@@ -311,7 +311,11 @@ module fft_engine (
   assign symbol_loaded   = load_fire && ld_last && ld_good;
   assign transform_start = (slot_state == SLOT_IDLE) && load_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slot, issue and port control, gated below
+  logic control_clk;
+  logic control_active;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_full <= 1'b0;
       load_base <= 1'b0;
@@ -326,7 +330,7 @@ module fft_engine (
   end
 
   // Slot sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= SLOT_IDLE;
     end else begin
@@ -428,7 +432,7 @@ module fft_engine (
   assign stage_end  = (butterfly[6:0] == 7'h7f) && (butterfly[7] || !held_size512);
   assign last_stage = held_size512 ? (stage == 4'd8) : (stage == 4'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       issue <= 1'b0;
     else if (transform_start)
@@ -582,6 +586,20 @@ module fft_engine (
     .gated_clk   (port_clk)
   );
 
+  // Control registers hold while the slot is idle or transforming and no
+  // sample, read or write is under way. Their gate also opens in reset,
+  // because a simulation that starts with rst_n low gives the asynchronous
+  // clear no edge.
+  assign control_active = !rst_n || port_clock_enable || slot_state[1]
+                       || (mem_rd_en != 2'b00) || (mem_wr_en != 2'b00);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   always_comb begin
     read_enable_next   = 2'b00;
     read_address0_next = readout_word;
@@ -595,10 +613,10 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       mem_rd_en <= 2'b00;
-    else
+    else if (control_active)
       mem_rd_en <= read_enable_next;
   end
 
@@ -619,7 +637,7 @@ module fft_engine (
   logic        p5_valid;
   logic        p6_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_valid <= 1'b0;
       p1_valid <= 1'b0;
@@ -628,7 +646,7 @@ module fft_engine (
       p4_valid <= 1'b0;
       p5_valid <= 1'b0;
       p6_valid <= 1'b0;
-    end else begin
+    end else if (control_active) begin
       p0_valid <= issue;
       p1_valid <= p0_valid;
       p2_valid <= p1_valid;
@@ -862,10 +880,10 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       mem_wr_en <= 2'b00;
-    else
+    else if (control_active)
       mem_wr_en <= write_enable_next;
   end
 
@@ -888,19 +906,46 @@ module fft_engine (
   logic             fifo_push;
   logic             fifo_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reads in flight and queue pointers hold while no read is issued or in
+  // flight and the queue is empty. Their gate also opens in reset, like the
+  // control gate.
+  logic carrier_clk;
+  logic carrier_active;
+
+  assign carrier_active = !rst_n || readout_issue || read0_valid || read1_valid || car_valid;
+
+  clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (carrier_active),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
     if (!rst_n) begin
       read0_valid <= 1'b0;
+      read1_valid <= 1'b0;
+    end else if (carrier_active) begin
+      read0_valid <= readout_issue;
+      read1_valid <= read0_valid;
+    end
+  end
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read0_bank  <= 1'b0;
       read0_index <= 7'd0;
-      read1_valid <= 1'b0;
-      read1_bank  <= 1'b0;
-      read1_index <= 7'd0;
-    end else begin
-      read0_valid <= readout_issue;
+    end else if (readout_issue) begin
       read0_bank  <= readout_bank;
       read0_index <= readout_count[6:0];
-      read1_valid <= read0_valid;
+    end
+  end
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_bank  <= 1'b0;
+      read1_index <= 7'd0;
+    end else if (read0_valid) begin
       read1_bank  <= read0_bank;
       read1_index <= read0_index;
     end
@@ -930,12 +975,12 @@ module fft_engine (
     assign fifo_index[entry] = entry_index;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write_pointer <= 2'd0;
       fifo_read_pointer  <= 2'd0;
       fifo_count         <= 3'd0;
-    end else begin
+    end else if (carrier_active) begin
       if (fifo_push)
         fifo_write_pointer <= fifo_write_pointer + 2'd1;
       if (fifo_pop)
