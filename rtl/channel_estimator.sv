@@ -89,6 +89,24 @@ module channel_estimator
     .gated_clk   (pipe_clk)
   );
 
+  // Valid bits, port enables and queue pointers hold while the pipeline is
+  // empty, no write is left to end and no entry is taken. Their gate also
+  // opens in reset, because a simulation that starts with rst_n low gives
+  // the asynchronous clear no edge.
+  logic       control_clk;
+  logic       control_active;
+  logic       pop;
+  logic [1:0] write_enable;
+
+  assign control_active = !rst_n || pipe_active || (write_enable != 2'b00) || pop;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // ==========================================================================
   // Carrier acceptance and read issue
   // ==========================================================================
@@ -104,11 +122,11 @@ module channel_estimator
   logic [1:0]  read_enable;
   logic [7:0]  read_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       read_enable <= 2'b00;
-    end else begin
+    end else if (control_active) begin
       issue_valid <= car_take;
       read_enable <= {car_take && car_chan[1], car_take && !car_chan[1]};
     end
@@ -150,10 +168,10 @@ module channel_estimator
   logic        return_preamble;
   logic        return_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       return_valid <= 1'b0;
-    else
+    else if (control_active)
       return_valid <= issue_valid;
   end
 
@@ -193,10 +211,10 @@ module channel_estimator
   logic [1:0]         old_chan;
   logic               old_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       old_valid <= 1'b0;
-    else
+    else if (control_active)
       old_valid <= return_valid && return_preamble;
   end
 
@@ -223,10 +241,10 @@ module channel_estimator
   logic [1:0]         new_chan;
   logic               new_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       new_valid <= 1'b0;
-    else
+    else if (control_active)
       new_valid <= old_valid;
   end
 
@@ -247,10 +265,10 @@ module channel_estimator
   logic [1:0]  abs_chan;
   logic        abs_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       abs_valid <= 1'b0;
-    else
+    else if (control_active)
       abs_valid <= new_valid;
   end
 
@@ -277,10 +295,10 @@ module channel_estimator
   logic [1:0]  mag_chan;
   logic        mag_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       mag_valid <= 1'b0;
-    else
+    else if (control_active)
       mag_valid <= abs_valid;
   end
 
@@ -302,20 +320,21 @@ module channel_estimator
   // ==========================================================================
   // Estimate and phase writes
   // ==========================================================================
-  logic [1:0]  write_enable;
   logic [3:0]  write_mask;
   logic [7:0]  write_addr;
   logic [31:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       write_enable <= 2'b00;
-    else if (ph_valid)
-      write_enable <= {ph_chan[1], !ph_chan[1]};
-    else if (mag_valid)
-      write_enable <= {mag_chan[1], !mag_chan[1]};
-    else
-      write_enable <= 2'b00;
+    else if (control_active) begin
+      if (ph_valid)
+        write_enable <= {ph_chan[1], !ph_chan[1]};
+      else if (mag_valid)
+        write_enable <= {mag_chan[1], !mag_chan[1]};
+      else
+        write_enable <= 2'b00;
+    end
   end
 
   always_ff @(posedge pipe_clk) begin
@@ -342,7 +361,6 @@ module channel_estimator
   logic       push_return;
   logic       push_last;
   logic       push;
-  logic       pop;
   logic [1:0] push_ptr;
   logic [1:0] pop_ptr;
   logic [2:0] queue_count;
@@ -353,13 +371,13 @@ module channel_estimator
   assign push        = push_return || push_last;
   assign pop         = ce_valid && ce_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       push_ptr     <= 2'd0;
       pop_ptr      <= 2'd0;
       queue_count  <= 3'd0;
       credit_count <= 3'd0;
-    end else begin
+    end else if (control_active) begin
       if (push)
         push_ptr <= push_ptr + 2'd1;
       if (pop)
