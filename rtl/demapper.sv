@@ -272,10 +272,29 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sequencer registers and header result takes
+  // They hold while the sequencer waits for a symbol or reads one out, no
+  // symbol ends and no take is due or left to clear. Their gate also opens
+  // in reset, because a simulation that starts with rst_n low gives the
+  // asynchronous clear no edge.
+  logic sequencer_clk;
+  logic sequencer_active;
+
+  assign sequencer_active = !rst_n || sym_valid || end_pop || ev_sym_discarded
+                         || ((seq_state != SEQ_WAIT) && (seq_state != SEQ_READOUT))
+                         || (result_ignore != 4'b0000) || (hp_take != 4'b0000);
+
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (sequencer_active),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n)
       hp_take <= 4'b0000;
-    else
+    else if (sequencer_active)
       hp_take <= result_ignore | result_consume;
   end
 
@@ -370,7 +389,7 @@ module demapper
   // ==========================================================================
   logic sym_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_state        <= SEQ_WAIT;
       cur_chan         <= 2'd0;
@@ -379,7 +398,7 @@ module demapper
       cmd_valid        <= 1'b0;
       cmd_op           <= OP_VALUE;
       ev_sym_discarded <= 1'b0;
-    end else begin
+    end else if (sequencer_active) begin
       ev_sym_discarded <= 1'b0;
 
       case (seq_state)
@@ -547,6 +566,8 @@ module demapper
   logic       credit_ok;
   logic       emit;
   logic       metric_done;
+  logic       soft_clk;
+  logic       soft_active;
 
   assign slot_total   = 3'(metric_count) + 3'(metric_last);
   assign slot_is_last = (3'(slot) + 3'd1 == slot_total);
@@ -617,7 +638,7 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge soft_clk or negedge rst_n) begin
     if (!rst_n)
       slot <= 2'd0;
     else if (advance)
@@ -706,7 +727,23 @@ module demapper
 
   assign in_count = (!in_used || (freq_diff && !prev_have)) ? 2'd0 : bits_per_carrier;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Phase write-back, carrier count and the previous carrier flag hold while
+  // no carrier leaves the input or phase stage, no symbol starts and no phase
+  // write is left to end. Their gate also opens in reset, like the sequencer
+  // gate.
+  logic phase_clk;
+  logic phase_active;
+
+  assign phase_active = !rst_n || sym_start || ph_valid || (advance && (in_valid || diff_valid));
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_active),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n)
       prev_have <= 1'b0;
     else if (sym_start)
@@ -1115,11 +1152,11 @@ module demapper
   // Phase write-back, carriers come in index order
   logic [6:0] carrier_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       ph_valid      <= 1'b0;
       carrier_count <= 7'd0;
-    end else begin
+    end else if (phase_active) begin
       ph_valid <= advance && diff_valid && diff_tag.phase_write;
       if (sym_start)
         carrier_count <= 7'd0;
@@ -1156,14 +1193,27 @@ module demapper
     .gated_clk   (value_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Soft value valid bits, queue pointers and the slot hold while no value is
+  // emitted, in flight or taken and the slot is back at 0. Their gate also
+  // opens in reset, like the sequencer gate.
+  assign soft_active = !rst_n || value_active || product_valid || end_pop || value_pop
+                    || (slot != 2'd0);
+
+  clock_gate u_soft_gate (
+    .clk         (clk),
+    .enable      (soft_active),
+    .test_enable (scan_en),
+    .gated_clk   (soft_clk)
+  );
+
+  always_ff @(posedge soft_clk or negedge rst_n) begin
     if (!rst_n) begin
       value_valid    <= 1'b0;
       scale_valid    <= 1'b0;
       weighted_valid <= 1'b0;
       carry_valid    <= 1'b0;
       product_valid  <= 1'b0;
-    end else begin
+    end else if (soft_active) begin
       value_valid    <= emit;
       scale_valid    <= value_valid;
       weighted_valid <= scale_valid;
@@ -1289,12 +1339,12 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge soft_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_pop_ptr <= 3'd0;
       queue_count   <= 4'd0;
       credit_count  <= 4'd0;
-    end else begin
+    end else if (soft_active) begin
       if (end_pop || value_pop)
         queue_pop_ptr <= queue_pop_ptr + 3'd1;
       queue_count  <= queue_count + 4'(queue_push) - 4'(end_pop || value_pop);
