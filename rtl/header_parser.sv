@@ -72,12 +72,28 @@ module header_parser
       header_bytes[i] <= header_bytes[i + 1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Beat count, check and result flags hold while no header beat arrives,
+  // no check is due or reported and no result is taken. Their gate also
+  // opens in reset, because a simulation that starts with rst_n low gives the
+  // asynchronous clear no edge.
+  logic status_clk;
+  logic status_active;
+
+  assign status_active = !rst_n || header_beat || check_pending || hp_done || (hp_take != 4'b0000);
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_active),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count    <= 3'd0;
       check_pending <= 1'b0;
       check_chan    <= 2'd0;
-    end else begin
+    end else if (status_active) begin
       check_pending <= header_beat && vb_last;
       if (header_beat) begin
         if (vb_first)
@@ -134,11 +150,11 @@ module header_parser
   assign needed_values  = field_reps ? {coded_bits, 3'b000} : {2'b00, coded_bits, 1'b0};
   assign check_oversize = needed_values > 15'd2048;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       hp_done <= 1'b0;
       hp_ok   <= 1'b0;
-    end else begin
+    end else if (status_active) begin
       hp_done <= check_pending;
       hp_ok   <= check_pending && check_ok;
     end
@@ -187,7 +203,7 @@ module header_parser
     assign hp_pay_length[c]  = length;
 
     // A new result wins over a take in the same cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge status_clk or negedge rst_n) begin
       if (!rst_n) begin
         hp_result_valid[c] <= 1'b0;
         hp_result_ok[c]    <= 1'b0;
