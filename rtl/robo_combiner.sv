@@ -64,10 +64,25 @@ module robo_combiner (
   logic              combined_clk;
   logic              first_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid bits hold while no soft value arrives or is in flight. Their gate
+  // also opens in reset, because a simulation that starts with rst_n low
+  // gives the asynchronous clear no edge.
+  logic valid_clk;
+  logic valid_active;
+
+  assign valid_active = ~rst_n | ds_valid | combined_valid | bm_valid;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       combined_valid <= 1'b0;
-    end else begin
+    end else if (valid_active) begin
       combined_valid <= ds_valid & ds_last;
     end
   end
@@ -117,10 +132,10 @@ module robo_combiner (
 
   assign load_metrics = combined_valid & combined_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       bm_valid <= 1'b0;
-    end else begin
+    end else if (valid_active) begin
       bm_valid <= load_metrics;
     end
   end
