@@ -302,12 +302,23 @@ module register_file #(
   // The bridge holds reg_addr from reg_valid through reg_ack, so the read
   // multiplexer is evaluated in the acknowledge cycle.
   logic read_pending;
+  logic ack_clk;
+  logic ack_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign ack_active = in_reset | reg_valid | reg_ack;
+
+  clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (ack_active),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack      <= 1'b0;
       read_pending <= 1'b0;
-    end else begin
+    end else if (ack_active) begin
       reg_ack      <= reg_valid;
       read_pending <= reg_valid & ~reg_write;
     end
