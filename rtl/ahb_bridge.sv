@@ -83,7 +83,23 @@ module ahb_bridge (
   logic [2:0] holdoff;
   logic       holdoff_done;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Hold-off, response and request hold between transfers. Their gate also
+  // opens in reset, because a simulation that starts with hresetn low gives
+  // the asynchronous clear no edge.
+  logic response_clk;
+  logic response_active;
+  logic busy;
+
+  assign response_active = ~hresetn | ~holdoff_done | busy | ~hreadyout | hresp | transfer;
+
+  clock_gate u_response_gate (
+    .clk         (hclk),
+    .enable      (response_active),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge hresetn) begin
     if (!hresetn) begin
       holdoff <= HOLDOFF_CYCLES;
     end else if (!holdoff_done) begin
@@ -94,10 +110,9 @@ module ahb_bridge (
   assign holdoff_done = (holdoff == 3'd0);
 
   // Response and request
-  logic busy;
   logic first_data;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge response_clk or negedge hresetn) begin
     if (!hresetn) begin
       hreadyout  <= 1'b1;
       hresp      <= 1'b0;
@@ -124,7 +139,7 @@ module ahb_bridge (
       hresp      <= transfer_error;
       busy       <= ~transfer_error;
       first_data <= ~transfer_error;
-    end else begin
+    end else if (hresp) begin
       hresp <= 1'b0;
     end
   end
@@ -201,14 +216,28 @@ module ahb_bridge (
 
   assign start = armed & ~serving & ~ack & req_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence holds once armed while no request is seen or served. Its
+  // gate also opens in reset, like the response gate.
+  logic sequence_clk;
+  logic sequence_active;
+
+  assign sequence_active = ~rst_n | ~armed | req_seen | serving | ack | reg_valid;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_active),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle    <= 2'b00;
       armed     <= 1'b0;
       serving   <= 1'b0;
       ack       <= 1'b0;
       reg_valid <= 1'b0;
-    end else begin
+    end else if (sequence_active) begin
       settle    <= {settle[0], 1'b1};
       reg_valid <= start;
       if (!armed) begin
