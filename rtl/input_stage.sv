@@ -176,10 +176,11 @@ module input_stage (
   assign advance = !ld_valid || ld_ready;
 
   logic pipe_clk;
+  logic pipe_active;
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (pipe_active),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -565,12 +566,14 @@ module input_stage (
       ld_valid <= magnitude_valid;
   end
 
-  // Control registers hold while no beat is in flight and no stall or event
-  // pulse is left to clear. Their gate also opens in reset, because a
-  // simulation that starts with rst_n low gives the asynchronous clear no edge.
-  assign control_active = !rst_n || accept || pin_valid || (skid_count != 2'd0) || !fe_ready
-                       || check_valid || magnitude_valid || ld_valid
-                       || ev_sym_dropped || ev_sample_blanked;
+  // Pipeline registers load on advance while a beat is waiting or in flight.
+  // Control registers hold while no beat arrives or moves and no event pulse
+  // is left to clear, and fe_ready rises once after reset. Both gates also
+  // open in reset, because a simulation that starts with rst_n low gives the
+  // asynchronous clear no edge.
+  assign pipe_active    = !rst_n || (advance && (head_valid || check_valid || magnitude_valid));
+  assign control_active = pipe_active || accept || pin_valid || (advance && ld_valid)
+                       || ev_sym_dropped || ev_sample_blanked || (!fe_ready && (skid_count == 2'd0));
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
