@@ -404,7 +404,6 @@ module input_stage (
   logic [5:0]       channel_seen;
   logic             blanked;
   logic             track;
-  logic             noise_clk;
 
   assign channel_level = level[magnitude_chan];
   assign channel_seen  = seen[magnitude_chan];
@@ -529,22 +528,35 @@ module input_stage (
 
   assign level_sum = level_propagate[0] ^ {level_generate[5][20:0], 1'b0};
 
-  clock_gate u_noise_gate (
-    .clk         (clk),
-    .enable      (track),
-    .test_enable (scan_en),
-    .gated_clk   (noise_clk)
-  );
+  // Noise level of each channel, clocked only for its own samples
+  for (genvar c = 0; c < 4; c++) begin : g_noise
+    logic        noise_clk;
+    logic        noise_load;
+    logic [15:0] held_level;
+    logic [5:0]  held_seen;
 
-  always_ff @(posedge noise_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level <= '0;
-      seen  <= '0;
-    end else if (!blanked) begin
-      level[magnitude_chan] <= level_sum[21:6];
-      if (channel_seen != 6'd63)
-        seen[magnitude_chan] <= channel_seen + 6'd1;
+    assign noise_load = track && (magnitude_chan == 2'(c));
+
+    clock_gate u_noise_gate (
+      .clk         (clk),
+      .enable      (noise_load),
+      .test_enable (scan_en),
+      .gated_clk   (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_level <= 16'd0;
+        held_seen  <= 6'd0;
+      end else if (noise_load && !blanked) begin
+        held_level <= level_sum[21:6];
+        if (channel_seen != 6'd63)
+          held_seen <= channel_seen + 6'd1;
+      end
     end
+
+    assign level[c] = held_level;
+    assign seen[c]  = held_seen;
   end
 
   assign noise_level = level;
