@@ -53,20 +53,42 @@ module input_stage (
 
   assign accept = fe_valid && fe_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers, gated while idle
+  logic control_clk;
+  logic control_active;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       pin_valid <= 1'b0;
-    else
+    else if (control_active)
       pin_valid <= accept;
   end
 
-  always_ff @(posedge clk) begin
-    pin_i     <= fe_i;
-    pin_q     <= fe_q;
-    pin_chan  <= fe_chan;
-    pin_type  <= fe_type;
-    pin_first <= fe_first;
-    pin_last  <= fe_last;
+  logic pin_clk;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    if (accept) begin
+      pin_i     <= fe_i;
+      pin_q     <= fe_q;
+      pin_chan  <= fe_chan;
+      pin_type  <= fe_type;
+      pin_first <= fe_first;
+      pin_last  <= fe_last;
+    end
   end
 
   // ==========================================================================
@@ -126,11 +148,11 @@ module input_stage (
       skid_entry1 <= pin_beat;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       fe_ready   <= 1'b0;
-    end else begin
+    end else if (control_active) begin
       skid_count <= skid_count_next;
       fe_ready   <= (skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !accept);
     end
@@ -154,10 +176,11 @@ module input_stage (
   assign advance = !ld_valid || ld_ready;
 
   logic pipe_clk;
+  logic pipe_active;
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (pipe_active),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -270,11 +293,11 @@ module input_stage (
   end
 
   // A dropped symbol marks its channel, and the next good symbol carries it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       resync         <= 4'd0;
       ev_sym_dropped <= 1'b0;
-    end else begin
+    end else if (control_active) begin
       ev_sym_dropped <= advance && drop;
       if (advance && drop)
         resync[drop_chan] <= 1'b1;
@@ -300,11 +323,11 @@ module input_stage (
   logic [8:0]  check_index;
   logic        check_resync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid  <= 1'b0;
       check_sample <= 1'b0;
-    end else if (advance) begin
+    end else if (control_active && advance) begin
       check_valid  <= emit;
       check_sample <= emit_sample;
     end
@@ -348,11 +371,11 @@ module input_stage (
   assign i_major_sum = check_abs_i + {1'b0, check_abs_q[15:1]};
   assign q_major_sum = check_abs_q + {1'b0, check_abs_i[15:1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid  <= 1'b0;
       magnitude_sample <= 1'b0;
-    end else if (advance) begin
+    end else if (control_active && advance) begin
       magnitude_valid  <= check_valid;
       magnitude_sample <= check_sample;
     end
@@ -381,7 +404,6 @@ module input_stage (
   logic [5:0]       channel_seen;
   logic             blanked;
   logic             track;
-  logic             noise_clk;
 
   assign channel_level = level[magnitude_chan];
   assign channel_seen  = seen[magnitude_chan];
@@ -506,42 +528,64 @@ module input_stage (
 
   assign level_sum = level_propagate[0] ^ {level_generate[5][20:0], 1'b0};
 
-  clock_gate u_noise_gate (
-    .clk         (clk),
-    .enable      (track),
-    .test_enable (scan_en),
-    .gated_clk   (noise_clk)
-  );
+  // Noise level of each channel, clocked only for its own samples
+  for (genvar c = 0; c < 4; c++) begin : g_noise
+    logic        noise_clk;
+    logic        noise_load;
+    logic [15:0] held_level;
+    logic [5:0]  held_seen;
 
-  always_ff @(posedge noise_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level <= '0;
-      seen  <= '0;
-    end else if (!blanked) begin
-      level[magnitude_chan] <= level_sum[21:6];
-      if (channel_seen != 6'd63)
-        seen[magnitude_chan] <= channel_seen + 6'd1;
+    assign noise_load = track && (magnitude_chan == 2'(c));
+
+    clock_gate u_noise_gate (
+      .clk         (clk),
+      .enable      (noise_load),
+      .test_enable (scan_en),
+      .gated_clk   (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_level <= 16'd0;
+        held_seen  <= 6'd0;
+      end else if (noise_load && !blanked) begin
+        held_level <= level_sum[21:6];
+        if (channel_seen != 6'd63)
+          held_seen <= channel_seen + 6'd1;
+      end
     end
+
+    assign level[c] = held_level;
+    assign seen[c]  = held_seen;
   end
 
   assign noise_level = level;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       ev_sample_blanked <= 1'b0;
-    else
+    else if (control_active)
       ev_sample_blanked <= track && blanked;
   end
 
   // ==========================================================================
   // Output register
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       ld_valid <= 1'b0;
-    else if (advance)
+    else if (control_active && advance)
       ld_valid <= magnitude_valid;
   end
+
+  // Pipeline registers load on advance while a beat is waiting or in flight.
+  // Control registers hold while no beat arrives or moves and no event pulse
+  // is left to clear, and fe_ready rises once after reset. Both gates also
+  // open in reset, because a simulation that starts with rst_n low gives the
+  // asynchronous clear no edge.
+  assign pipe_active    = !rst_n || (advance && (head_valid || check_valid || magnitude_valid));
+  assign control_active = pipe_active || accept || pin_valid || (advance && ld_valid)
+                       || ev_sym_dropped || ev_sample_blanked || (!fe_ready && (skid_count == 2'd0));
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
