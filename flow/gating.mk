@@ -29,3 +29,47 @@ gating-tests: synth
 	python3 scripts/clock_gating.py $(GATING_CASES)/binary.v; test $$? -eq 1
 	python3 scripts/clock_gating.py $(GATING_CASES)/missing.v; test $$? -eq 1
 	@echo "gating-tests PASS"
+
+# ----------------------------------------------------------------------------
+# Idle enables on bad inputs
+# ----------------------------------------------------------------------------
+# The unit bench gate_idle_tb must fail when one gate is held open through
+# its idle window, naming that gate, when a register is read in the window,
+# and when the lane does no work first
+.PHONY: gate-idle-tests
+
+GATE_IDLE_RUN    := $(VERIF_BUILD)/unit/gate_idle_tb
+GATE_IDLE_CASES  := $(VERIF_BUILD)/gate_idle_tests
+GATE_IDLE_FORCED := u_byte_output.u_push_gate
+
+gate-idle-tests: $(GATE_IDLE_RUN)/verdict
+	@rm -rf $(GATE_IDLE_CASES)
+	@mkdir -p $(GATE_IDLE_CASES)
+	@status=0; \
+	log=$(GATE_IDLE_CASES)/forced.log; \
+	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 \
+	    +force_gate=$(GATE_IDLE_FORCED) > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log && grep -q 'forcing the enable of .*\.$(GATE_IDLE_FORCED) high' $$log \
+	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_FORCED): enable high in' $$log; then \
+	  echo "gate-idle  forced $(GATE_IDLE_FORCED)  PASS: rejected"; \
+	  grep '\.$(GATE_IDLE_FORCED): enable high in' $$log; \
+	else \
+	  echo "gate-idle  forced $(GATE_IDLE_FORCED)  FAIL: not rejected by name (see $$log)"; status=1; \
+	fi; \
+	log=$(GATE_IDLE_CASES)/no_work.log; \
+	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +skip_work > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log && grep -q '^ERROR at cycle [0-9]*: only 0 of [1-9][0-9]* gates opened' $$log; then \
+	  echo "gate-idle  no work  PASS: rejected"; \
+	else \
+	  echo "gate-idle  no work  FAIL: not rejected (see $$log)"; status=1; \
+	fi; \
+	log=$(GATE_IDLE_CASES)/read_in_idle.log; \
+	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +read_in_idle > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log && grep -q '^ERROR at cycle [0-9]*: .*\.u_ahb_bridge\.u_[a-z]*_gate: enable high in' $$log; then \
+	  echo "gate-idle  read in idle  PASS: rejected"; \
+	  grep '^ERROR at cycle [0-9]*: .*\.u_ahb_bridge\.' $$log; \
+	else \
+	  echo "gate-idle  read in idle  FAIL: not rejected (see $$log)"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "gate-idle-tests FAIL"; else echo "gate-idle-tests PASS"; fi; \
+	exit $$status
