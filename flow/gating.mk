@@ -35,20 +35,26 @@ gating-tests: synth
 # ----------------------------------------------------------------------------
 # The unit bench gate_idle_tb must fail when one gate is held open through
 # its idle window, naming that gate, when a register is read in the window,
-# and when the lane does no work first
+# when the lane does no work first, when a gate's test enable is not scan_en,
+# when an enable is wider than its duty ceiling and when a gate has no
+# ceiling. Each bad case stops after the first idle window.
 .PHONY: gate-idle-tests
 
-GATE_IDLE_RUN    := $(VERIF_BUILD)/unit/gate_idle_tb
-GATE_IDLE_CASES  := $(VERIF_BUILD)/gate_idle_tests
-GATE_IDLE_FORCED := u_byte_output.u_push_gate
+GATE_IDLE_RUN      := $(VERIF_BUILD)/unit/gate_idle_tb
+GATE_IDLE_CASES    := $(VERIF_BUILD)/gate_idle_tests
+GATE_IDLE_CEILINGS := tests/cases/gate_idle/ceilings.txt
+GATE_IDLE_FORCED   := u_byte_output.u_push_gate
+GATE_IDLE_TIED     := u_input_stage.u_pin_gate
+GATE_IDLE_WIDENED  := u_viterbi_decoder.u_select_gate
+GATE_IDLE_UNLISTED := u_byte_output.u_pop_gate
+GATE_IDLE_BAD_RUN  := timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +only_first_window
 
 gate-idle-tests: $(GATE_IDLE_RUN)/verdict
 	@rm -rf $(GATE_IDLE_CASES)
 	@mkdir -p $(GATE_IDLE_CASES)
 	@status=0; \
 	log=$(GATE_IDLE_CASES)/forced.log; \
-	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 \
-	    +force_gate=$(GATE_IDLE_FORCED) > $$log 2>&1; \
+	$(GATE_IDLE_BAD_RUN) +force_gate=$(GATE_IDLE_FORCED) > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log && grep -q 'forcing the enable of .*\.$(GATE_IDLE_FORCED) high' $$log \
 	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_FORCED): enable high in' $$log; then \
 	  echo "gate-idle  forced $(GATE_IDLE_FORCED)  PASS: rejected"; \
@@ -57,19 +63,47 @@ gate-idle-tests: $(GATE_IDLE_RUN)/verdict
 	  echo "gate-idle  forced $(GATE_IDLE_FORCED)  FAIL: not rejected by name (see $$log)"; status=1; \
 	fi; \
 	log=$(GATE_IDLE_CASES)/no_work.log; \
-	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +skip_work > $$log 2>&1; \
+	$(GATE_IDLE_BAD_RUN) +skip_work > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log && grep -q '^ERROR at cycle [0-9]*: only 0 of [1-9][0-9]* gates opened' $$log; then \
 	  echo "gate-idle  no work  PASS: rejected"; \
 	else \
 	  echo "gate-idle  no work  FAIL: not rejected (see $$log)"; status=1; \
 	fi; \
 	log=$(GATE_IDLE_CASES)/read_in_idle.log; \
-	timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +read_in_idle > $$log 2>&1; \
+	$(GATE_IDLE_BAD_RUN) +read_in_idle > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log && grep -q '^ERROR at cycle [0-9]*: .*\.u_ahb_bridge\.u_[a-z]*_gate: enable high in' $$log; then \
 	  echo "gate-idle  read in idle  PASS: rejected"; \
 	  grep '^ERROR at cycle [0-9]*: .*\.u_ahb_bridge\.' $$log; \
 	else \
 	  echo "gate-idle  read in idle  FAIL: not rejected (see $$log)"; status=1; \
+	fi; \
+	log=$(GATE_IDLE_CASES)/tied.log; \
+	$(GATE_IDLE_BAD_RUN) +tie_test_enable=$(GATE_IDLE_TIED) > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log \
+	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_TIED): test_enable differs from scan_en' $$log \
+	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_TIED): gated clock rose in [1-9][0-9]* cycles with enable and scan_en low' $$log; then \
+	  echo "gate-idle  test enable of $(GATE_IDLE_TIED) tied high  PASS: rejected"; \
+	  grep '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_TIED): \(test_enable\|gated clock\)' $$log; \
+	else \
+	  echo "gate-idle  test enable of $(GATE_IDLE_TIED) tied high  FAIL: not rejected by name (see $$log)"; status=1; \
+	fi; \
+	log=$(GATE_IDLE_CASES)/widened.log; \
+	$(GATE_IDLE_BAD_RUN) +widen_gate=$(GATE_IDLE_WIDENED) > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log \
+	    && grep -q '^ERROR at cycle [0-9]*: $(GATE_IDLE_WIDENED): enable high in [0-9.]*% of the work stretch, above its ceiling' $$log \
+	    && [ $$(grep -c '^ERROR at' $$log) -eq 1 ]; then \
+	  echo "gate-idle  enable of $(GATE_IDLE_WIDENED) widened  PASS: rejected"; \
+	  grep '^ERROR at' $$log; \
+	else \
+	  echo "gate-idle  enable of $(GATE_IDLE_WIDENED) widened  FAIL: not rejected by name alone (see $$log)"; status=1; \
+	fi; \
+	log=$(GATE_IDLE_CASES)/unlisted.log; \
+	grep -v ' $(GATE_IDLE_UNLISTED)$$' $(GATE_IDLE_CEILINGS) > $(GATE_IDLE_CASES)/unlisted.txt; \
+	$(GATE_IDLE_BAD_RUN) +ceilings=$(GATE_IDLE_CASES)/unlisted.txt > $$log 2>&1; \
+	if grep -q -x 'BENCH FAIL' $$log && grep -q '^ERROR at cycle [0-9]*: $(GATE_IDLE_UNLISTED): no duty ceiling' $$log; then \
+	  echo "gate-idle  no ceiling for $(GATE_IDLE_UNLISTED)  PASS: rejected"; \
+	else \
+	  echo "gate-idle  no ceiling for $(GATE_IDLE_UNLISTED)  FAIL: not rejected (see $$log)"; status=1; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "gate-idle-tests FAIL"; else echo "gate-idle-tests PASS"; fi; \
 	exit $$status
