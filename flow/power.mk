@@ -29,3 +29,48 @@ power-breakdown: tech
 	$(call power_case,foreign.tsv,foreign.v,no Liberty cell for sky130_fd_sc_hs__buf_1)
 	$(call power_case,absent.tsv,netlist.v,cannot read the power table)
 	@echo "power-breakdown: written to $(BUILD)/power_breakdown.rst, and every bad case failed"
+
+# ----------------------------------------------------------------------------
+# Layout buffers on data nets
+# ----------------------------------------------------------------------------
+# Each buffer that the layout added on a data net, by the step that inserted
+# it and the limit or slack that holds it, with its power from the table of
+# the last sign-off run. The timer reads sign-off's slow-corner parasitics.
+.PHONY: layout-buffers
+
+LAYOUT_BUFFERS_SPEF  ?= $(BUILD)/signoff/parasitics/ss_100C_1v60.spef
+LAYOUT_BUFFERS_CASES := $(BUILD)/cases/layout_buffers
+LAYOUT_BUFFERS_ECO   := $(sort $(wildcard $(BUILD)/eco/round[1-9].def))
+LAYOUT_BUFFERS_STAGES := "scan stitch=$(BUILD)/scan_stitch.def" \
+                         "global placement=$(BUILD)/global_place_timing.def" \
+                         "placement=$(BUILD)/repair_design.def" \
+                         "drivers=$(BUILD)/drivers.def" \
+                         "clock tree=$(BUILD)/cts.def" \
+                         "global route=$(BUILD)/groute.def" \
+                         "detailed route=$(BUILD)/routed.def" \
+                         $(foreach def,$(LAYOUT_BUFFERS_ECO),"ECO $(basename $(notdir $(def)))=$(def)") \
+                         "antenna rounds=$(BUILD)/final.def"
+
+layout_buffers = python3 scripts/layout_buffers.py --tech $(TECH_DIR)/tech.mk
+
+# A bad case must fail with its own message, not merely fail
+layout_buffers_case = $(layout_buffers) --clock clk --sdc $(LAYOUT_BUFFERS_CASES)/case.sdc $(2) \
+                      $(LAYOUT_BUFFERS_CASES)/$(1) $(LAYOUT_BUFFERS_CASES)/netlist.v > /dev/null \
+                      2> $(LAYOUT_BUFFERS_CASES)/$(3).log; test $$? -eq 1 && \
+                      grep -q '$(4)' $(LAYOUT_BUFFERS_CASES)/$(3).log
+case_stages = $(foreach stage,placed drivers,--stage $(stage)=$(LAYOUT_BUFFERS_CASES)/$(stage).def)
+
+layout-buffers: tech
+	$(layout_buffers) $(addprefix --clock ,$(POWER_CLOCKS)) $(addprefix --stage ,$(LAYOUT_BUFFERS_STAGES)) \
+	    --sdc $(SDC_FUNC) --spef $(LAYOUT_BUFFERS_SPEF) --work $(BUILD)/layout_buffers \
+	    --out $(BUILD)/layout_buffers.rst --csv $(BUILD)/layout_buffers.csv $(POWER_TABLE) $(POWER_NETLIST) > /dev/null
+	python3 tests/cases/layout_buffers/make_inputs.py $(LAYOUT_BUFFERS_CASES)
+	$(layout_buffers) --clock clk --sdc $(LAYOUT_BUFFERS_CASES)/case.sdc $(case_stages) \
+	    --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv \
+	    $(LAYOUT_BUFFERS_CASES)/power.tsv $(LAYOUT_BUFFERS_CASES)/netlist.v > /dev/null
+	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/unparsed.tsv,unparsed,unparsed line)
+	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/lacking.tsv,lacking,have no timing)
+	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cut.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,cut,no complete COMPONENTS section)
+	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/short.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,short,are in no stage DEF)
+	$(call layout_buffers_case,absent.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,absent,cannot read the power table)
+	@echo "layout-buffers: written to $(BUILD)/layout_buffers.rst, and every bad case failed"
