@@ -41,15 +41,15 @@ power-breakdown: tech
 LAYOUT_BUFFERS_SPEF  ?= $(BUILD)/signoff/parasitics/ss_100C_1v60.spef
 LAYOUT_BUFFERS_CASES := $(BUILD)/cases/layout_buffers
 LAYOUT_BUFFERS_ECO   := $(sort $(wildcard $(BUILD)/eco/round[1-9].def))
-LAYOUT_BUFFERS_STAGES := "scan stitch=$(BUILD)/scan_stitch.def" \
-                         "global placement=$(BUILD)/global_place_timing.def" \
-                         "placement=$(BUILD)/repair_design.def" \
-                         "drivers=$(BUILD)/drivers.def" \
-                         "clock tree=$(BUILD)/cts.def" \
-                         "global route=$(BUILD)/groute.def" \
-                         "detailed route=$(BUILD)/routed.def" \
-                         $(foreach def,$(LAYOUT_BUFFERS_ECO),"ECO $(basename $(notdir $(def)))=$(def)") \
-                         "antenna rounds=$(BUILD)/final.def"
+LAYOUT_BUFFERS_STAGES := --stage "scan stitch=$(BUILD)/scan_stitch.def" \
+                         --stage "global placement=$(BUILD)/global_place_timing.def" \
+                         --stage "placement=$(BUILD)/repair_design.def" \
+                         --stage "drivers=$(BUILD)/drivers.def" \
+                         --stage "clock tree=$(BUILD)/cts.def" \
+                         --stage "global route=$(BUILD)/groute.def" \
+                         --stage "detailed route=$(BUILD)/routed.def" \
+                         $(foreach def,$(LAYOUT_BUFFERS_ECO),--stage "ECO $(basename $(notdir $(def)))=$(def)") \
+                         --stage "antenna rounds=$(BUILD)/final.def"
 
 layout_buffers = python3 scripts/layout_buffers.py --tech $(TECH_DIR)/tech.mk
 
@@ -61,7 +61,7 @@ layout_buffers_case = $(layout_buffers) --clock clk --sdc $(LAYOUT_BUFFERS_CASES
 case_stages = $(foreach stage,placed drivers,--stage $(stage)=$(LAYOUT_BUFFERS_CASES)/$(stage).def)
 
 layout-buffers: tech
-	$(layout_buffers) $(addprefix --clock ,$(POWER_CLOCKS)) $(addprefix --stage ,$(LAYOUT_BUFFERS_STAGES)) \
+	$(layout_buffers) $(addprefix --clock ,$(POWER_CLOCKS)) $(LAYOUT_BUFFERS_STAGES) \
 	    --sdc $(SDC_FUNC) --spef $(LAYOUT_BUFFERS_SPEF) --work $(BUILD)/layout_buffers \
 	    --out $(BUILD)/layout_buffers.rst --csv $(BUILD)/layout_buffers.csv $(POWER_TABLE) $(POWER_NETLIST) > /dev/null
 	python3 tests/cases/layout_buffers/make_inputs.py $(LAYOUT_BUFFERS_CASES)
