@@ -59,8 +59,9 @@ if {[misses before] == 0 && !$skewed} {
 
     remove_fillers
     global_route -start_incremental
+    set rewired {}
     if {$skewed} {
-        balance_clock [clock_leaves] $::env(CLOCK_BALANCE_WINDOW)
+        set rewired [balance_clock [clock_leaves] $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_BALANCE_WINDOW)]
     }
     repair_limits
     repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
@@ -76,6 +77,9 @@ if {[misses before] == 0 && !$skewed} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
+    }
+    foreach name $rewired {
+        dict set touched $name [$block findNet $name]
     }
     foreach net [dict values $touched] {
         set wire [$net getWire]

@@ -103,10 +103,10 @@ GRT_MAX_MISS     := 0.15
 # for above 0, in ns, to cover the wires that it lays again
 ECO_ROUNDS       := 3
 ECO_SETUP_MARGIN := 0.05
-# Spread of the clk arrivals at ss_100C_1v60 above which a round delays the
-# early leaves, and how far before the mean a leaf counts as early, in ns
+# Spread of the clk arrivals at ss_100C_1v60 above which a round balances the
+# leaves, and how far after the mean a gate's flops count as late, in ns
 CLOCK_SKEW_TARGET    := 0.28
-CLOCK_BALANCE_WINDOW := 0.08
+CLOCK_BALANCE_WINDOW := 0.15
 
 # ----------------------------------------------------------------------------
 # Antennas
