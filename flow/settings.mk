@@ -79,9 +79,13 @@ CTS_MAX_SKEW        := 0.2
 CTS_BUFFER_DISTANCE := 1000
 # Leaf slew at the slow corner, in ns
 CTS_MAX_SLEW        := 0.18
-# A clock gate serves at most this many registers within this span, in um
-CLOCK_GATE_MAX_REGISTERS := 400
-CLOCK_GATE_MAX_SPAN      := 500
+# A clock gate serves at most this many registers within this span, in um.
+# Above the largest group (2,228 flops) and the die, so that every gate stays
+# one cell at the centre of its registers: a copy for each local group puts
+# the tree between the copies on the free-running clock, which cost 1.5 mW of
+# logic power on the workload against 0.2 ns of mean insertion.
+CLOCK_GATE_MAX_REGISTERS := 3000
+CLOCK_GATE_MAX_SPAN      := 3000
 HOLD_MARGIN         := 0.05
 # Percent of the slew and load limits kept for what extraction adds to the
 # placement and global route estimates
