@@ -8,8 +8,10 @@ plcrx_lane: design review
 The plan was reviewed by reading only, against the requirements, in three
 passes: normal operation across the units, limits, errors and mode changes, and
 budgets recomputed from the kit's views. A second review added the cases R2-1
-to R2-3. Each row below gives the failing case, its severity, the fix in the
-specification, and the test or run that covers it. Tests named ``tb:NAME`` are
+to R2-3, and a review of the clock gating of release 1.2, by reading and by
+short simulations, added R4-1 to R4-7. Each row below gives the failing case,
+its severity, the fix in the specification, and the test or run that covers
+it. Tests named ``tb:NAME`` are
 runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
 ``tb/unit``, and runs are recorded in ``runs/``.
 
@@ -70,6 +72,34 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    the readout. Phase, sector and reference          the rest of the previous readout. The marker
                    feedback, the stall bound and the section 13      order keeps every feedback write ahead of the
                    budget hold.                                      next symbol.
+   R4-1  minor     Clock gating of every register (release 1.2):     None in the RTL. The bar is 90%, and the        sign-off ``coverage``
+                   the false arm of a load condition inside a        uncovered arms are listed in the coverage       (run 16)
+                   block that its own gate clocks is reached only    report.
+                   with the test enable, so branch coverage fell
+                   from 96.1% to 92.6%.
+   R4-2  minor     The specification still described the gating of   Sections 3.3, 3.4 and 17 give the new gated     ``make gating``,
+                   release 1.1 (502 free flops, groups that load     share, the eight free flops and the reason.     ``make enable-groups``
+                   in every cycle left ungated).
+   R4-3  minor     Port registers (``fe_ready``, the pin             The gates' setup checks and the port            sign-off ``slack`` and
+                   registers, ``hreadyout``, ``hresp``) now stand    registers' arrival spread are judged on the     ``clocks`` (run 16)
+                   behind new gates, whose enables come from         routed layout.
+                   ``fe_valid``, ``hsel``, ``htrans`` and
+                   ``hresetn`` within the port budgets.
+   R4-4  minor     The idle-gate testbench saw neither a test        The testbench checks every gate's test enable   ``unit:gate_idle_tb``,
+                   enable other than ``scan_en``, nor an enable      against ``scan_en``, holds each gate's share    ``make gate-idle-tests``
+                   too wide during work, nor an idle stretch after   of the workload under a ceiling, and goes
+                   a reset of one clock or after backpressure.       idle after those cases too (section 3.3).
+   R4-5  note      Ten gate enables carry the asserted reset, so     Kept and stated in section 3.3: a shortened     ``make xprop``,
+                   that a simulation starting in reset clocks the    pulse at reset assertion reaches only flops     sign-off ``gatesim``
+                   gated flops; a reset asserted while the clock     that the reset clears or whose data is unused   (run 16)
+                   is high can shorten one gated pulse.              until new data arrives.
+   R4-6  note      Some registers keep a wider load condition than   Stated in section 3.3. The port traces of all   sign-off ``equiv`` and
+                   their gate's enable, or none.                     twelve testbench runs are equal to release      ``rtl`` (run 16)
+                                                                     1.1's, and the proofs hold.
+   R4-7  note      Some enables are wider than their registers'      Measured by the power breakdown; each gate of   ``make power-breakdown``
+                   work needs (the deinterleaver's queue group,      under eight flops replaces flops that ran       (run 16)
+                   the RS decoder's flags), and four new gates       free, and costs one gate cell on the
+                   hold fewer than eight flops.                      free-running clock.
    ====  ========  ================================================  ==============================================  =============================
 
 2 Checked and found to hold
@@ -83,3 +113,13 @@ recursion at about 9.4 ns with a carry-save compare; the SRAM read stage at
 about 4.7 ns for a 4-bit select; the port budgets; a static IR drop of about
 11 mV against 54 mV on the met5 grid fed at both edges; and the cell estimate of
 about 35,000.
+
+The review of the clock gating of release 1.2 read every new or changed load
+condition against its gate's enable and found that none misses a cycle in
+which its register must change and none can hold its own group closed (reset,
+``blk_ready``, ``soft_ready``, ``vb_ready``, ``rb_ready`` and the bridge's
+hold-off each reopen their gate). The synchronizers are unchanged and
+ungated, no enable mixes the two clocks, and every gate's test enable is
+``scan_en``. Every output port was traced in all twelve runs of the top-level
+testbench on release 1.1 and on the gated RTL, and the traces are equal cycle
+for cycle. The unit testbenches and the four-state reset check pass.

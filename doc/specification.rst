@@ -161,17 +161,33 @@ The cell's latch takes the enable while the clock is low, so an enable from
 logic on the same clock reaches the gated clock without a glitch. Registers on
 ``hclk`` have their gates on ``hclk``. The test enable of every gate is
 ``scan_en``, so every gated flop is clocked during scan shift. Synthesis infers
-no gates of its own. The layout gives each local group of a gate's registers
-a copy of the gate (section 3.4), which shares its enable and test enable.
+no gates of its own. The layout places each gate at the centre of its
+registers (section 3.4).
 
-Every group of 8 or more flops on one enable is gated, and a group whose enable
-equals that of an existing gate shares that gate. Registers that load in every
-cycle are not gated, because a gate would never stop their clock. Gating adds
-no logic to the five-cycle deinterleaver read path or to the ACS recursion,
-because only the enable of a group moves to the gate, and the data passes the
-same logic as before. The enable of the gate of the ``dec_*`` output registers
-carries ``dec_ready`` from its pin, so that input path ends at the gate's
-setup check.
+Every register of the lane is behind a gate except the two-flop synchronizers
+and the reset synchronizer, whose flops must see every edge. A register whose
+value can change in most cycles of its unit's work, such as a pipeline stage or
+a handshake flag, still gets a gate whose enable is high only while that work
+is in flight, because the lane is idle for much of its operating time. Small
+groups (one to seven flops) share a gate whose enable covers every cycle in
+which any of them can change, for example while a beat arrives, moves or
+leaves. A one-cycle event register loads when it is set and once more to
+clear. Gating adds no logic to the five-cycle deinterleaver read path or to
+the ACS recursion, because only the enable of a group moves to the gate, and
+the data passes the same logic as before. The enable of the gate of the
+``dec_*`` output registers carries ``dec_ready`` from its pin, and that of the
+front-end pin registers carries the ``fe_valid`` and ``fe_ready`` handshake, so
+those input paths end at the gate's setup check.
+
+Two kinds of register depart from the rule that the RTL keeps the gate's
+enable as the load condition. Some keep a wider load condition than their
+gate's enable, or none, where they are clocked only while the gate is open and
+the wider condition gives the same value in those cycles. Ten gates whose
+registers have an asynchronous reset also open while the reset is asserted
+(``!rst_n`` or ``!hresetn`` in the enable), so that a simulation that starts in
+reset sees a clock edge on them. A reset that asserts while such a gate's
+clock is high can shorten one gated pulse, which reaches only registers that
+the reset clears or whose value is not used until new data arrives.
 
 The table below gives the flops behind a gate by unit in the synthesized
 netlist of the release RTL, as ``make gating`` measures them. A flop counts as
@@ -182,47 +198,49 @@ same counts.
 
 .. table:: Gated flops by unit
 
-   =====================  =====  =====  =====
-   Unit                   Flops  Gated  Share
-   =====================  =====  =====  =====
-   ``demapper``           2,759  2,715  98.4%
-   ``viterbi_decoder``    1,152  1,054  91.5%
-   ``fft_engine``         1,073  1,032  96.2%
-   ``rs_decoder``           933    841  90.1%
-   ``register_file``        862    860  99.8%
-   ``channel_estimator``    662    642  97.0%
-   ``deinterleaver``        622    527  84.7%
-   ``input_stage``          438    385  87.9%
-   ``ahb_bridge``           170    150  88.2%
-   ``header_parser``        164    144  87.8%
-   ``byte_output``           63     50  79.4%
-   ``robo_combiner``         54     52  96.3%
-   ``reset_sync``             2      0   0.0%
-   total                  8,954  8,452  94.4%
-   =====================  =====  =====  =====
+   =====================  =====  =====  ======  =====
+   Unit                   Flops  Gated  Share   Gates
+   =====================  =====  =====  ======  =====
+   ``demapper``           2,759  2,759  100.0%     11
+   ``viterbi_decoder``    1,152  1,152  100.0%     24
+   ``fft_engine``         1,073  1,073  100.0%     12
+   ``rs_decoder``           933    933  100.0%     24
+   ``register_file``        862    862  100.0%     41
+   ``channel_estimator``    662    662  100.0%      6
+   ``deinterleaver``        622    622  100.0%     17
+   ``input_stage``          438    438  100.0%      8
+   ``ahb_bridge``           170    164   96.5%      7
+   ``header_parser``        164    164  100.0%      6
+   ``byte_output``           63     63  100.0%      4
+   ``robo_combiner``         54     54  100.0%      5
+   ``reset_sync``             2      0    0.0%      0
+   total                  8,954  8,946   99.9%    165
+   =====================  =====  =====  ======  =====
 
-The ungated groups of 8 or more flops are listed below with their reason, as
-``make enable-groups`` and its listing of registers without a load enable
-find them in the RTL.
+The eight flops that run free are listed below with their reason. ``make
+enable-groups`` finds no group of 8 or more flops on a shared load enable
+without a gate.
 
-.. table:: Ungated groups of 8 or more flops
+.. table:: Flops that run free
 
-   =====================  =============================================  =====  ==========================================
-   Unit                   Registers                                      Flops  Reason
-   =====================  =============================================  =====  ==========================================
-   ``input_stage``        ``pin_i``, ``pin_q``, ``pin_beat``             38     front-end pin registers, load every cycle
-   ``viterbi_decoder``    ``branch`` of every ACS unit                   32     branch metrics at the ACS inputs, load
-                                                                                every cycle
-   ``viterbi_decoder``    ``pick``                                       8      group select of the ACS units, loads
-                                                                                every cycle
-   ``rs_decoder``         ``dec_state``, ``select_scale``,               23     state and multiplier selects, load every
-                          ``select_update``, ``select_forney``                  cycle
-   ``deinterleaver``      ``queue_valid``, ``queue_chan``,               13     block queue, loads every cycle
-                          ``queue_aborted``
-   ``byte_output``        ``ev_block_*``, ``ev_bytes_corrected``         9      one-cycle event pulses, load every cycle
-   ``demapper``           ``credit_count``, ``queue_count``              8      load every cycle
-   ``fft_engine``         ``read0_*``, ``read1_*``                       18     load every cycle
-   =====================  =============================================  =====  ==========================================
+   =====================  ==========================================  =====  ==========================================
+   Unit                   Registers                                   Flops  Reason
+   =====================  ==========================================  =====  ==========================================
+   ``ahb_bridge``         ``u_req_sync`` (``clk``)                        2  two-flop synchronizer of the request
+   ``ahb_bridge``         ``u_ack_sync`` (``hclk``)                       2  two-flop synchronizer of the acknowledge
+   ``ahb_bridge``         ``u_reset_status_sync`` (``hclk``)              2  two-flop synchronizer of the reset status
+   ``reset_sync``         reset synchronizer (``clk``)                    2  releases ``rst_n`` on ``clk``
+   =====================  ==========================================  =====  ==========================================
+
+Release 1.1 left 502 flops free (94.4% gated), in groups that loaded in every
+cycle, such as the front-end pin registers, the Viterbi branch metrics and
+``pick``, the RS decoder's state and selects, the deinterleaver's queue and
+read stages, the byte output's event registers and the FFT's read registers.
+Section 17 gives the reason for gating them in release 1.2. The testbench
+``gate_idle_tb`` holds every gate's enable low in idle stretches after normal
+work, resets of either clock, backpressure and error cases, every gate's share
+of the workload's cycles under a ceiling, and every test enable equal to
+``scan_en``.
 
 3.4 Clock tree
 --------------
@@ -1172,6 +1190,14 @@ review or a failing test. The outline stays fixed whatever the netlist's size.
    most units           every register group of 8 or more flops on a        the gated share by unit of
                         shared enable behind a clock gate (section 3.3)     ``scripts/clock_gating.py`` (86.7% of
                                                                             the flops, none in ``byte_output``)
+   every unit           every register except the synchronizers behind a    the power breakdown of release 1.1 on the
+                        gate whose enable is high only while its value      workload (run 14): 19.93 mW of logic
+                        can change, the loosest enables tightened (input    power against 16.0, of which the 490
+                        stage, Viterbi decoder), 8 free flops from 502      free flops drew 1.8 mW and the part of the
+                        (section 3.3)                                       ``clk`` tree that drives them and the
+                                                                            gates 5.6 mW; the input stage's pipeline
+                                                                            gate was open in 43% of the cycles for
+                                                                            14% of work
    ===================  ==================================================  ==========================================
 
 The synthesized netlist now fills 45.9% of the fixed core. The floorplan
