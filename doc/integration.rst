@@ -2,17 +2,20 @@
 plcrx_lane: integration notes
 ===================================
 
-.. The figures below come from the routed layout of run 14 (release 1.1)
+.. The figures below come from the routed layout of run 16 (release 1.2)
    unless a table says otherwise.
 
 1 Block
 =======
 
-This note describes release 1.1 of ``plcrx_lane``, whose layout and views are
-those of run 14. Release 1.1 replaces release 1.0 without a change to the
+This note describes release 1.2 of ``plcrx_lane``, whose layout and views are
+those of run 16. Release 1.2 replaces release 1.0 without a change to the
 outline, pins, power hook-up, scan chains or function. What the chip sees
-change is the clock timing: the ``clk`` insertion delay fell from about 5.4 ns
-to about 3.4 ns at ss (section 6), so the chip's clock tree must be balanced
+change is the clock timing and the power. Every register but the
+synchronizers is now clocked through a gate, which lowers the logic power on
+the workload from 19.75 mW (1.0) and 19.93 mW (1.1) to 14.72 mW. The mean
+``clk`` arrival at ss is about 3.7 ns, against about 5.4 ns in release 1.0 and
+3.4 ns in release 1.1 (section 6), so the chip's clock tree must be balanced
 anew on the figures below, and the timing models of ``views/`` are new.
 
 ``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
@@ -37,8 +40,8 @@ them equal to a rebuild.
    =================================  =========================================  ==========================================
    View                               File                                       Rests on
    =================================  =========================================  ==========================================
-   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 14
-   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 14
+   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 16
+   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 16
    Timing models                      ``views/plcrx_lane_MODE_CORNER.lib``,      the layout, its extraction, the SDC of
                                       MODE ``func`` or ``shift``, CORNER         the mode without driving cells; SRAMs
                                       ``ss_100C_1v60`` or ``ff_n40C_1v95``       at their typical view (estimates)
@@ -67,7 +70,7 @@ Every signal pin is a rectangle 0.3 um wide and 2.0 um deep from the south
 edge, on met2 and met4 in turn. The groups run from west to east in the order
 of section 2 of the specification, and bit 0 of every bus is its westmost pin.
 The pin positions of each group are listed below, as pin centres from the west
-edge (run 14 LEF, equal to that of release 1.0).
+edge (run 16 LEF, equal to that of release 1.0).
 
 .. table:: Pin groups on the south edge
 
@@ -101,13 +104,13 @@ is not taken from a view. The drops of the chip and the block add, so the
 chip's own grid must keep its drop at the strap ends within the share of the
 3% limit that the block leaves.
 
-.. table:: Static IR drop (run 14, estimate)
+.. table:: Static IR drop (run 16, estimate)
 
    ====  ===============  ========================  ===========================
    Rail  Block's drop     Worst point               Left to the chip
    ====  ===============  ========================  ===========================
-   VPWR  8.39 mV (0.47%)  ``u_deint_mem2``          2.53% of 1.8 V (45.6 mV)
-   VGND  8.56 mV (0.48%)  ``u_deint_mem0``          2.52% of 1.8 V (45.4 mV)
+   VPWR  8.28 mV (0.46%)  ``u_deint_mem2``          2.54% of 1.8 V (45.7 mV)
+   VGND  8.49 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
    ====  ===============  ========================  ===========================
 
 5 Routing over the block
@@ -128,26 +131,30 @@ sign-off, and the least and greatest tree path of the timing models at the
 transition that a clkbuf_8 gives at the clock pin. The figures are the same in
 both modes.
 
-.. table:: Clock arrival at the registers (run 14)
+.. table:: Clock arrival at the registers (run 16)
 
    ========  ============  ===============  =============  ================  ========
    Clock     Corner        Mean (sign-off)  Least (model)  Greatest (model)  Spread
    ========  ============  ===============  =============  ================  ========
-   ``clk``   ss_100C_1v60  3.416 ns         2.905 ns       3.367 ns          0.462 ns
-   ``clk``   ff_n40C_1v95  1.294 ns         1.097 ns       1.290 ns          0.194 ns
-   ``hclk``  ss_100C_1v60  1.525 ns         1.309 ns       1.416 ns          0.106 ns
-   ``hclk``  ff_n40C_1v95  0.571 ns         0.474 ns       0.533 ns          0.059 ns
+   ``clk``   ss_100C_1v60  3.668 ns         3.066 ns       3.608 ns          0.542 ns
+   ``clk``   ff_n40C_1v95  1.411 ns         1.185 ns       1.371 ns          0.186 ns
+   ``hclk``  ss_100C_1v60  1.554 ns         1.264 ns       1.440 ns          0.176 ns
+   ``hclk``  ff_n40C_1v95  0.575 ns         0.455 ns       0.536 ns          0.081 ns
    ========  ============  ===============  =============  ================  ========
 
 The model's tree paths count from the clock pin. The means of sign-off count
 from the clock source, so they also hold the delay that the clkbuf_8 driver
 adds for the load of the pin, which puts the means above the model's greatest
 paths. Sign-off's clock skew of ``clk``, taken on derated arrivals, is
-0.300 ns (release 1.0: 0.532 ns). The registers at the ports lie within
-0.105 ns of the mean. The ``clk`` pin now drives one clkbuf_16 (22.6 fF in
-the ss model, 75 fF in release 1.0), which a clkbuf_8 drives with a
-transition of 0.09 ns at ss. In release 1.0 the same table read 5.362 ns
-(``clk``, ss), 1.992 ns (``clk``, ff), 1.849 ns and 0.695 ns (``hclk``).
+0.267 ns (release 1.1: 0.300 ns, release 1.0: 0.532 ns). The registers at the
+ports lie within 0.159 ns of the mean (release 1.1: 0.105 ns). The front-end
+pin registers, ``fe_ready`` and the bridge's response registers now stand
+behind gates of their own. The ``clk`` pin drives one clkbuf_16 (36.2 fF in
+the ss model, 22.6 fF in release 1.1, 75 fF in release 1.0), which a clkbuf_8
+drives with a transition of about 0.12 ns at ss (0.23 ns at the ``hclk`` pin),
+and the model's bounds above are read at those transitions. In release 1.1 the same table read
+3.416 ns (``clk``, ss), 1.294 ns (``clk``, ff), 1.525 ns and 0.571 ns
+(``hclk``), and in release 1.0 5.362 ns, 1.992 ns, 1.849 ns and 0.695 ns.
 
 7 Port timing
 =============
@@ -159,25 +166,25 @@ less the least tree path, must fit the period less the port's delay and the
 setup uncertainty. Hold must fit the 0 ns minimum delays at both corners. The
 least margins that the check found are listed below.
 
-.. table:: Least margins of the timing models (run 14, make views)
+.. table:: Least margins of the timing models (run 16, make views)
 
    =====  ============  ===================================  ========================
    Mode   Corner        Least budget margin (setup, output)  Least hold margin
    =====  ============  ===================================  ========================
-   func   ss_100C_1v60  0.381 ns, ``scan_out[0]`` output     0.380 ns, ``haddr[9]``
-   func   ff_n40C_1v95  not judged                           0.078 ns, ``haddr[9]``
-   shift  ss_100C_1v60  34.567 ns, ``hresetn`` setup         0.380 ns, ``haddr[9]``
-   shift  ff_n40C_1v95  not judged                           0.078 ns, ``haddr[9]``
+   func   ss_100C_1v60  0.510 ns, ``scan_out[1]`` output     0.202 ns, ``scan_in[0]``
+   func   ff_n40C_1v95  not judged                           0.029 ns, ``scan_in[0]``
+   shift  ss_100C_1v60  34.837 ns, ``hresetn`` setup         0.202 ns, ``scan_in[0]``
+   shift  ff_n40C_1v95  not judged                           0.029 ns, ``scan_in[0]``
    =====  ============  ===================================  ========================
 
 The check takes the model's tree-path bounds for the chip's clock. Sign-off
 instead launches each input's delay from the late, derated arrival of the SDC's
 reference register, which lies after the model's greatest tree path, so at a
-scan input it finds less slack than the check (+0.428 ns on ``scan_in[1]`` in
-the timing summary of run 14). A chip that clocks the register driving a port
+scan input it finds less slack than the check (+0.562 ns on ``scan_in[5]`` in
+the timing summary of run 16). A chip that clocks the register driving a port
 later than the model's greatest tree path takes the difference from the
 margin above. The minimum period of ``clk`` in the ``func`` model at ss is
-12.167 ns, 0.653 ns under the period, and rests on the typical SRAM view.
+12.093 ns, 0.727 ns under the period, and rests on the typical SRAM view.
 
 The ports without arcs in the models are ``scan_en`` and ``test_mode``, which
 each mode holds constant, and ``haddr[1:0]`` and ``htrans[0]``, which the bridge
@@ -221,11 +228,11 @@ synchronizer, which ``test_mode`` = 1 bypasses. Its path is bounded to one
 The block has full scan on eight chains, each clocked by one clock. Shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) runs both clocks at 20 MHz (50 ns).
 ``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
-clock of their chain in both modes. The chains of the run 14 netlist, equal to those of release 1.0, traced by
+clock of their chain in both modes. The chains of the run 16 netlist, equal to those of release 1.0, traced by
 ``scripts/scan_chains.py`` and shifted through by ``make scan``, are listed
 below.
 
-.. table:: Scan chains (run 14)
+.. table:: Scan chains (run 16)
 
    =====  ===========================================  ========  ======
    Chain  Ports                                        Clock     Flops

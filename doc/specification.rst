@@ -247,9 +247,10 @@ of the workload's cycles under a ceiling, and every test enable equal to
 
 The ``clk`` pin stands at x = 1,053 um on the south edge. Its tree reaches the
 8,867 flops of the ``clk`` domain, the 20 clock pins of the ten macros and the
-clock gates. Behind the gates stand 8,377 of the flops, and 490 run free
-(section 3.3). ``hclk`` reaches the 87 flops of the bridge and of scan chain 7
-from its own pin.
+165 clock gates. Behind the gates stand 8,863 of the flops, and the four flops
+of the request synchronizer and the reset synchronizer run free (section 3.3).
+``hclk`` reaches the 87 flops of the bridge and of scan chain 7 from its own
+pin.
 
 The tree of release 1.0 was built with the tree builder's defaults. In its
 layout three causes of its 16 levels and 263 mm of wire were found:
@@ -268,25 +269,30 @@ layout three causes of its 16 levels and 263 mm of wire were found:
 The macros' clock pins (6.9 fF each) were no cause, since they arrive within
 the range of the flops.
 
-The tree of release 1.1 is built in four steps, whose settings are listed
+The tree of release 1.2 is built in four steps, whose settings are listed
 below.
 
-1. After placement each gate's registers are split in halves across the longer
-   side of their box until a group holds at most 400 registers within 500 um.
-   Each further group gets a copy of the gate at its centre
-   (``flow/clock_gates.tcl``). The 132 gates of the RTL become 232, and the
-   deepest branch behind a gate falls to 1.25 ns.
+1. After placement each gate moves to the centre of its registers
+   (``flow/clock_gates.tcl``). The script can give each local group of a
+   gate's registers a copy of the gate, and release 1.1 did so for groups of
+   more than 400 registers or 500 um (232 gates from 132). Every copy puts the
+   tree between the copies on the free-running clock, so its limits now lie
+   above the largest group (2,228 flops) and the die, and every gate of the
+   RTL stays one cell.
 2. The tree builder builds the tree from the pin. The root is a clkbuf_16, and
    the other levels are inverters, whose stage takes about half that of a
-   buffer, and large buffers. The 20 nets of the upper levels get the
-   builder's non-default rule of double spacing, which lowers their coupling.
+   buffer, and large buffers. The nets of the upper levels get the builder's
+   non-default rule of double spacing, which lowers their coupling.
 3. Leaves aim at a slew of 0.18 ns at ss_100C_1v60, which extraction takes to
    0.12 ns at the typical corner, within the 0.15 ns that sign-off allows.
-4. Each ECO round extracts the routed layout as sign-off does and delays
-   every leaf net whose flops arrive 0.08 ns or more before the mean by one
-   clkbuf_16, while the arrivals spread wider than 0.28 ns
-   (``flow/clock_balance.tcl``). The layout tool's own extraction puts the
-   arrivals 0.09 to 0.26 ns earlier than sign-off's, so it is not used here.
+4. Each ECO round extracts the routed layout as sign-off does
+   (``flow/clock_balance.tcl``). While the ``clk`` flops arrive over a spread
+   wider than 0.28 ns, a gate whose flops arrive more than 0.15 ns after the
+   mean takes its clock from a nearby net that feeds gates and arrives earlier,
+   and a leaf net earlier than the latest arrival by more than 0.28 ns gets a
+   clkbuf_16, unless the timer then puts it past the latest. The layout tool's
+   own extraction puts the arrivals 0.09 to 0.26 ns earlier than sign-off's,
+   so it is not used here.
 
 .. table:: Clock tree settings by level
 
@@ -295,45 +301,48 @@ below.
    ============  ===========================================  ==========================================
    Root          clkbuf_16 at the ``clk`` pin                 drives the upper levels
    Upper levels  clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     1,000 um between cells, double spacing
-   Gates         sdlclkp_2 and its copies                     400 registers within 500 um at most
+   Gates         sdlclkp_1 to sdlclkp_4, one for each enable  at the centre of its registers
    Leaves        clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     0.18 ns slew at ss, 64 pins at most
-   Balance       clkbuf_16 on an early leaf net               spread of 0.28 ns at ss, window 0.08 ns
+   Balance       clkbuf_16 on an early leaf net, a late gate  spread of 0.28 ns at ss, late gate 0.15 ns
+                 on an earlier net within 150 um              after the mean
    ============  ===========================================  ==========================================
 
-The figures of both trees are compared below, from the tree builder's log, the
-power breakdown and the project's timing summary of the routed layout on
-sign-off's parasitics (late arrival at the flop clock pins with derates).
-Release 1.0 is run 12, and release 1.1 is run 14.
+The figures of the three trees are compared below, from the tree builder's
+log, the power breakdown and the project's timing summary of the routed layout
+on sign-off's parasitics (late arrival at the flop clock pins with derates).
+Release 1.0 is run 12, release 1.1 is run 14 and release 1.2 is run 16.
 
-.. table:: Clock tree of release 1.0 and release 1.1
+.. table:: Clock tree of releases 1.0, 1.1 and 1.2
 
-   ===========================================  ===============  ===============
-   Figure                                       Release 1.0      Release 1.1
-   ===========================================  ===============  ===============
-   ``clk`` clock cells (builder, balance)       1,814            1,347
-   ``clk`` clock gates                          132              232
-   ``clk`` levels of the tree                   16               11
-   ``clk`` wire, builder's estimate             263 mm           240 mm
-   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810
-   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns
-   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns
-   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns
-   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns
-   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns
-   Hold buffers                                 1,572            683
-   Clock power on the workload                  8.50 mW          8.31 mW
-   ===========================================  ===============  ===============
+   ===========================================  ===============  ===============  ===============
+   Figure                                       Release 1.0      Release 1.1      Release 1.2
+   ===========================================  ===============  ===============  ===============
+   ``clk`` clock cells (builder, balance)       1,814            1,347            971
+   ``clk`` clock gates                          132              232              165
+   ``clk`` levels of the tree                   16               11               12
+   ``clk`` wire, builder's estimate             263 mm           240 mm           230 mm
+   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810   3.740 to 4.021
+   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns         3.853 ns
+   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns         0.281 ns
+   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns         1.481 ns
+   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns         0.111 ns
+   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns         1.632 ns
+   ``hclk`` skew over the flops at ss           0.088 ns         0.102 ns         0.205 ns
+   Hold buffers                                 1,572            683              1,130
+   Clock power on the workload                  8.50 mW          8.31 mW          5.17 mW
+   ===========================================  ===============  ===============  ===============
 
-Hold buffers follow the skew, so they fell with it. The targets of this
-release, a mean insertion of at most 3.5 ns and a skew of at most 0.30 ns at
-ss, are missed, at 3.587 ns and 0.315 ns. Before the balance the flops
-arrive at 3.360 to 3.810 ns, mean 3.542 ns. The late tail comes from small gate
-copies whose registers spread over up to 500 um, behind which the tree builder
-puts two levels, and the balance can only delay the early leaves. Smaller or
-larger groups (200 to 800 registers, 200 to 700 um), a leaf slew of 0.20 ns
-and a buffer distance of 600 um all gave later trees, from 3.70 to 4.97 ns on
-the mean. Upsizing the drivers of late leaves made the tail later. The
-balance adds 180 clkbuf_16 and about 0.5 mW of clock power.
+Release 1.2 meets the skew target of at most 0.30 ns at ss and misses the mean
+insertion target of at most 3.5 ns, at 3.853 ns. A gate at the centre of its
+registers drives a tree of up to 2.0 ns behind it (the demapper's pipeline
+gate, 2,228 flops over 1.6 mm by 0.7 mm), and the builder delays the other
+gates to that branch. Copies of the gates bring the mean down (3.628 ns with
+191 copies on the same netlist) but cost 1.5 mW of logic power, which the
+logic power goal cannot spare. Splitting only the largest groups (one and four
+copies) gave 4.86 and 4.45 ns, and gates of the strongest size 4.14 ns. The
+``hclk`` flops arrive 0.03 ns later on the mean than in release 1.1, because
+the bridge's write data gate is no longer copied, and its four synchronizer
+flops arrive 0.1 ns before the gated ones.
 
 4 Input stage
 =============
