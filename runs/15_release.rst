@@ -3,7 +3,7 @@ Run 15: release bars of release 1.1, FAIL (goal)
 =================================================
 
 ``make signoff SIGNOFF_OPTIONS="--release -j 10"`` ran on a clean clone of
-commit a95e304 (tag ``v1.1``) with an empty build folder. It rebuilt release
+commit a95e304 with an empty build folder. It rebuilt release
 1.0 from its commit for the frozen comparison, synthesis, the layout (its final
 DEF is byte for byte that of run 14) and the views, and ran the whole sign-off
 with the release bars in 42 minutes.

@@ -29,6 +29,7 @@ timing views and are estimates.
    13   ``13_clock_tree``           full sign-off  +0.363    0         +0.060     0         0           0.611 mm2 [2]_
    14   ``14_balance_extraction``   full sign-off  +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    15   ``15_release``              release 1.1    +0.403    0         +0.060     0         0           0.616 mm2 [2]_
+   16   ``16_gated_rtl``            full sign-off  +0.613    0         +0.063     0         0           0.603 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -47,4 +48,7 @@ layout and figures equal those of run 10. Run 13 rebuilt the clock tree of
 release 1.1 on 1.0's placement and failed only the logic power goal. Run 14
 balanced the tree on sign-off's extraction and renewed ``runs/signoff.csv``.
 Run 15 ran the release bars on a clean checkout of release 1.1 and failed on
-the logic power goal alone.
+the logic power goal alone. Run 16 signed off the RTL with every register but the
+synchronizers behind a gate and each gate as one cell at the centre of its
+registers, renewed ``runs/signoff.csv`` and met the logic power goal; its
+verdict failed only on a pending row under which nothing failed any more.

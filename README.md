@@ -11,49 +11,55 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.1 is the head of main with tag `v1.1`.** It replaces release 1.0 (commit de8f75d,
-tag `v1.0`) in the chip without a change to the floorplan or the tests: the
-outline, ports, pin shapes and pin order are those of 1.0's routed layout,
-which sign-off rebuilds from 1.0's commit and compares (`make release-1.0`, the
-`frozen` check), and the RTL, testbench and test stimulus are those of 1.0.
-**Release 1.1 is not signed off.** Its last full sign-off (run 14,
-`make signoff SIGNOFF_OPTIONS="--record -j 14"`) gives SIGNOFF OPEN, with three
-targets of this release missed and listed in `tb/pending`:
+**Release 1.2** replaces release 1.0 (commit de8f75d) in the chip without a
+change to the floorplan, the function or the tests: the outline, ports, pin
+shapes and pin order are those of 1.0's routed layout, which sign-off rebuilds
+from 1.0's commit and compares (`make release-1.0`, the `frozen` check), and
+the locked testbench and its latencies are unchanged. Its layout gives 14.72 mW
+of logic power on the workload against the goal of at most 16.0 mW (release
+1.0: 19.75 mW, release 1.1: 19.93 mW). The last full sign-off (run 16,
+`make signoff SIGNOFF_OPTIONS="--record -j 14"`) passed every check but the
+goals, which failed only on a pending row that the next commit dropped
+(`runs/16_gated_rtl.rst`). One target of this release is missed and listed in
+`tb/pending`:
 
-- logic power on the workload (the specification's goal `logic_power_mw`):
-  19.93 mW against at most 16.0 mW (1.0: 19.75 mW). The free-running part of
-  the `clk` tree and the 490 free-running flops draw most of what is left, and
-  only gating those registers in the RTL removes it (`runs/13_clock_tree.rst`);
-- mean `clk` insertion at ss on sign-off's parasitics: 3.59 ns against at most
-  3.5 ns (1.0: 5.63 ns);
-- `clk` skew over the flops at ss: 0.32 ns against at most 0.30 ns (1.0: 0.56 ns).
+- mean `clk` insertion at ss on sign-off's parasitics: 3.85 ns against at most
+  3.5 ns (1.1: 3.59 ns, 1.0: 5.63 ns). Each clock gate stays one cell at the
+  centre of its registers, since copies at the register groups put the tree
+  between them on the free-running clock and cost 1.5 mW, and the tree behind
+  the largest gate (2,228 flops) sets the depth to which the others are
+  balanced. The skew over the `clk` flops, 0.281 ns, meets its 0.30 ns.
 
-Every other check of the sign-off command and every project check passes. The
-release run (run 15: `make signoff SIGNOFF_OPTIONS="--release -j 10"` on a
-clean checkout of `v1.1`) gives SIGNOFF FAIL on the logic power goal alone,
-since the release bars count a pending item as failed.
-The picture above is of the 1.1 layout.
+`make signoff` without the release bars therefore gives SIGNOFF OPEN on that
+row alone, and release 1.2 is not signed off on it. The release run
+(`make signoff SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout) is
+recorded in `runs/`. The picture above is of the 1.2 layout.
 
-What changed from 1.0 to 1.1, all in the layout flow:
+What changed from 1.1 to 1.2:
 
-- every local group of a clock gate's registers (at most 400 within 500 um) has
-  its own copy of the gate at its centre, 232 gates from the RTL's 132;
-- the `clk` tree is built of inverters and large buffers with a 0.18 ns leaf
-  slew, 1,347 cells and 11 levels against 1,814 and 16;
-- the ECO rounds extract the layout as sign-off does and delay the early `clk`
-  leaves (180 buffers);
-- sign-off's tool time-outs are doubled, so that the RTL proof finishes
-  (228 compare points left to random runs, 503 in 1.0);
-- `make power-breakdown` splits sign-off's power by class and unit.
+- every register but the eight synchronizer flops is behind a clock gate whose
+  enable is high only while the register's value can change (8,946 of 8,954
+  flops, 165 gates in the RTL against 132), and the input stage's and the
+  Viterbi decoder's loosest enables were tightened (section 3.3 and 17 of the
+  specification);
+- the unit testbench `gate_idle_tb` holds every gate's enable low in idle
+  stretches, its share of the workload's cycles under a ceiling and its test
+  enable equal to `scan_en` (`make gate-idle-tests` shows it failing on six
+  bad cases);
+- each clock gate is one cell at the centre of its registers, and the ECO
+  balance measures against the latest arrival and can move a late gate to an
+  earlier net (section 3.4);
+- the timing-driven placer's buffers on nets with over 1 ns of setup slack are
+  removed, and `make layout-buffers` splits the layout's buffers by step and
+  reason (13,565 cells and 2.65 mW against 17,980 and 3.16 mW);
+- the hand-off views and the integration notes are renewed from the 1.2
+  layout.
 
-The changes are described in section 3.4 of the specification and in runs 13
-and 14; the hand-off views and the integration notes are renewed from the 1.1
-layout. Setup slack rose from +0.080 to +0.403 ns and hold buffers fell
-from 1,572 to 683.
-
-Release 1.0 stays commit de8f75d, whose release run (run 12) gave SIGNOFF PASS
-with the release bars. The die is fixed at the RTL freeze outline of
-2783.0 x 1862.1 um in both releases.
+Release 1.1 (commit a95e304) rebuilt the `clk` tree of 1.0 and is not signed
+off: it missed the logic power goal (19.93 mW), the mean insertion (3.59 ns)
+and the skew (0.315 ns) targets. Release 1.0 stays commit de8f75d, whose
+release run (run 12) gave SIGNOFF PASS with the release bars. The die is fixed
+at the RTL freeze outline of 2783.0 x 1862.1 um in every release.
 
 Closed: the RTL and its review findings (`doc/design_review.rst`), timing
 closure at 78 MHz before any ECO round, the hand-off views and their checks,
@@ -61,52 +67,64 @@ the integration notes, and the latency table of section 13.1 of the
 specification, whose every figure equals the specified one or, for the G3
 frame, lies within its derived bound (`make latencies`).
 
-Open points and weaknesses: the three targets above; figures that pass through
+Open points and weaknesses: the target above; the `hclk` flops arrive
+0.03 ns later on the mean than in 1.1 (1.632 ns against 1.602 ns) and spread
+over 0.205 ns against 0.102 ns, because the bridge's write data gate is no
+longer copied; hold buffers rose from 683 to 1,130 (0.04 mW), and their nets
+were not analysed; 7,179 layout buffers that no limit needs on their own are
+left, since they are judged one at a time; branch coverage fell from 96.1% to
+92.6%, because the false arm of a load condition inside a block that its own
+gate clocks is reached only with the test enable; figures that pass through
 the SRAM macros rest on their typical-only timing views and are estimates; the
 DRC deck's density rules are not run, and the macros are black boxes to DRC and
 LVS; three mutants survive in sign-off (within the bars): an `fe_ready` timing
-that the interface leaves free (28), and two that are argued, not proved, to be
-unable to change an output (91, 108; the unit bench of the RS decoder catches
-108); a G3 frame's latency is specified as a bound, not an exact figure;
-`fe_ready` can stay low up to 1,132 cycles (1,056 measured), beyond the 1,044
-cycles that the architecture gives for the transform alone; the RTL proof
-leaves 228 compare points (products and sums that synthesis rebuilds) to
-random simulation, which the `equiv` check and the proof of the placed netlist
-settle; the macros' clock pins are not gated by their port selects, which would
-lower the macros' modelled power but not the logic power.
+of a dropped symbol's end that the interface leaves free (6), a constant bound
+of the FFT's saturation that gives the same value at 32,767 (31), and
+`hp_done` without reset, loaded from a flop that the reset clears while its
+gate is open during reset (91), the last two argued, not proved; a G3 frame's
+latency is specified as a bound, not an exact figure; `fe_ready` can stay low
+up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
+architecture gives for the transform alone; the RTL proof leaves 224 compare
+points (products and sums that synthesis rebuilds) to random simulation, which
+the `equiv` check and the proof of the placed netlist settle; `gate_idle_tb`
+runs for about 80 s of the unit testbenches' 120 s time-out; the macros' clock
+pins are not gated by their port selects, which would lower the macros'
+modelled power but not the logic power.
 
 ## Targets and results
 
-The figures come from run 14 (`make signoff SIGNOFF_OPTIONS="--record -j 14"`
-on the release 1.1 layout) unless the last column names another source.
+The figures come from run 16 (`make signoff SIGNOFF_OPTIONS="--record -j 14"`
+on the release 1.2 layout) unless the last column names another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.403 ns, before any ECO round +0.55 ns | run 14 |
-| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 14 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.336 ns (ss), +0.060 ns (ff) | run 14 |
-| Scan shift at 20 MHz | met | setup +20.79 ns, hold +0.060 ns | run 14 |
-| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.11 ns of the mean arrival | run 14 |
-| clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.587 ns (missed, pending)**; 1.0: 5.632 ns | run 14 |
-| clk skew over the flops at ss | <= 0.30 ns | **0.315 ns (missed, pending)**; 1.0: 0.560 ns | run 14 |
-| Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | **19.93 mW (missed, pending)**; 1.0: 19.75 mW | run 14 |
-| Static IR drop, each rail | <= 3% | 0.48% (8.6 mV) | run 14 (estimate: SRAMs at 8 mW each) |
-| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 14 |
-| Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | equal (`frozen` check against 1.0 rebuilt from de8f75d) | run 14 |
+| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.613 ns, before any ECO round +0.576 ns | run 16 |
+| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 16 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.343 ns (ss), +0.063 ns (ff) | run 16 |
+| Scan shift at 20 MHz | met | setup +21.44 ns, hold +0.063 ns | run 16 |
+| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.16 ns of the mean arrival | run 16 |
+| Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | 14.72 mW; 1.1: 19.93 mW, 1.0: 19.75 mW | run 16 |
+| clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.853 ns (missed, pending)**; 1.1: 3.587 ns, 1.0: 5.632 ns | run 16 |
+| clk skew over the flops at ss | <= 0.30 ns | 0.281 ns; 1.1: 0.315 ns, 1.0: 0.560 ns | run 16 |
+| hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **1.632 ns, 0.205 ns (missed)** | run 16 |
+| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 16 (estimate: SRAMs at 8 mW each) |
+| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 16 |
+| Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | equal (`frozen` check against 1.0 rebuilt from de8f75d) | run 16 |
 | Starting utilization | 45% | 45.0% at the freeze, 45.9% of the fixed core now | `make check` |
 | Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
 | 256-point FFT | <= 1,100 cycles, as specified | 1,033 (512-point 2,313) | `make latencies` (`fft_tb`) |
 | AHB read and write | as section 11.1 of the specification derives | 8 to 9 `hclk` cycles | `make latencies` (`reset_sweep`) |
 | G3 frame, last sample to last byte | 8,988 to 9,052 cycles (section 13.1) | 9,033 | `make latencies` (`workload`) |
-| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 14 |
-| Size | about 35,000 cells | 38,150 synthesized cells (`ACS_UNITS` = 8) | run 14 |
-| Clock gating | throughout | 94.4% of the flops behind a gate | `make gating` |
+| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 16 |
+| Size | about 35,000 cells | 37,984 synthesized cells (`ACS_UNITS` = 8) | run 16 |
+| Clock gating | throughout | 99.9% of the flops behind a gate (all but 8 synchronizer flops) | `make gating` |
+| Clock gate enables low without work | every gate | 0 of 165 high in seven idle stretches | `gate_idle_tb` (`make unit`) |
 | No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
 | Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 14 |
-| Coverage | 90% lines and branches | 99.2% lines, 96.1% branches | run 14 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | run 14 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
+| Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 16 |
 
 ## Hand-off views
 
