@@ -273,6 +273,9 @@ Not run
 =======
 
 The release bars were not run. ``goals`` was run again with the corrected
-pending list and the power check (``--only lock,power,goals``). The
+pending list and the power check (``--only lock,power,goals``): the logic
+power goal passed (14.718 mW), and the two goals whose figures come from the
+bench and size checks, which that run left out, stopped with an error, so
+the whole verdict waits for the release run. The
 ``hclk`` tree was not balanced, and the balance's gate moves were not
 exercised, since the spread was within the aim.
