@@ -30,6 +30,7 @@ timing views and are estimates.
    14   ``14_balance_extraction``   full sign-off  +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    15   ``15_release``              release 1.1    +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    16   ``16_gated_rtl``            full sign-off  +0.613    0         +0.063     0         0           0.603 mm2 [2]_
+   17   ``17_release``              release 1.2    +0.613    0         +0.063     0         0           0.603 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -51,4 +52,6 @@ Run 15 ran the release bars on a clean checkout of release 1.1 and failed on
 the logic power goal alone. Run 16 signed off the RTL with every register but the
 synchronizers behind a gate and each gate as one cell at the centre of its
 registers, renewed ``runs/signoff.csv`` and met the logic power goal; its
-verdict failed only on a pending row under which nothing failed any more.
+verdict failed only on a pending row under which nothing failed any more. Run 17
+ran the release bars on a clean checkout of release 1.2 and gave SIGNOFF
+PASS.
