@@ -268,13 +268,17 @@ release-1.0:
 quick: gds
 	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/quick
 
-# The hand-off views, which sign-off compares with the committed ones, then
-# the whole sign-off in both modes at every corner and the project's own
-# checks. Every part runs, and the target fails if any of them failed.
-signoff: gds final-picture release-1.0
+# Release 1.2's layout, which must be the one of its release run, its views,
+# which sign-off compares with the committed ones, the whole sign-off in both
+# modes at every corner and the project's own checks, then the same for the
+# revision ECO of release 1.3. Every part runs, and the target fails if any
+# of them failed.
+signoff: gds final-picture release-1.0 eco-picture
 	@status=0; \
+	sha256sum -c runs/release_1_2_final_def.sha256 || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
@@ -285,6 +289,9 @@ signoff: gds final-picture release-1.0
 	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
 	    --tech $(TECH_DIR)/tech.mk || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -305,5 +312,6 @@ include flow/views.mk
 include flow/timing.mk
 include flow/gating.mk
 include flow/power.mk
+include flow/revision.mk
 
 .DEFAULT_GOAL := all

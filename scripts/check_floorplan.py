@@ -301,8 +301,10 @@ def check_chains(design):
     components = design["components"]
     nets = design["nets"]
     flops = {name for name, (master, *_rest) in components.items() if master.startswith("sky130_fd_sc_hd__sdf")}
+    # Spare flops of an ECO hold no clock and join no chain until a metal
+    # change puts them to use
     plain = [name for name, (master, *_rest) in components.items()
-             if re.match(r"^sky130_fd_sc_hd__(df|edf)", master)]
+             if re.match(r"^sky130_fd_sc_hd__(df|edf)", master) and not name.startswith("spare_group_")]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
 

@@ -161,13 +161,14 @@ reason = "held stable while the request or acknowledge is up, and loaded on the 
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make views rebuilds these from the routed layout, and the committed copies
-# must equal the rebuild
+# must equal the rebuild. Release 1.3's views, which are handed off, stand
+# in views/ and belong to the ECO's configuration.
 [[rebuilt]]
-committed = "views/plcrx_lane.lef"
+committed = "views/release-1.2/plcrx_lane.lef"
 built = "build/views/plcrx_lane.lef"
 
 [[rebuilt]]
-committed = "views/plcrx_lane_*.lib"
+committed = "views/release-1.2/plcrx_lane_*.lib"
 built = "build/views/plcrx_lane_*.lib"
 
 # ----------------------------------------------------------------------------
