@@ -31,6 +31,7 @@ timing views and are estimates.
    15   ``15_release``              release 1.1    +0.403    0         +0.060     0         0           0.616 mm2 [2]_
    16   ``16_gated_rtl``            full sign-off  +0.613    0         +0.063     0         0           0.603 mm2 [2]_
    17   ``17_release``              release 1.2    +0.613    0         +0.063     0         0           0.603 mm2 [2]_
+   18   ``18_revision_eco``         ECO, partial   +0.608    0         +0.064     0         0 (router)  not measured
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -54,4 +55,5 @@ synchronizers behind a gate and each gate as one cell at the centre of its
 registers, renewed ``runs/signoff.csv`` and met the logic power goal; its
 verdict failed only on a pending row under which nothing failed any more. Run 17
 ran the release bars on a clean checkout of release 1.2 and gave SIGNOFF
-PASS.
+PASS. Run 18 made the revision ECO of release 1.3 on release
+1.2's rebuilt layout and ran parts of its sign-off only.

@@ -11,6 +11,20 @@ corner.
 
 ![Layout](doc/layout.png)
 
+**Release 1.3 is in work and not signed off.** It adds a `REVISION` field
+(`PARAMS[15:8]`, 0x13) from one tie cell a bit, and 45 groups of spare cells,
+as an ECO on release 1.2's routed database: the patches in `eco/revision`,
+`make eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`
+(`make signoff` now runs both configurations). Run 18
+(`runs/18_revision_eco.rst`) ran only parts of its sign-off: setup +0.608 ns,
+hold +0.064 ns, electrical and frozen passed, and `equiv` left one RS decoder
+register undecided, which eqcheck proves (`make eco-proof`, a tool row in
+`tb/pending`). The whole sign-off, the project's checks on the ECO
+(`make eco-checks`) and the release run were not run, and review findings
+R5-1 (spare radius) and R5-6 (cone not minimal) are open. The hand-off views
+in `views/` are those of the ECO layout; release 1.2's are in
+`views/release-1.2`.
+
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
 in the chip without a change to the floorplan, the function or the tests: the
 outline, ports, pin shapes and pin order are those of 1.0's routed layout,
@@ -87,7 +101,7 @@ up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
 architecture gives for the transform alone; the RTL proof leaves 224 compare
 points (products and sums that synthesis rebuilds) to random simulation, which
 the `equiv` check and the proof of the placed netlist settle; `gate_idle_tb`
-runs for about 80 s of the unit testbenches' 120 s time-out; the macros' clock
+now simulates in 15 to 16 s of the unit testbenches' 120 s time-out; the macros' clock
 pins are not gated by their port selects, which would lower the macros'
 modelled power but not the logic power.
 
