@@ -272,27 +272,30 @@ quick: gds
 # which sign-off compares with the committed ones, the whole sign-off in both
 # modes at every corner and the project's own checks, then the same for the
 # revision ECO of release 1.3. Every part runs, and the target fails if any
-# of them failed.
+# of them failed. Each part is a line of its own, so that make -n runs none.
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
 signoff: gds final-picture release-1.0 eco-picture
-	@status=0; \
-	sha256sum -c runs/release_1_2_final_def.sha256 || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	$(MAKE) --no-print-directory check || status=1; \
-	$(MAKE) --no-print-directory unit || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	$(MAKE) --no-print-directory scan || status=1; \
-	$(MAKE) --no-print-directory latencies || status=1; \
-	$(MAKE) --no-print-directory gating gating-tests || status=1; \
-	$(MAKE) --no-print-directory timing-summary || status=1; \
-	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def || status=1; \
+	@rm -f $(SIGNOFF_MISSES)
+	sha256sum -c runs/release_1_2_final_def.sha256 || echo "final DEF of release 1.2" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory views || echo "views" >> $(SIGNOFF_MISSES)
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || echo "sign-off of $(SIGNOFF)" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory power-breakdown || echo "power-breakdown" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory check || echo "check" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory unit || echo "unit" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory xprop || echo "xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory gating gating-tests || echo "gating" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory timing-summary || echo "timing-summary" >> $(SIGNOFF_MISSES)
+	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def \
+	    || echo "check_no_512x32" >> $(SIGNOFF_MISSES)
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
-	    --tech $(TECH_DIR)/tech.mk || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
+	    --tech $(TECH_DIR)/tech.mk || echo "check_floorplan" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-views || echo "eco-views" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-signoff || echo "eco-signoff" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-checks || echo "eco-checks" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed parts:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration

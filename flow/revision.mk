@@ -144,24 +144,29 @@ eco-signoff: eco-revision
 # The RTL checks run in the patched copy with its own build folder, the
 # layout checks on the ECO's outputs. Every part runs, and the target fails
 # if any of them failed.
+ECO_MISSES := $(ECO_BUILD)/check_misses.txt
+
 eco-checks: eco-revision
-	@status=0; \
-	$(MAKE) --no-print-directory eco-proof || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) unit xprop latencies THREADS=$(THREADS) || status=1; \
+	@rm -f $(ECO_MISSES)
+	$(MAKE) --no-print-directory eco-proof || echo "eco-proof" >> $(ECO_MISSES)
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) unit xprop latencies THREADS=$(THREADS) \
+	    || echo "unit, xprop and latencies of the patched copy" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory scan SCAN_DB=$(ECO_BUILD)/final.odb SCAN_PREREQ=eco-revision \
-	    SCAN_BUILD=$(ECO_BUILD)/scan || status=1; \
+	    SCAN_BUILD=$(ECO_BUILD)/scan || echo "scan" >> $(ECO_MISSES)
 	python3 scripts/clock_gating.py $(ECO_NETLIST) --min-share $(GATING_MIN_SHARE) \
-	    --out $(ECO_BUILD)/synth/gating_by_unit.txt || status=1; \
+	    --out $(ECO_BUILD)/synth/gating_by_unit.txt || echo "clock_gating" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory timing-summary TIMING_DIR=$(ECO_BUILD)/timing SUMMARY_ODB=$(ECO_BUILD)/final.odb \
 	    SUMMARY_SPEF_SS=$(ECO_BUILD)/signoff/parasitics/ss_100C_1v60.spef \
-	    SUMMARY_SPEF_FF=$(ECO_BUILD)/signoff/parasitics/ff_n40C_1v95.spef || status=1; \
+	    SUMMARY_SPEF_FF=$(ECO_BUILD)/signoff/parasitics/ff_n40C_1v95.spef || echo "timing-summary" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory power-breakdown POWER_TABLE=$(ECO_BUILD)/signoff/power/instances.tsv \
-	    POWER_NETLIST=$(ECO_BUILD)/final.v POWER_OUT=$(ECO_BUILD)/power_breakdown.rst || status=1; \
+	    POWER_NETLIST=$(ECO_BUILD)/final.v POWER_OUT=$(ECO_BUILD)/power_breakdown.rst \
+	    || echo "power-breakdown" >> $(ECO_MISSES)
 	python3 scripts/spare_map.py --def $(ECO_BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
-	    --radius $(SPARE_RADIUS) --check --report $(ECO_BUILD)/spare_check.txt || status=1; \
-	python3 scripts/check_no_512x32.py $(ECO_NETLIST) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def || status=1; \
+	    --radius $(SPARE_RADIUS) --check --report $(ECO_BUILD)/spare_check.txt || echo "spare_map" >> $(ECO_MISSES)
+	python3 scripts/check_no_512x32.py $(ECO_NETLIST) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def \
+	    || echo "check_no_512x32" >> $(ECO_MISSES)
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/settings.mk \
-	    --tech $(TECH_DIR)/tech.mk || status=1; \
-	exit $$status
+	    --tech $(TECH_DIR)/tech.mk || echo "check_floorplan" >> $(ECO_MISSES)
+	@if [ -s $(ECO_MISSES) ]; then echo "eco-checks: failed parts:"; cat $(ECO_MISSES); exit 1; fi
 
 .DEFAULT_GOAL := $(REVISION_SAVED_GOAL)
