@@ -301,9 +301,11 @@ signoff: gds final-picture release-1.0 eco-picture
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The flow through placement with its proof, checks and early sign-off, the
-# unit testbenches and the sign-off bench run
-ci: check equivalence early unit xprop verif-tests model-tests
+# unit testbenches, and the sign-off bench runs of release 1.2 and of the
+# revision ECO, whose patched copy needs no layout
+ci: check equivalence early unit xprop verif-tests model-tests eco-source
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench
 
 model-tests:
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m pytest model/test_model.py -q \
