@@ -82,7 +82,7 @@ foreach cell $eco_cells {
     lassign $cell name master_name connections
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no cell master $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     foreach connection $connections {
         lassign $connection pin kind net_name instance_pin
         [$inst findITerm $pin] connect [cone_net [lrange $connection 1 end]]
@@ -137,8 +137,9 @@ foreach inst $new_cells {
 # ============================================================================
 # Spare groups
 # ============================================================================
-# Every input of a group sits on the LO pin of the group's own tie cell, so
-# the flop is held in reset with no clock, and every output is open
+# Every input of a group sits on the LO pin of the group's own tie cell, the
+# flop's clock pin too, so the flop is held in reset and is no clock sink, and
+# every output is open
 set spare_mix {
     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2
     sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
@@ -158,6 +159,8 @@ foreach centre $spare_groups {
     set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_group_${group}_tie]
     set low [odb::dbNet_create $block spare_group_${group}_low]
     [$tie findITerm LO] connect $low
+    set high [odb::dbNet_create $block spare_group_${group}_high]
+    [$tie findITerm HI] connect $high
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     lappend spare_cells $tie
@@ -168,7 +171,12 @@ foreach centre $spare_groups {
         if {[$master isSequential]} { set name spare_group_${group}_flop }
         set inst [odb::dbInst_create $block $master $name]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            # Contacts on both inputs of an xor2 on one net break the mcon
+            # spacing, so its B input sits on the tie's HI pin
+            if {$master_name eq "sky130_fd_sc_hd__xor2_2" && [$mterm getName] eq "B"} {
+                [$inst findITerm B] connect $high
+            } else {
                 [$inst findITerm [$mterm getName]] connect $low
             }
         }
