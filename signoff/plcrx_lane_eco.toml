@@ -273,3 +273,12 @@ built = "build/eco/views/plcrx_lane.lef"
 committed = "views/plcrx_lane_*.lib"
 built = "build/eco/views/plcrx_lane_*.lib"
 
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A wrong release number in the RTL patch must fail the patched testbench
+[[fault]]
+patch = "tests/faults/revision_value.patch"
+build = "make eco-source"
+fails = "bench"
