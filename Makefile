@@ -318,5 +318,6 @@ include flow/timing.mk
 include flow/gating.mk
 include flow/power.mk
 include flow/revision.mk
+include flow/spare.mk
 
 .DEFAULT_GOAL := all
