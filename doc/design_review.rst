@@ -100,19 +100,20 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    work needs (the deinterleaver's queue group,      under eight flops replaces flops that ran       (run 16)
                    the RS decoder's flags), and four new gates       free, and costs one gate cell on the
                    hold fewer than eight flops.                      free-running clock.
-   R5-1  serious   Spare radius: a return leg of 225 um from an      Open. A fix must drive its return leg with the  not yet covered
-                   a21oi_2 spare into 44 fF gives 0.87 ns of slew    group's buf_4 and needs about 1.3 ns of slack,
-                   at ss against the 0.5 ns limit, so the 250 um     or the radius must fall to about 120 um (117
-                   derivation does not hold.                         groups).
+   R5-1  serious   Spare radius: a return leg of 225 um from an      Measured leg by leg (section 18.4). A return    ``make spare-reach``
+                   a21oi_2 spare into 44 fF gives 0.87 ns of slew    leg over 100 um takes the group's buf_4, and    (run 19); a weakness stays:
+                   at ss against the 0.5 ns limit, so the 250 um     a fix needs 1.53 ns of slack at 250 um. The     a tap at an x1 output needs
+                   derivation does not hold.                         out leg's driver sets the reach, so 250 um      a group within 100 um, which
+                                                                     holds only for taps of x2 or stronger.          44.2% of the registers have
    R5-2  serious   Spare flops are plain dfrtp_2, which the          The floorplan check leaves out cells named      ``check_floorplan.py`` on the
                    floorplan check rejects as flops off the chains.  ``spare_group_*``.                              ECO's DEF
-   R5-3  serious   ``make signoff`` did not run the ECO.             The target runs ``eco-views``, ``eco-signoff``  not yet run
-                                                                     and ``eco-checks`` after release 1.2's parts.
+   R5-3  serious   ``make signoff`` did not run the ECO.             The target runs ``eco-views``, ``eco-signoff``  run 19 (``make eco-signoff``
+                                                                     and ``eco-checks`` after release 1.2's parts.   and ``--only`` runs)
    R5-4  serious   The ECO configuration had no targets, and the     ``[[goal]]`` rows for cells added, nets         ``--only`` runs of the ECO
                    cone's first trial missed setup by 1.837 ns.      rerouted, setup and hold. The cone is repaired  (run 18): setup +0.608 ns
                                                                      twice with every start cell held.
    R5-5  minor     1.2's and 1.3's views shared ``views/``.          1.2's views move to ``views/release-1.2``.      ``rebuilt`` of both
-   R5-6  minor     The cone is not minimal: 266 old gates and the    Open; listed in run 18.                         not covered
+   R5-6  minor     The cone is not minimal: 266 old gates and the    Open; listed in section 18.1 and run 19.        not covered
                    old D nets' buffers are left driving nothing.
    R5-7  minor     A change of minor 3 to 4 flips three tie nets,    Port anchors are mapped to their nets in the    not covered
                    not one; a port anchor would not be found.        layout script.

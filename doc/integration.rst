@@ -8,15 +8,21 @@ plcrx_lane: integration notes
 1 Block
 =======
 
-This note describes release 1.2 of ``plcrx_lane``, whose layout and views are
-those of run 16. Release 1.2 replaces release 1.0 without a change to the
-outline, pins, power hook-up, scan chains or function. What the chip sees
-change is the clock timing and the power. Every register but the
-synchronizers is now clocked through a gate, which lowers the logic power on
-the workload from 19.75 mW (1.0) and 19.93 mW (1.1) to 14.72 mW. The mean
-``clk`` arrival at ss is about 3.7 ns, against about 5.4 ns in release 1.0 and
-3.4 ns in release 1.1 (section 6), so the chip's clock tree must be balanced
-anew on the figures below, and the timing models of ``views/`` are new.
+This note describes release 1.3 of ``plcrx_lane``, an engineering change on the
+routed layout of release 1.2. Its sign-off (run 19) leaves one register of the
+equivalence check undecided, so release 1.3 is not signed off. It adds the
+REVISION field of PARAMS and 45 groups of spare cells (section 11). Its
+sign-off configuration holds its ports, pins, pin order, outline, placement and
+clock tree to release 1.2's layout. The figures of sections 3 to 9 come from
+release 1.2 (run 16) and have not been measured again on release 1.3's layout.
+
+Release 1.2 replaces release 1.0 without a change to the outline, pins, power
+hook-up, scan chains or function. What the chip sees change is the clock timing
+and the power. Every register but the synchronizers is now clocked through a
+gate, which lowers the logic power on the workload from 19.75 mW (1.0) and
+19.93 mW (1.1) to 14.72 mW. The mean ``clk`` arrival at ss is about 3.7 ns,
+against about 5.4 ns in release 1.0 and 3.4 ns in release 1.1 (section 6), so
+the chip's clock tree must be balanced anew on the figures below.
 
 ``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
 um wide and 1862.095 um high, with its long edge south. All 166 signal pins sit
@@ -31,17 +37,20 @@ transfers and registers are specified in the interface document
 2 Views
 =======
 
-The views below are built by ``make views`` from the routed layout. The LEF and
-the four Liberty models are also committed in ``views/``, and sign-off holds
-them equal to a rebuild.
+The views below are built by ``make views`` from release 1.2's routed layout
+into ``build/views``, and by ``make eco-views`` from release 1.3's ECO layout
+into ``build/eco/views`` under the same names. The LEF and the four Liberty
+models of release 1.3 are committed in ``views/``, which the chip takes, and
+those of release 1.2 in ``views/release-1.2``. Sign-off holds each set equal
+to a rebuild.
 
 .. table:: Hand-off views
 
    =================================  =========================================  ==========================================
    View                               File                                       Rests on
    =================================  =========================================  ==========================================
-   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout of run 16
-   Abstract                           ``views/plcrx_lane.lef``                   the routed database of run 16
+   Routed GDS                         ``build/views/plcrx_lane.gds``             the merged layout
+   Abstract                           ``views/plcrx_lane.lef``                   the routed database
    Timing models                      ``views/plcrx_lane_MODE_CORNER.lib``,      the layout, its extraction, the SDC of
                                       MODE ``func`` or ``shift``, CORNER         the mode without driving cells; SRAMs
                                       ``ss_100C_1v60`` or ``ff_n40C_1v95``       at their typical view (estimates)
@@ -279,3 +288,24 @@ listed below.
 
 The Liberty view is the kit's only one (TT, 1.8 V, 25 C). It serves both
 corners under a 10% derate, so the SRAM figures are estimates.
+
+11 Release number and spare cells
+=================================
+
+Software reads the release of the layout from PARAMS (offset 0x004). Bits
+[15:12] hold the major number and [11:8] the minor number, so release 1.3 reads
+0x00001308 with its 8 ACS units in [7:0]. Releases 1.0, 1.1 and 1.2 read 0 in
+[15:8] (0x00000008). Software that compares the whole word with 0x00000008
+must compare [7:0] only. The interface document (section 3.3) lists the values
+of every release.
+
+The layout holds eight tie cells that drive REVISION
+(``u_register_file.u_revision.g_bit[i].u_cell``) and 45 groups of 14 spare
+cells (``spare_group_N_*``), so that a later fix or release number needs a
+change of metal only (section 18 of the specification). The chip-level flow
+must not remove, move, resize or re-tie any of them. This holds as long as the
+chip takes the block's GDS as it is. A flow that reads the block's netlist must
+keep these cells as they are. The spare flops (``spare_group_N_flop``) are no
+clock sinks and stand on no scan chain, so the chip's clock tree and test
+insertion must not connect them. Their clock, data and reset pins sit on their
+group's tie-low net.

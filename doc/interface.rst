@@ -150,6 +150,33 @@ another is taken when ``hready`` rises.
                                          a map must not change while a channel uses it
    ====================================  ===================================================
 
+3.3 Release number
+------------------
+
+PARAMS (offset 0x004) is read-only. It holds the release that the layout
+carries in [15:8] (REVISION), with the major number in [15:12] and the minor
+number in [11:8], and the number of ACS units in [7:0] (``ACS_UNITS``). Bits
+[31:16] read 0, and a write to PARAMS is ignored and ends OKAY. The values of
+every release are listed below.
+
+.. table:: PARAMS by release
+
+   =======  =======  =======  ======  ==========
+   Release  [15:12]  [11:8]   [7:0]   PARAMS
+   =======  =======  =======  ======  ==========
+   1.0      0        0        8       0x00000008
+   1.1      0        0        8       0x00000008
+   1.2      0        0        8       0x00000008
+   1.3      1        3        8       0x00001308
+   =======  =======  =======  ======  ==========
+
+REVISION is a constant of the layout and has no reset. Every read of PARAMS
+that ends OKAY returns the value of the table, from the first transfer after
+power-up on, and a read while the clk domain is in reset ends with ERROR like
+any other (section 3.1). The releases before 1.3 read 0 in [15:8], so this
+field cannot tell them apart. A later release that changes only the metal sets
+the new number in [15:8] and leaves the rest of PARAMS as it is.
+
 4 Resets
 ========
 
@@ -180,8 +207,10 @@ period before the first shift edge of a load to the last edge of the unload.
 The block is delivered as its routed GDS, an abstract LEF with the pin order of
 section 2 of the specification, Liberty timing models of each mode (``func``
 and ``shift``) at ss_100C_1v60 and ff_n40C_1v95, the final netlist, SPEF at
-maximum and minimum RC and the SDC of each mode. ``make views`` builds them from
-the checkout into ``build/views``. The models leave out the crossing bounds
-between ``clk`` and ``hclk``, which are internal paths. The LEF and the models
-are also committed in ``views/``. The integration notes describe the block as
-the chip sees it: outline and pins, power hook-up, clocks, resets and scan.
+maximum and minimum RC and the SDC of each mode. ``make eco-views`` builds
+those of release 1.3 from its ECO layout into ``build/eco/views``, and
+``make views`` those of release 1.2 into ``build/views``. The models leave out
+the crossing bounds between ``clk`` and ``hclk``, which are internal paths. The
+LEF and the models of release 1.3 are committed in ``views/``, and those of
+release 1.2 in ``views/release-1.2``. The integration notes describe the block
+as the chip sees it: outline and pins, power hook-up, clocks, resets and scan.

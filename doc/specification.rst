@@ -897,7 +897,7 @@ Every read/write field resets to 0 and unused bits read 0.
    Offset          Name          Access  Fields
    ==============  ============  ======  ============================================
    0x000           ID            RO      0x504C5258
-   0x004           PARAMS        RO      [7:0] ACS_UNITS
+   0x004           PARAMS        RO      [15:8] REVISION, [7:0] ACS_UNITS
    0x020           SYM_DROPPED   RO/W    [15:0] symbols dropped by the input stage
    0x024           SYM_DISCARD   RO/W    [15:0] symbols dropped by the sequencer
    0x028           BLANKED       RO/W    [15:0] samples blanked
@@ -921,6 +921,23 @@ Every read/write field resets to 0 and unused bits read 0.
 The counters saturate at 0xFFFF, and a write of any value clears one. The
 block counters count a block when its first byte enters the byte output. A
 channel c is 0 to 3.
+
+REVISION gives the release that the layout carries, its major number in
+PARAMS[15:12] and its minor number in PARAMS[11:8]. The releases before 1.3
+read 0 in these bits, as unused bits, and cannot be told apart by it. The
+values of every release are listed below, with ``ACS_UNITS`` at 8. Section 18.2
+describes the cells that hold the field.
+
+.. table:: REVISION by release
+
+   =======  ========  ==========
+   Release  REVISION  PARAMS
+   =======  ========  ==========
+   1.0      0x00      0x00000008
+   1.1      0x00      0x00000008
+   1.2      0x00      0x00000008
+   1.3      0x13      0x00001308
+   =======  ========  ==========
 
 12 Memories
 ===========
@@ -1212,3 +1229,470 @@ review or a failing test. The outline stays fixed whatever the netlist's size.
 The synthesized netlist now fills 45.9% of the fixed core. The floorplan
 check allows the starting utilization to depart from 45% by one point since
 the freeze, and synthesis fails on any stage deeper than 30 cell levels.
+
+18 Engineering changes
+======================
+
+A signed-off release is frozen. Its RTL, testbench and flow scripts stay as
+they are, so that make rebuilds its routed database from the checkout, and a
+later change is made as an engineering change (ECO) on that database. Release
+1.3 is such a change on release 1.2 (commit e2082d5). It adds the REVISION
+field of PARAMS (section 11.2) and 45 groups of spare cells, and leaves every
+other register, port, latency and function as release 1.2 has them.
+
+18.1 Making a change
+--------------------
+
+The RTL and testbench changes of an ECO are patches in a folder of ``eco/``,
+which for release 1.3 holds ``eco/revision/rtl.patch`` and
+``eco/revision/tb.patch``. make applies them to a copy of the checked-in tree
+in ``build/eco/src`` and writes a design file that points at the copy, so
+``rtl/`` and ``tb/`` keep the frozen release's text. ``make eco-revision`` then
+runs the steps below on release 1.2's routed database
+(``build/flow/final.odb``), which the unchanged flow rebuilds.
+
+.. table:: Steps of make eco-revision
+
+   ====================  ===================================  ==================================================
+   Step                  Made by                              Result
+   ====================  ===================================  ==================================================
+   Patched copy          ``make eco-source``                  the tree with the patches applied, its design file
+   Resynthesis           ``make eco-synth``                   netlist of the patched RTL, checked for 512x32
+                                                              instances and for logic depth
+   Changed cone          ``scripts/eco_cone.py``              cells and register inputs that change
+   Spare plan            ``scripts/spare_map.py``             centres of the spare groups (section 18.3)
+   Change on the layout  ``flow/eco_change.tcl``              cone and spares placed, repaired and routed
+   Checks                antenna check, ``spare_map.py``,     no antenna violation, every register within
+                         ``check_no_512x32.py``               250 um of a group, no 512x32 instance
+   GDS                   ``scripts/merge_gds.py``             ``build/eco/plcrx_lane.gds``
+   ====================  ===================================  ==================================================
+
+Synthesis draws the whole netlist anew (37,750 cells in run 18), so the new
+netlist is never placed as a whole. Only the logic that changes is taken from
+it. ``scripts/eco_cone.py`` pairs the registers, macros and ports of the new
+netlist with those of release 1.2's synthesized netlist by name, and simulates
+each of their inputs against its partner on random values of the shared
+sources. An input that differs in any pattern has changed. Its fan-in in the
+new netlist is copied, cut at the sources and at every net whose structure
+equals a net of the old netlist whose driver is still in the layout (an
+anchor). The revision tie cells count as sources of their own, so every bit
+that reads them is in the cone whatever its value. Random simulation can show
+a change but cannot prove that an input is unchanged, and the proof of the
+final netlist against the patched RTL settles that. The cone of release 1.3 is
+given below.
+
+.. table:: Changed cone of release 1.3 (run 18)
+
+   =======================  ====================================================
+   Item                     Result
+   =======================  ====================================================
+   Changed register inputs  D of ``u_ahb_bridge.rdata_held[15:8]``, 8 pins
+   Cone cells               329 (321 gates, 8 revision tie cells)
+   Anchors in the layout    283 (279 register outputs, 4 gates)
+   Repair buffers           150 in the first repair, 363 in the second
+   =======================  ====================================================
+
+``flow/eco_change.tcl`` reads the routed database, removes the fill cells and
+locks every placed cell, so that legalization moves only the new cells. The
+cone's cells are created, the changed register inputs move to the cone's nets,
+and each new cell starts at the mean position of the cells that it connects
+to. The spare groups are added, and the new cells are legalized. The repair
+that follows holds every cell of the start and every spare cell, and only
+sizes the cone's cells and buffers its nets. The nets that gained or lost a
+pin are routed again by incremental global routing. A second repair then runs
+on the global route's parasitics with a slew margin of 50%, because extraction
+found the slew of the cone's long nets up to 37% over the placement estimate.
+Without any repair the cone missed setup by 1.837 ns, and one repair at
+placement left 7 pins over the slew limit, at up to 0.594 ns (run 18). Last,
+the new cells, the spares and the revision cells are kept from any later
+repair, diodes are added where the antenna rule needs them, and the detailed
+router completes the changed nets. The script adds cells and removes none, so
+the old logic of the changed inputs stays in the layout and drives nothing
+(266 gates and the buffers of their nets, finding R5-6 of the design review).
+
+An ECO has a sign-off configuration of its own, ``signoff/plcrx_lane_eco.toml``
+for release 1.3, which includes the same locked limits as release 1.2's. It
+takes the patched design file and the resynthesized netlist, against which the
+equiv check proves the ECO's final netlist. Its ``[frozen]`` table names
+release 1.2's routed DEF as the start and holds the ports, pins, pin order,
+outline, placement and clock tree to it. The only exception is the 45 spare
+flops, which are added cells and no sinks of the clock tree (section 18.3).
+Its targets are listed below with the figures of the ECO layout of run 19. The cell
+limit allows the cone of about 330 cells and the 630 spare cells, and leaves
+about 1,000 cells for the buffers of its repair. The net limit covers the nets
+whose pins change, the new nets and the neighbours that the router moves. The
+timing limits lie 0.05 ns (setup) and 0.02 ns (hold) under release 1.2's
+figures of run 16.
+
+.. table:: Targets of the ECO configuration
+
+   ====================  ==========  ===================================  ===========
+   Figure                Target      Basis                                Run 19
+   ====================  ==========  ===================================  ===========
+   ``cells_added``       <= 2,000    cone, repair buffers, spare cells    1,471
+   ``nets_rerouted``     <= 3,000    changed, new and neighbouring nets   1,817
+   ``setup_slack_ns``    >= 0.563    run 16's +0.613 ns less 0.05 ns      +0.608
+   ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064
+   ====================  ==========  ===================================  ===========
+
+The ECO has make targets of its own, listed below. ``make signoff`` checks that
+the rebuilt DEF of release 1.2 has the SHA-256 recorded in
+``runs/release_1_2_final_def.sha256``, and runs the parts of release 1.2 and
+then those of the ECO.
+
+.. table:: Targets of an ECO
+
+   ============================  ============================================================
+   Target                        Work
+   ============================  ============================================================
+   ``make eco-revision``         the steps above
+   ``make eco-signoff``          the sign-off command on the ECO configuration
+   ``make eco-checks``           the project's own checks on the ECO layout and the patched
+                                 copy (the proof below, unit testbenches, four-state reset
+                                 check, latencies, scan, clock gating, timing summary, power
+                                 breakdown, spare groups, 512x32 instances, floorplan)
+   ``make eco-proof``            proof of the ECO's final netlist against the patched RTL
+   ``make eco-views``            hand-off views of the ECO layout in ``build/eco/views``
+   ``make eco-views-commit``     the same, with the LEF and models copied into ``views/``
+   ============================  ============================================================
+
+Run 19 ran the whole ECO configuration on the layout of run 18. Its
+structure, constrained, parasitics, power, IR, routing and DRC checks failed on
+the spare flops' open clock pins, on two mcon spacing errors inside spare
+xor2 cells and on tie nets whose cell names the parasitics did not match.
+After the fixes of section 18.3 those checks passed on the new layout, and so
+did every other check that the layout touches. The equiv check leaves one
+register (``u_rs_decoder.stage2_omega1[3]``) undecided at its SAT conflict
+limit, and ``make eco-proof`` proves the final netlist equal to the patched
+RTL. Release 1.3 is therefore not signed off.
+
+18.2 Revision cells
+-------------------
+
+Each bit of REVISION (PARAMS[15:8]) is driven by a sky130_fd_sc_hd__conb_1 tie
+cell of its own, in the wrapper module ``revision_tie`` of the register file
+(instances ``u_register_file.u_revision.g_bit[i].u_cell``, i = 0 to 7). The
+wrapper's parameter VALUE comes from the register file's ``REVISION``
+(8'h13 in release 1.3). Bit i is connected to the cell's HI output where
+VALUE[i] is 1 and to its LO output otherwise, and the other output is left
+open. The cells carry a keep attribute through synthesis and are marked
+don't-touch in the layout, so every bit keeps its own cell in the final
+netlist. The top-level testbench of the patched copy reads PARAMS once after
+power-up, before any traffic, and checks REVISION in every PARAMS read.
+
+A metal-only change of the release number moves a bit's net from one output of
+its cell to the other, and changes nothing else. No cell is added, removed or
+moved. The patch of such a change sets ``REVISION`` to the new value, so that
+the proof of section 18.1 holds the changed netlist to it. A change of 0x13 to
+0x14 moves three nets, as the table below shows.
+
+.. table:: Tie connections of 0x13 and 0x14
+
+   ======  ===========  ===========  ======
+   Bit     0x13         0x14         Change
+   ======  ===========  ===========  ======
+   0       1, HI        0, LO        moved
+   1       1, HI        0, LO        moved
+   2       0, LO        1, HI        moved
+   3       0, LO        0, LO        none
+   4       1, HI        1, HI        none
+   5 to 7  0, LO        0, LO        none
+   ======  ===========  ===========  ======
+
+18.3 Spare cells
+----------------
+
+Release 1.3 adds 45 groups of spare cells for later metal-only fixes. Each
+group holds the 14 cells below, 630 cells in all. The gates are of drive 2
+rather than 1, and the two buf_4 drive the longer wires, because a fix must
+reach a register some distance from its group.
+
+.. table:: Cells of a spare group
+
+   ==========================  =====  ================================================
+   Cell (sky130_fd_sc_hd)      Count  Use in a fix
+   ==========================  =====  ================================================
+   ``inv_2``                   2      inverting a signal or a condition
+   ``nand2_2``                 2      two-input terms, and with the inverters any
+                                      function of two inputs
+   ``nor2_2``                  2      as ``nand2_2``
+   ``a21oi_2``                 1      an AND term added to a condition in one stage
+   ``o21ai_2``                 1      an OR term added to a condition in one stage
+   ``mux2_2``                  1      a new source for a register input, or a hold
+   ``xor2_2``                  1      a conditional inversion or a compare of two bits
+   ``buf_4``                   2      a long wire back to a register, or a split load
+   ``dfrtp_2``                 1      one new state bit with asynchronous reset
+                                      (``spare_group_N_flop``)
+   ``conb_1``                  1      the group's tie-off (``spare_group_N_tie``)
+   ==========================  =====  ================================================
+
+Every input of a group, the flop's clock, data and reset included, sits on the
+LO output of the group's own tie cell (net ``spare_group_N_low``), and every
+output is left open. The one exception is the B input of the ``xor2_2``, which
+sits on the tie's HI output (net ``spare_group_N_high``), because contacts on
+both of its inputs on one net break the mcon spacing rule (ct.2, two markers in
+run 19 before this was changed). The flop is thus held in reset with its clock
+low, and the spare flops are no sinks of the clock tree. The frozen check of
+the ECO configuration lists them as its one exception. The spare flops are
+plain flops on no scan chain, and the floorplan check leaves out the cells
+named ``spare_group_*``.
+The spare cells are added in the layout and are not in the synthesized
+netlist, so the size of section 16 and the starting utilization of section 14
+leave them out. They are counted in the figure ``cells_added`` of section
+18.1, as the table of targets shows.
+
+A fix nearly always changes what a register loads, so the groups follow the
+registers. ``scripts/spare_map.py`` plans them on release 1.2's routed DEF.
+The candidate centres lie on a 25 um grid in the core, outside every macro and
+a margin of 10 um around it. One group at a time, the script takes the
+candidate that comes within 225 um (Manhattan) of the most registers not yet
+covered, and moves it towards the mean of the registers that it newly covers
+wherever they all stay covered. The groups thus stand in the middle channel
+and in the south region, around the register file, the bridge and the units'
+control and pipeline registers, and the ends of the south region, which hold
+no registers, get none. The plan keeps 25 um in hand for legalization. After
+the change the same script checks the placed groups at 250 um, from the origin
+of every register to the centre of its nearest group. In run 18 the 45 groups
+cover every register, and the farthest lies 225.4 um from its nearest group. A
+spare cell at that distance must still drive the wire back to its register
+within the slew limit, and the reach that this leaves a fix is derived next.
+
+18.4 Spare reach
+----------------
+
+A metal-only fix takes a signal from the register side of a path, passes it
+through a spare gate of the nearest group and brings the result back to a
+register input. With the group D um (Manhattan) from the register, the fix
+adds an out leg of about D um, driven by a cell already in the layout, and a
+return leg of about D um, driven by the spare gate or by a buf_4 of the group.
+Both legs are routed on met1 to met4 and must keep every pin under the 0.5 ns
+slew limit of the constraints at ss_100C_1v60. The derivation of release 1.3's
+first plan put both legs into one lumped load on the spare gate and found the
+slew within the limit at 250 um. That is not so for the return leg alone
+(finding R5-1 of the design review), and the out leg has a driver of its own.
+The reach and cost of a fix are therefore measured here leg by leg.
+
+``make spare-reach`` (run 19) times straight legs of L um in a test circuit at
+ss_100C_1v60, with the wire of the flow's placement estimate (1.75 ohm and
+0.177 fF per um, one RC section for a leg) and a slew of 0.2 ns on every
+input and on the clock. It also reads the ECO layout with its sign-off
+parasitics at ss_100C_1v60, in func mode with the 5% derates of the
+constraints, for the drivers of the register D pins and for the setup slack
+of every endpoint. A leg's reach is the longest L, in steps of 10 um from 10
+to 600 um, at which every pin of the net stays at or under the slew named.
+The rule keeps to 0.45 ns, which leaves 10% of the limit for the routed wire.
+
+Return leg
+~~~~~~~~~~
+
+The slew at the far pin and the delay from the gate's worst input to that pin
+are given below for each spare master driving L um into one sdfxtp_1 D pin.
+For dfrtp_2 the delay runs from the clock edge.
+
+.. table:: Spare master driving one leg into a D pin (slew / delay in ns, reach in um)
+
+   =========  =============  =============  =============  =============  =============  =========  ==========
+   Master     L = 50         L = 100        L = 150        L = 200        L = 250        Reach 0.5  Reach 0.45
+   =========  =============  =============  =============  =============  =============  =========  ==========
+   inv_2      0.103 / 0.164  0.152 / 0.214  0.214 / 0.259  0.276 / 0.305  0.338 / 0.352  380        330
+   nand2_2    0.121 / 0.212  0.187 / 0.268  0.258 / 0.322  0.329 / 0.376  0.401 / 0.431  310        280
+   nor2_2     0.240 / 0.340  0.385 / 0.450  0.531 / 0.560  0.679 / 0.670  0.828 / 0.781  130        120
+   a21oi_2    0.272 / 0.400  0.435 / 0.514  0.600 / 0.629  0.760 / 0.751  0.923 / 0.872  110        100
+   o21ai_2    0.269 / 0.395  0.417 / 0.508  0.567 / 0.622  0.717 / 0.736  0.868 / 0.849  120        110
+   mux2_2     0.138 / 0.797  0.198 / 0.855  0.264 / 0.893  0.332 / 0.932  0.399 / 0.972  320        280
+   xor2_2     0.267 / 0.409  0.417 / 0.509  0.568 / 0.624  0.720 / 0.738  0.873 / 0.853  120        110
+   buf_4      0.071 / 0.314  0.107 / 0.338  0.141 / 0.359  0.178 / 0.376  0.215 / 0.393  >= 600     550
+   dfrtp_2 Q  0.122 / 0.908  0.179 / 0.962  0.241 / 0.998  0.302 / 1.035  0.365 / 1.072  360        310
+   =========  =============  =============  =============  =============  =============  =========  ==========
+
+The gates with two devices in series on their weak side (nor2_2, a21oi_2,
+o21ai_2, xor2_2) reach 100 to 120 um, and a21oi_2 gives 0.84 ns at the
+225.4 um of the farthest register. The buf_4 reaches 550 um, so a return leg
+of any length in the layout can be driven through it.
+
+Out leg
+~~~~~~~
+
+The out leg adds its wire to the net of a cell that is already there, and no
+cell of the group can help it, because the group's buffers stand at the far
+end. The table below gives the worst slew of that net when the driver keeps
+one D pin 10 um away as its own load and gains a leg of L um to the A input
+of xor2_2, the largest input of a group (9.4 fF). It lists every register
+master and the commonest drivers of register D pins in the ECO layout, with
+the number of D pins that each drives and the number of registers of each
+master.
+
+.. table:: Driver of an out leg (slew in ns, reach in um)
+
+   ============  ======  =========  =====  =======  =======  =======  =========  ==========
+   Driver        D pins  Registers  L = 0  L = 100  L = 200  L = 250  Reach 0.5  Reach 0.45
+   ============  ======  =========  =====  =======  =======  =======  =========  ==========
+   sdfxtp_1 Q    1,062   5,392      0.079  0.433    0.687    0.816    120        100
+   sdfxtp_2 Q    162     1,700      0.058  0.239    0.373    0.441    290        250
+   sdfxtp_4 Q    29      211        0.059  0.156    0.230    0.268    540        480
+   sdfrtp_1 Q    22      983        0.084  0.389    0.611    0.724    140        120
+   sdfrtp_2 Q    30      612        0.077  0.241    0.363    0.424    310        270
+   sdfrtp_4 Q    2       54         0.101  0.184    0.251    0.286    560        490
+   sdfstp_1 Q    0       2          0.075  0.417    0.661    0.784    130        110
+   a22o_1        1,020   0          0.095  0.458    0.719    0.850    110        90
+   fa_2 SUM      412     0          0.147  0.286    0.424    0.493    250        210
+   a22o_2        362     0          0.076  0.262    0.399    0.468    270        230
+   o21ai_0       359     0          0.291  1.588    2.510    2.972    < 10       < 10
+   inv_1         349     0          0.082  0.361    0.573    0.679    160        140
+   o21ai_1       310     0          0.190  0.928    1.454    1.717    10         < 10
+   buf_2         275     0          0.051  0.231    0.364    0.430    300        260
+   nand2_1       252     0          0.095  0.471    0.749    0.889    110        90
+   inv_2         242     0          0.064  0.217    0.341    0.404    320        280
+   clkbuf_1      215     0          0.085  0.542    0.861    1.021    80         70
+   xnor2_1       209     0          0.214  1.046    1.638    1.935    < 10       < 10
+   clkbuf_4      200     0          0.052  0.156    0.234    0.273    530        470
+   clkbuf_8      177     0          0.046  0.105    0.147    0.169    >= 600     >= 600
+   ============  ======  =========  =====  =======  =======  =======  =========  ==========
+
+Drive 2 alone does not make a good tap (fa_2 reaches 210 um, and the nor2_2
+of the table above 120 um). Of the 8,954 registers, the share whose D pin
+driver or whose own output reaches L at 0.45 ns is given below. The D pins on
+a tie cell (54) or an SRAM output (32) count as not reached.
+
+.. table:: Registers whose tap reaches L
+
+   ======  =============  ==========
+   L (um)  D pin driver   Own output
+   ======  =============  ==========
+   100     53.2%          100.0%
+   150     34.8%          28.8%
+   200     34.7%          28.8%
+   250     24.6%          28.8%
+   ======  =============  ==========
+
+A buf_4 of the group in front of the spare gate leaves the slew of the out
+leg nearly as it is (0.014 ns lower at the median) and adds about 0.19 ns to
+the fix, so the gate takes the leg at its own input.
+
+Cost of a fix
+~~~~~~~~~~~~~
+
+The cost T of a fix is the setup slack that the register input loses, against
+the same driver with its D pin 10 um away, when the driver feeds L um to the
+group and the spare gate drives L um back by the rule below. It is timed with
+the 5% derates of the constraints. The table gives the worst input of each
+gate and the worst of the register and D pin drivers (the seven register
+masters and the 16 commonest drivers) whose reach covers L.
+
+.. table:: Cost T of a fix, L um out and L um back (ns)
+
+   =======  ======  =======  =======  =======  =======
+   Gate     L = 50  L = 100  L = 150  L = 200  L = 250
+   =======  ======  =======  =======  =======  =======
+   inv_2    0.322   0.525    0.713    0.813    0.845
+   nand2_2  0.393   0.623    0.768    0.870    0.903
+   nor2_2   0.341   0.537    0.749    0.853    0.886
+   a21oi_2  0.415   0.637    0.798    0.903    0.936
+   o21ai_2  0.427   0.650    0.807    0.910    0.943
+   mux2_2   1.011   1.225    1.393    1.497    1.530
+   xor2_2   0.639   0.771    0.942    1.036    1.039
+   =======  ======  =======  =======  =======  =======
+
+The worst fix at 250 um runs from an sdfxtp_2 output into the select input of
+mux2_2, whose own delay is about 0.8 ns at ss_100C_1v60, and keeps every pin
+at or under 0.386 ns. Every fix of the table keeps its pins under 0.5 ns.
+
+Rule
+~~~~
+
+A fix through a spare group must keep to the following.
+
+1. The fix takes its input from a net whose driver reaches the group at
+   0.45 ns in the out leg table. A driver of the table whose reach falls short
+   can't feed the group, and the fix must take its input from a stronger
+   point of the path or use a nearer group.
+2. The spare gate takes the out leg at its own input.
+3. A return leg of up to 100 um is driven by the spare gate itself. A longer
+   one is driven by a buf_4 of the group beside the gate.
+4. The path must have a setup slack of at least T at the group's distance,
+   1.53 ns at 250 um through mux2_2 and 1.04 ns through any other gate.
+
+Slack around the fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The share of setup endpoints of the ECO layout whose slack reaches each
+figure is given below, in func mode at ss_100C_1v60 with 5% OCV and the
+sign-off parasitics. Of 20,652 endpoints 20,219 are timed, among them 8,900
+register D pins, and the rest are open outputs of the unused cone and the
+spare flops. The worst slack is 0.868 ns at a register D pin and 0.579 ns
+over all endpoints.
+
+.. table:: Endpoints by setup slack
+
+   ==============================  ======  ======  ======  =========  ======
+   Endpoints                       0.5 ns  1.0 ns  1.5 ns  T 1.53 ns  2.0 ns
+   ==============================  ======  ======  ======  =========  ======
+   Register D pins (8,900)         100.0%  100.0%  97.8%   97.6%      94.7%
+   All timed endpoints (20,219)    100.0%  99.9%   99.0%   98.9%      97.6%
+   ==============================  ======  ======  ======  =========  ======
+
+The register D pins of each unit with a slack of at least T (1.53 ns) are
+given below.
+
+.. table:: Register D pins with slack of at least T, by unit
+
+   ===================  ======  ==========  ===========
+   Unit                 D pins  Slack >= T  Worst (ns)
+   ===================  ======  ==========  ===========
+   u_demapper           2,727   95.5%       0.868
+   u_viterbi_decoder    1,143   100.0%      2.033
+   u_fft_engine         1,063   96.6%       0.970
+   u_rs_decoder         933     100.0%      2.162
+   u_register_file      862     99.7%       1.311
+   u_channel_estimator  661     99.5%       1.359
+   u_deinterleaver      621     99.5%       1.040
+   u_input_stage        438     90.0%       1.273
+   u_ahb_bridge         170     100.0%      1.819
+   u_header_parser      164     100.0%      3.119
+   u_byte_output        63      100.0%      2.257
+   u_robo_combiner      54      100.0%      4.153
+   u_reset_sync         1       100.0%      10.848
+   ===================  ======  ==========  ===========
+
+Radius
+~~~~~~
+
+The share of the 8,954 registers within each distance of their nearest group
+is given below, measured as in section 18.3, with the groups that the plan
+of section 18.3 takes on release 1.2's layout at that planning radius (without
+the 25 um kept for legalization).
+
+.. table:: Registers by distance to the nearest group
+
+   ===============  ==========  ==============
+   Distance (um)    Registers   Groups planned
+   ===============  ==========  ==============
+   100              44.2%       156
+   120              58.7%       117
+   150              76.7%       84
+   200              95.5%
+   250              100.0%      45 (at 225)
+   ===============  ==========  ==============
+
+Slack does not set the radius. At each register's own distance from its
+group, 99.0% of the timed register D pins have a slack of at least T. The
+drive of the out leg does. A fix through the nearest group can take its input
+from the D pin's driver for 52.9% of the timed register D pins, and from the
+register's own output for 62.5%. The 250 um radius therefore holds only for
+fixes that tap a driver of the out leg table with a reach of 250 um or more
+(x2 and larger registers, buffers and inverters, a22o_2). A fix at an x1
+register output needs its group within 100 um (sdfxtp_1), which 44.2% of the
+registers are today and which the plan covers with 156 groups.
+
+Limits of the figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The legs are straight and carry the placement estimate of the flow, not
+extracted wire. Extraction found the slew of the cone's long nets up to 37%
+over that estimate (section 18.1), more than the 10% that the rule keeps, so
+every fix must be timed again on its extracted route. The driver of an out
+leg keeps one D pin 10 um away as its load, where a net of the layout may
+have more pins and wire, which shortens its reach. Only taps at a register D
+pin's driver and at a register output were measured, and the T of a fix does
+not include what the out leg adds to the other paths through the tapped net.
+The layout's slack comes from the sign-off extraction of the same layout.

@@ -18,7 +18,7 @@ SPARE_RADIUS := 250
 # The plan keeps 25 um in hand for the legalization of the groups' cells
 SPARE_PLAN_RADIUS := 225
 
-.PHONY: eco-source eco-synth eco-revision eco-signoff eco-checks eco-picture
+.PHONY: eco-source eco-synth eco-revision eco-signoff eco-checks eco-picture eco-layout-picture
 
 # ----------------------------------------------------------------------------
 # Patched copy of the project
@@ -108,6 +108,13 @@ eco-picture: eco-revision
 	    --outputs $(ECO_BUILD)/final.png -- \
 	    "PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=1600 \
 	     openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }"
+
+# The small picture of the documents is release 1.3's, written to doc/ only
+# on request
+eco-layout-picture: eco-revision
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(ECO_BUILD)/layout_full.png PICTURE_WIDTH=1000 \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/layout_picture.log 2>&1
+	magick $(ECO_BUILD)/layout_full.png -strip -colors 64 -define png:compression-level=9 doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO layout

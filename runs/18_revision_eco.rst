@@ -47,9 +47,9 @@ global route with a 50% slew margin cleared them.
    =============================  ================  =========================
 
 ``equiv`` leaves ``u_rs_decoder.stage2_omega1[3]`` undecided with patience 2
-and 8, and synthesis with the new module last gave the same netlist. eqcheck
-proves the ECO's final netlist equal to the patched RTL (``make eco-proof``),
-and the tool row in ``tb/pending`` says so.
+and 8, and synthesis with the new module last gave the same netlist. The
+equivalence proof proves the ECO's final netlist equal to the patched RTL
+(``make eco-proof``), and the tool row in ``tb/pending`` says so.
 
 Not run: the whole sign-off of either configuration, the bench, coverage,
 mutants, power, IR drop, DRC and LVS of the ECO, ``make eco-checks`` and the

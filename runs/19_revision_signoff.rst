@@ -1,0 +1,112 @@
+=====================================
+Run 19: sign-off of the revision ECO
+=====================================
+
+``make eco-signoff`` ran the whole ECO configuration on the layout of run 18.
+Beside the open ``equiv`` item it failed seven checks on three faults of the
+ECO stage, and none of the RTL's.
+
+.. code-block:: text
+
+   FAIL  structure    fail undriven: 45 undriven nets and pins not listed under
+                      [[allow]] what = "undriven": spare_group_0_flop.CLK, ...
+   FAIL  parasitics   8 of 56068 loaded nets have no or partial parasitics
+                      (unrouted or open?): eco_revision_net_145, ...
+   FAIL  constrained  45 register clock pins have no clock: spare_group_0_flop/CLK, ...
+   ERROR power        the parasitics do not fit the layout (instance
+                      u_register_file.u_revision.g_bit\[0\].u_cell:HI not found)
+   FAIL  routing      rules/Cut_Spacing/mcon: 2 ... spare_group_1_low at
+                      1647.490 550.800 um, spare_group_6_low at 1026.490 1277.040 um
+   FAIL  drc          rule/ct.2: 2 of 'ct.2 : min. mcon spacing : 0.19um'
+
+The causes and fixes, all in ``flow/eco_change.tcl``:
+
+- The spare flops' clock pins were open. The script tied only the inputs that
+  the library marks as signal pins, and CLK is a clock pin. Every input of a
+  group, the clock included, now sits on the group's tie-low net, and the
+  constrained check accepts a tied clock pin.
+- Both markers lie inside a spare xor2_2, whose A and B inputs were on one
+  net, so the router dropped two contacts of that net closer than 0.19 um. B
+  now sits on the tie's HI output.
+- The revision tie cells were created with the RTL's names, whose brackets
+  the database stores escaped for every other cell. The extraction and the
+  netlist then named them apart. The cells now get the escaped name.
+
+``make eco-revision`` then rebuilt the ECO layout (1.5 minutes), and
+``make eco-views-commit`` renewed 1.3's timing models (no figure moved by more
+than 0.1%). The checks that the layout touches ran again on it in
+``--only`` runs, and the RTL's checks (bench, coverage, mutants, gatesim,
+rtl) are those of the first run, whose RTL and netlist are unchanged.
+
+.. table:: ECO sign-off checks, before and after the fixes
+
+   ===========================  =========================  =========================
+   Check                        Layout of run 18           Layout of run 19
+   ===========================  =========================  =========================
+   structure                    fail (45 open clock pins)  pass
+   parasitics                   fail (8 tie nets)          pass
+   constrained                  fail (45 spare flops)      pass
+   power, ir                    error (tie cell names)     pass, 0.47% drop
+   routing                      fail (2 mcon spacings)     pass
+   drc                          fail (2 of ct.2)           pass
+   lvs                          pass                       pass
+   equiv                        open (1 register)          open (1 register)
+   slack, corners, electrical   pass                       pass
+   frozen                       pass                       pass
+   grid, antenna, placement,    pass                       pass
+   macros, crossings, clocks,
+   sdc, exceptions, rebuilt
+   bench, coverage, mutants,    pass                       not run again (RTL
+   gatesim, rtl                                            unchanged)
+   faults                       not applicable             pass (new fault)
+   goals                        error (no power figure)    not judged in ``--only``
+   record                       no row for the ECO         not run
+   ===========================  =========================  =========================
+
+The figures of the new layout against release 1.2's are given below.
+
+.. table:: Figures of the ECO layout
+
+   ========================  ==============  ==============
+   Figure                    1.2 (run 16)    1.3 (run 19)
+   ========================  ==============  ==============
+   setup slack, func ss      +0.613 ns       +0.608 ns
+   hold slack                +0.063 ns       +0.064 ns
+   logic power, workload     14.72 mW        14.73 mW
+   IR drop, each rail        0.47%           0.47%
+   cells added               none            1,471
+   cells moved, removed,     none            none
+   resized
+   nets rerouted             none            1,817
+   synthesized cells         37,984          37,740
+   ========================  ==============  ==============
+
+``equiv`` was tried again with sign-off 1.6d and leaves
+``u_rs_decoder.stage2_omega1[3]`` undecided, as in run 18. Its leftover miter
+holds 472 AND gates, and ABC, given it with a limit of 5,000,000 conflicts in
+place of the check's 50,000, found it unsatisfiable after 487,131 conflicts
+(10.6 s). The check's limit is fixed, so the item stays a tool row, and
+``make eco-proof`` proves the final netlist equal to the patched RTL.
+
+A new fault, ``tests/faults/revision_value.patch``, sets REVISION to 0x14 in
+the RTL patch, and the patched testbench fails on it (``--only faults``,
+passed). ``make spare-reach`` measured the reach of a fix through the spare
+groups (section 18.4 of the specification). The 250 um radius holds only for
+taps of x2 or stronger drive, and a tap at an x1 register output needs its
+group within 100 um, which 44.2% of the registers have.
+
+In the first run the mutants check passed with a fourth survivor beside the
+three of release 1.2: mutant 109, ``i >= int'(select)`` stuck at 1 in the
+deinterleaver's channel select (``u_deinterleaver.next_chan``). The
+testbench is held at release 1.2's by the lock, so no test was added for it,
+and it stays listed.
+
+A ``make -n signoff`` in this run ran release 1.2's whole sign-off, because
+each part of the target was one shell line with a recursive make in it. Its
+fault check then failed, since the fault's own build inherited the dry-run
+flag and built nothing. The target now gives each part a line of its own,
+and ``make -n signoff`` only prints. The same sign-off passed every other
+check but ``rebuilt``, whose views the dry run had not built.
+
+Not run here: the release run, ``make eco-checks`` and the ``record`` check
+of either configuration.

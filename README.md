@@ -11,19 +11,23 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is in work and not signed off.** It adds a `REVISION` field
-(`PARAMS[15:8]`, 0x13) from one tie cell a bit, and 45 groups of spare cells,
-as an ECO on release 1.2's routed database: the patches in `eco/revision`,
-`make eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`
-(`make signoff` now runs both configurations). Run 18
-(`runs/18_revision_eco.rst`) ran only parts of its sign-off: setup +0.608 ns,
-hold +0.064 ns, electrical and frozen passed, and `equiv` left one RS decoder
-register undecided, which eqcheck proves (`make eco-proof`, a tool row in
-`tb/pending`). The whole sign-off, the project's checks on the ECO
-(`make eco-checks`) and the release run were not run, and review findings
-R5-1 (spare radius) and R5-6 (cone not minimal) are open. The hand-off views
-in `views/` are those of the ECO layout; release 1.2's are in
-`views/release-1.2`.
+**Release 1.3 is not signed off.** It adds a `REVISION` field
+(`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell a bit,
+and 45 groups of 14 spare cells for later metal-only fixes, as an ECO on
+release 1.2's routed database: the patches in `eco/revision`,
+`make eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`.
+`make signoff` runs both configurations and the project's checks on both
+layouts. Section 18 of the specification describes the change, the revision
+cells, the spare groups and the reach of a fix through them. In run 19
+(`runs/19_revision_signoff.rst`) every check of the ECO configuration passed
+on its layout but `equiv`, which leaves one RS decoder register undecided at
+its SAT conflict limit. The equivalence proof of `make eco-proof` (tool in
+`tools/`) proves the final netlist equal to the patched RTL, and the item
+stands as a tool row in `tb/pending`.
+Setup is +0.608 ns and hold +0.064 ns (1.2: +0.613 and +0.063), with 1,471
+cells added, none moved or removed, and 1,817 nets rerouted. The picture above
+is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
+1.2's are in `views/release-1.2`.
 
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
 in the chip without a change to the floorplan, the function or the tests: the
@@ -46,8 +50,8 @@ missed and listed in `tb/pending`:
   the largest gate (2,228 flops) sets the depth to which the others are
   balanced. The skew over the `clk` flops, 0.281 ns, meets its 0.30 ns.
 
-The picture above is of the 1.2 layout. The figures below are those of run 16,
-whose layout run 17 rebuilt byte for byte.
+The figures below are those of release 1.2 (run 16, whose layout run 17
+rebuilt byte for byte) unless they name run 19.
 
 What changed from 1.1 to 1.2:
 
@@ -100,10 +104,22 @@ latency is specified as a bound, not an exact figure; `fe_ready` can stay low
 up to 1,132 cycles (1,056 measured), beyond the 1,044 cycles that the
 architecture gives for the transform alone; the RTL proof leaves 224 compare
 points (products and sums that synthesis rebuilds) to random simulation, which
-the `equiv` check and the proof of the placed netlist settle; `gate_idle_tb`
-now simulates in 15 to 16 s of the unit testbenches' 120 s time-out; the macros' clock
-pins are not gated by their port selects, which would lower the macros'
-modelled power but not the logic power.
+the `equiv` check and the proof of the placed netlist settle; the macros'
+clock pins are not gated by their port selects, which would lower the macros'
+modelled power but not the logic power; `gate_idle_tb` simulates in 31 to
+37 s, and 52 s beside a sign-off, of the unit testbenches' 120 s time-out,
+because the testbench that the lock holds builds its fault hooks into every
+run (listed in `tb/pending`); `flow/timing_summary.tcl` reads the SDC before
+the parasitics, so its port paths take their reference arrival from the
+unextracted clock tree (its clock insertion figures are not affected).
+
+Open points of release 1.3: the `equiv` item above; a fix through a spare
+group that taps an x1 output needs the group within 100 um, which 44.2% of the
+registers have (section 18.4 of the specification, 250 um holds for taps of x2
+or stronger); the cone leaves 266 old gates and their nets' buffers driving
+nothing; a change of the minor number from 3 to 4 moves three tie nets; in the
+ECO's sign-off a fourth mutant survives (109, a deinterleaver channel select)
+that the testbench, held by the lock, does not catch.
 
 ## Targets and results
 
@@ -139,6 +155,10 @@ on the release 1.2 layout) unless the last column names another source.
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
 | Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 16 |
+| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 19 (bench, faults) |
+| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 1,471 cells added, 1,817 nets rerouted | run 19 (`frozen`) |
+| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.608 ns, +0.064 ns | run 19 |
+| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 19) |
 
 ## Hand-off views
 
@@ -183,8 +203,11 @@ It synthesizes the design, takes it through floorplan, scan stitching and
 placement, proves the placed netlist equal to the RTL, runs the early sign-off
 on the placed DEF, holds the placed design to the floorplan and scan targets,
 runs every unit bench, the four-state reset check, the model tests and the
-tests of the project's own checks, and finally
-`signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`.
+tests of the project's own checks, then
+`signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`,
+and last the ECO configuration's lock, design and bench checks on the patched
+copy of release 1.3 (`make eco-source`, no layout needed). A clean clone took
+13.5 minutes in all on this machine (run 19).
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
 sign-off and the project's own scripts; with
@@ -194,5 +217,5 @@ Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 the sky130A kit in `$PDK_ROOT`, Verilator, OpenROAD, KLayout, Python 3 with
-numpy and pytest, and the synthesis, layout, simulation and equivalence tools
+numpy, pandas and pytest, and the synthesis, layout, simulation and equivalence tools
 listed with their versions and steps in `tools/README.rst`.
