@@ -94,7 +94,11 @@ eco-revision: $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl
 	@ANTENNA_DEF=$(ECO_LAYOUT)/changed.def ANTENNA_REPORT=$(ECO_LAYOUT)/antenna.rpt \
 	    openroad -no_init -exit flow/antenna_check.tcl > $(ECO_LAYOUT)/antenna_check.log 2>&1
 	@! grep -q VIOLATED $(ECO_LAYOUT)/antenna.rpt || { echo "eco: antenna violations in $(ECO_LAYOUT)/antenna.rpt"; exit 1; }
-	@for ext in odb def v; do cp $(ECO_LAYOUT)/changed.$$ext $(ECO_BUILD)/final.$$ext; done
+	@# Copied only when changed, since later checks compare the layout's date
+	@# with its extraction's
+	@for ext in odb def v; do \
+	    cmp -s $(ECO_LAYOUT)/changed.$$ext $(ECO_BUILD)/final.$$ext || cp $(ECO_LAYOUT)/changed.$$ext $(ECO_BUILD)/final.$$ext; \
+	done
 	python3 scripts/spare_map.py --def $(ECO_BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
 	    --radius $(SPARE_RADIUS) --check --report $(ECO_BUILD)/spare_check.txt
 	@$(STAMP) $(ECO_BUILD)/gds.stamp --inputs $(ECO_BUILD)/final.def scripts/merge_gds.py $(BUILD)/tech.stamp \

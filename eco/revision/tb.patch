@@ -54,3 +54,25 @@ index 750829f..4444641 100644
  
      case (test_name)
        "workload":
+diff --git a/tb/unit/ahb_bridge_tb.sv b/tb/unit/ahb_bridge_tb.sv
+index ae43c05..26992ea 100644
+--- a/tb/unit/ahb_bridge_tb.sv
++++ b/tb/unit/ahb_bridge_tb.sv
+@@ -346,6 +346,8 @@ module ahb_bridge_tb;
+   // ==========================================================================
+   localparam logic [31:0] ID_VALUE  = 32'h504C_5258;
+   localparam int          ACS_UNITS = 16;
++  // Release of the layout, major number in PARAMS[15:12] and minor in [11:8]
++  localparam logic [7:0]  REVISION  = 8'h13;
+ 
+   logic [31:0] model_word  [1024];
+   int unsigned model_count [8];
+@@ -370,7 +372,7 @@ module ahb_bridge_tb;
+ 
+   function automatic logic [31:0] expected_read(input logic [11:0] addr);
+     if (addr[11:2] == 10'h000) return ID_VALUE;
+-    if (addr[11:2] == 10'h001) return 32'(ACS_UNITS);
++    if (addr[11:2] == 10'h001) return {16'd0, REVISION, 8'(ACS_UNITS)};
+     if (is_counter(addr)) return model_count[addr[4:2]];
+     if (addr[11:7] == 5'b0_0010 && addr[4:2] == 3'd4) return {16'd0, noise_level[addr[6:5]]};
+     return model_word[addr[11:2]] & rw_mask(addr);
