@@ -108,5 +108,17 @@ flag and built nothing. The target now gives each part a line of its own,
 and ``make -n signoff`` only prints. The same sign-off passed every other
 check but ``rebuilt``, whose views the dry run had not built.
 
-Not run here: the release run, ``make eco-checks`` and the ``record`` check
-of either configuration.
+``make eco-checks`` on the new layout found two more faults, both fixed
+before the release run. The AHB bridge unit testbench of the patched copy
+still expected PARAMS to hold ``ACS_UNITS`` alone, and failed (``BENCH
+FAIL``). ``eco/revision/tb.patch`` now makes it expect REVISION in [15:8] as
+the top-level testbench does, and the copy's unit, four-state and latency runs
+then passed. The timing summary stopped because ``make eco-revision`` copied
+the final layout again on every call, which made it newer than the extraction
+that sign-off had just made. The copy is now made only when the layout
+changed. The proof of the final netlist against the patched RTL, scan, clock
+gating, the power breakdown, the spare check, the 512x32 check and the
+floorplan check passed.
+
+Not run here: the release run and the ``record`` check of either
+configuration.
