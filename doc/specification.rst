@@ -1364,7 +1364,10 @@ After the fixes of section 18.3 those checks passed on the new layout, and so
 did every other check that the layout touches. The equiv check leaves one
 register (``u_rs_decoder.stage2_omega1[3]``) undecided at its SAT conflict
 limit, and ``make eco-proof`` proves the final netlist equal to the patched
-RTL. Release 1.3 is therefore not signed off.
+RTL. Release 1.3 is therefore not signed off. The route of the change also
+moved 44 clock nets of the register file and ran new nets beside others,
+so the mean ``clk`` insertion at ss is 3.857 ns against 3.853 ns and the skew
+0.306 ns against 0.281 ns (run 19).
 
 18.2 Revision cells
 -------------------

@@ -120,5 +120,32 @@ changed. The proof of the final netlist against the patched RTL, scan, clock
 gating, the power breakdown, the spare check, the 512x32 check and the
 floorplan check passed.
 
+The timing summary of the ECO layout shows the ``clk`` tree a little later
+than release 1.2's, although the frozen check finds the tree's cells and
+connections unchanged.
+
+.. table:: clk arrivals at the flip-flops at ss_100C_1v60, sign-off's parasitics
+
+   ==========  ============  ============
+   Figure      1.2 (run 16)  1.3 (run 19)
+   ==========  ============  ============
+   min         3.740 ns      3.740 ns
+   mean        3.853 ns      3.857 ns
+   max         4.021 ns      4.046 ns
+   skew        0.281 ns      0.306 ns
+   port skew   0.230 ns      0.256 ns
+   ==========  ============  ============
+
+Per flop, 1,137 of 8,887 clock pins moved by over 5 ps, and the tonemap
+flops of the register file most (``g_tonemap[2]`` 0.069 ns later). Along
+their path the clock nets of the register file carry up to 10 fF more
+(``clkbuf_leaf_1__00634_`` 45 to 55 fF), from two causes: the ECO's detailed
+route moved 44 of the 1,380 clock nets around the new cells, and the new nets
+of the cone and its repair run beside clock wires that they did not pass
+before. The mean is thus 4 ps worse than release 1.2's and the skew misses its
+0.30 ns by 6 ps. Holding the clock wires fixed and keeping the new nets a
+track away from them in the ECO's route were not tried in this run, and the
+item is listed in ``tb/pending``.
+
 Not run here: the release run and the ``record`` check of either
 configuration.

@@ -19,9 +19,9 @@ release 1.2's routed database: the patches in `eco/revision`,
 `make signoff` runs both configurations and the project's checks on both
 layouts. Section 18 of the specification describes the change, the revision
 cells, the spare groups and the reach of a fix through them. In run 19
-(`runs/19_revision_signoff.rst`) every check of the ECO configuration passed
-on its layout but `equiv`, which leaves one RS decoder register undecided at
-its SAT conflict limit. The equivalence proof of `make eco-proof` (tool in
+(`runs/19_revision_signoff.rst`) every check of the ECO configuration that
+was run on its final layout passed but `equiv`, which leaves one RS decoder
+register undecided at its SAT conflict limit. The equivalence proof of `make eco-proof` (tool in
 `tools/`) proves the final netlist equal to the patched RTL, and the item
 stands as a tool row in `tb/pending`.
 Setup is +0.608 ns and hold +0.064 ns (1.2: +0.613 and +0.063), with 1,471
@@ -113,7 +113,10 @@ run (listed in `tb/pending`); `flow/timing_summary.tcl` reads the SDC before
 the parasitics, so its port paths take their reference arrival from the
 unextracted clock tree (its clock insertion figures are not affected).
 
-Open points of release 1.3: the `equiv` item above; a fix through a spare
+Open points of release 1.3: the `equiv` item above; the ECO's route moved 44
+clock nets and runs new nets beside others in the register file, so the `clk`
+mean insertion is 3.857 ns against 1.2's 3.853 ns and the skew 0.306 ns,
+missing its 0.30 ns (run 19, listed in `tb/pending`); a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
 or stronger); the cone leaves 266 old gates and their nets' buffers driving
@@ -136,6 +139,7 @@ on the release 1.2 layout) unless the last column names another source.
 | Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | 14.72 mW; 1.1: 19.93 mW, 1.0: 19.75 mW | run 16 |
 | clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.853 ns (missed, pending)**; 1.1: 3.587 ns, 1.0: 5.632 ns | run 16 |
 | clk skew over the flops at ss | <= 0.30 ns | 0.281 ns; 1.1: 0.315 ns, 1.0: 0.560 ns | run 16 |
+| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | **3.857 ns, 0.306 ns (missed)** | run 19 |
 | hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **1.632 ns, 0.205 ns (missed)** | run 16 |
 | Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 16 (estimate: SRAMs at 8 mW each) |
 | Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 16 |
