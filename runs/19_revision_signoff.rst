@@ -34,9 +34,8 @@ The causes and fixes, all in ``flow/eco_change.tcl``:
 
 ``make eco-revision`` then rebuilt the ECO layout (1.5 minutes), and
 ``make eco-views-commit`` renewed 1.3's timing models (no figure moved by more
-than 0.1%). The checks that the layout touches ran again on it in
-``--only`` runs, and the RTL's checks (bench, coverage, mutants, gatesim,
-rtl) are those of the first run, whose RTL and netlist are unchanged.
+than 0.1%). The checks that the layout touches ran again on it in ``--only`` runs, and
+then the whole configuration (below).
 
 .. table:: ECO sign-off checks, before and after the fixes
 
@@ -56,11 +55,11 @@ rtl) are those of the first run, whose RTL and netlist are unchanged.
    grid, antenna, placement,    pass                       pass
    macros, crossings, clocks,
    sdc, exceptions, rebuilt
-   bench, coverage, mutants,    pass                       not run again (RTL
-   gatesim, rtl                                            unchanged)
+   bench, coverage, mutants,    pass                       pass
+   gatesim, rtl
    faults                       not applicable             pass (new fault)
-   goals                        error (no power figure)    not judged in ``--only``
-   record                       no row for the ECO         not run
+   goals                        error (no power figure)    pass, 8 of 8
+   record                       no row for the ECO         21 figures written
    ===========================  =========================  =========================
 
 The figures of the new layout against release 1.2's are given below.
@@ -147,5 +146,20 @@ before. The mean is thus 4 ps worse than release 1.2's and the skew misses its
 track away from them in the ECO's route were not tried in this run, and the
 item is listed in ``tb/pending``.
 
-Not run here: the release run and the ``record`` check of either
-configuration.
+Last, the whole ECO configuration ran once more on the final layout with
+``--record`` (``-j 12``, 28 minutes), which wrote its row of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1667 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 68 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN plcrx_lane_eco (not signed off): 31 passed; open: equiv;
+                not applicable: levels, record
+
+The release bars and the record cannot be asked for in one run (``SIGNOFF
+ERROR: CI and releases compare figures with the record``), so a first release
+run with both stopped at once and was ended. The release run itself is run
+20.

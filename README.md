@@ -19,8 +19,8 @@ release 1.2's routed database: the patches in `eco/revision`,
 `make signoff` runs both configurations and the project's checks on both
 layouts. Section 18 of the specification describes the change, the revision
 cells, the spare groups and the reach of a fix through them. In run 19
-(`runs/19_revision_signoff.rst`) every check of the ECO configuration that
-was run on its final layout passed but `equiv`, which leaves one RS decoder
+(`runs/19_revision_signoff.rst`) the whole ECO configuration on its final
+layout gave SIGNOFF OPEN: 31 checks passed, and `equiv` leaves one RS decoder
 register undecided at its SAT conflict limit. The equivalence proof of `make eco-proof` (tool in
 `tools/`) proves the final netlist equal to the patched RTL, and the item
 stands as a tool row in `tb/pending`.
