@@ -142,9 +142,14 @@ their path the clock nets of the register file carry up to 10 fF more
 route moved 44 of the 1,380 clock nets around the new cells, and the new nets
 of the cone and its repair run beside clock wires that they did not pass
 before. The mean is thus 4 ps worse than release 1.2's and the skew misses its
-0.30 ns by 6 ps. Holding the clock wires fixed and keeping the new nets a
-track away from them in the ECO's route were not tried in this run, and the
-item is listed in ``tb/pending``.
+0.30 ns by 6 ps. One attempt was made in a copy of the tree, outside the
+release: every clock net's wiring was marked FIXED before the ECO's routes
+and set back to ROUTED after them. No clock net then moved, the router still
+finished with 0 violations, and setup read +0.605 ns, but the arrivals rose
+further (mean 7 ps and the worst flop 88 ps over release 1.2's, against 5 and
+69 ps), so the coupling of the new nets beside the clock wires is the main
+cause, and the change was not kept. Keeping the new nets a track away from
+the clock wires was not tried, and the item is listed in ``tb/pending``.
 
 Last, the whole ECO configuration ran once more on the final layout with
 ``--record`` (``-j 12``, 28 minutes), which wrote its row of
