@@ -146,7 +146,8 @@ before. The mean is thus 4 ps worse than release 1.2's and the skew misses its
 release: every clock net's wiring was marked FIXED before the ECO's routes
 and set back to ROUTED after them. No clock net then moved, the router still
 finished with 0 violations, and setup read +0.605 ns, but the arrivals rose
-further (mean 7 ps and the worst flop 88 ps over release 1.2's, against 5 and
+further (by 7 ps on the mean over all clock pins, macros included, and 88 ps at
+the worst flop over release 1.2's, against 5 and
 69 ps), so the coupling of the new nets beside the clock wires is the main
 cause, and the change was not kept. Keeping the new nets a track away from
 the clock wires was not tried, and the item is listed in ``tb/pending``.
