@@ -143,14 +143,14 @@ route moved 44 of the 1,380 clock nets around the new cells, and the new nets
 of the cone and its repair run beside clock wires that they did not pass
 before. The mean is thus 4 ps worse than release 1.2's and the skew misses its
 0.30 ns by 6 ps. One attempt was made in a copy of the tree, outside the
-release: every clock net's wiring was marked FIXED before the ECO's routes
-and set back to ROUTED after them. No clock net then moved, the router still
+release: every clock net's wiring was marked FIXED before the ECO's routes and
+set back to ROUTED after them. No clock net then moved, the router still
 finished with 0 violations, and setup read +0.605 ns, but the arrivals rose
 further (by 7 ps on the mean over all clock pins, macros included, and 88 ps at
-the worst flop over release 1.2's, against 5 and
-69 ps), so the coupling of the new nets beside the clock wires is the main
-cause, and the change was not kept. Keeping the new nets a track away from
-the clock wires was not tried, and the item is listed in ``tb/pending``.
+the worst flop over release 1.2's, against 5 and 69 ps), so the coupling of the
+new nets beside the clock wires is the main cause, and the change was not kept.
+Keeping the new nets a track away from the clock wires was not tried, and the
+item is listed in ``tb/pending``.
 
 Last, the whole ECO configuration ran once more on the final layout with
 ``--record`` (``-j 12``, 28 minutes), which wrote its row of
