@@ -33,6 +33,7 @@ timing views and are estimates.
    17   ``17_release``              release 1.2    +0.613    0         +0.063     0         0           0.603 mm2 [2]_
    18   ``18_revision_eco``         ECO, partial   +0.608    0         +0.064     0         0 (router)  not measured
    19   ``19_revision_signoff``     ECO sign-off   +0.608    0         +0.064     0         0           0.614 mm2 [2]_
+   20   ``20_release``              release 1.3    +0.608    0         +0.064     0         0           0.614 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -59,4 +60,6 @@ ran the release bars on a clean checkout of release 1.2 and gave SIGNOFF
 PASS. Run 18 made the revision ECO of release 1.3 on release
 1.2's rebuilt layout and ran parts of its sign-off only. Run 19 ran the ECO's
 whole sign-off, fixed the three faults of the ECO stage that it found, and
-left only the equiv item open.
+left only the equiv item open. Run 20 ran the release bars on a clean
+checkout of release 1.3's candidate, 4805719: release 1.2 passed, and the ECO
+failed on the equiv item alone.

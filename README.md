@@ -11,7 +11,12 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is not signed off.** It adds a `REVISION` field
+**Release 1.3 is not signed off.** Its candidate is commit 4805719, whose
+release run (run 20, `runs/20_release.rst`, `make signoff
+SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout) gave SIGNOFF PASS for
+release 1.2's configuration and SIGNOFF FAIL for the ECO's, on its open
+`equiv` item alone (32 checks passed), with every project check of the target
+passing. Release 1.3 adds a `REVISION` field
 (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell a bit,
 and 45 groups of 14 spare cells for later metal-only fixes, as an ECO on
 release 1.2's routed database: the patches in `eco/revision`,
