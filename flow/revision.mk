@@ -80,7 +80,7 @@ $(ECO_BUILD)/spares.tcl: antenna
 # Slew margin of the cone's second repair, in percent
 ECO_SLEW_MARGIN := 50
 
-ECO_CHANGE_INPUTS := $(BUILD)/final.odb $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl flow/eco_change.tcl \
+ECO_CHANGE_INPUTS := $(BUILD)/final.odb $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl flow/eco_change.tcl flow/eco_clock_guard.tcl \
                      flow/repair.tcl flow/corners.tcl flow/checks.tcl flow/wire_rc.tcl $(SDC_FILES)
 
 eco-revision: $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl
