@@ -5,7 +5,6 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/repair.tcl
-source flow/eco_clock_guard.tcl
 
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
@@ -275,12 +274,8 @@ puts "eco: $kept new cells, spares and revision cells kept from later repair"
 # Route
 # ============================================================================
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-# New routes keep off the tracks beside the clock wires of the start, which
-# stay where they are (section 18.2 of the specification)
 write_db $eco_dir/unrouted.odb
-clock_guard::add {met3 met4} 1000
 route_in_detail $reports/eco_drc.rpt
-clock_guard::remove
 
 filler_placement $fill_cells
 global_connect

@@ -65,7 +65,7 @@ $(ECO_BUILD)/cone.tcl: eco-synth antenna
 	@$(STAMP) $(ECO_BUILD)/cone.stamp --inputs $(NETLIST) $(ECO_NETLIST) $(BUILD)/final.v scripts/eco_cone.py \
 	    $(BUILD)/tech.stamp --values "$(ECO_FREE)" --outputs $@ -- \
 	    python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
-	        --tech $(TECH_DIR)/tech.mk --free "'$(ECO_FREE)'" --prefix eco_revision \
+	        --tech $(TECH_DIR)/tech.mk --free "'$(ECO_FREE)'" --prefix eco_revision --match-function --patch-or \
 	        --out $@ --report $(ECO_BUILD)/cone.txt
 
 $(ECO_BUILD)/spares.tcl: antenna
@@ -80,7 +80,7 @@ $(ECO_BUILD)/spares.tcl: antenna
 # Slew margin of the cone's second repair, in percent
 ECO_SLEW_MARGIN := 50
 
-ECO_CHANGE_INPUTS := $(BUILD)/final.odb $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl flow/eco_change.tcl flow/eco_clock_guard.tcl \
+ECO_CHANGE_INPUTS := $(BUILD)/final.odb $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl flow/eco_change.tcl \
                      flow/repair.tcl flow/corners.tcl flow/checks.tcl flow/wire_rc.tcl $(SDC_FILES)
 
 eco-revision: $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl

@@ -10,11 +10,14 @@
 # value. The new netlist's fan-in of the changed inputs is copied, cut at
 # sources and at every net whose structure (cell function and inputs, drive
 # strength aside) equals a net of the old netlist whose driver is still in
-# the layout. The result is a Tcl data file for the layout's ECO script.
+# the layout, and with --match-function also at every net whose values on
+# the random patterns equal such a net's, so that the new logic reuses the
+# layout's own where synthesis has drawn the same function anew. The result
+# is a Tcl data file for the layout's ECO script.
 #
-# Random simulation shows a change but cannot prove its absence. The final
-# netlist's proof against the new synthesis (sign-off's equiv check) settles
-# that, and the records say so.
+# Random simulation shows a change but cannot prove its absence, nor prove
+# two nets equal. The final netlist's proofs against the patched RTL and the
+# new synthesis settle both, and the records say so.
 #
 # Exit status: 0 when the cone was written, 1 when a changed input cannot be
 # reached from paired sources, 2 when an input can't be read.
@@ -32,6 +35,13 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 PORT_DECL = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", re.M)
 PATTERN_BITS = 4096
+# Cells that OR a new term, or the product of two nets (A1 and A2), onto a
+# kept input (A, B1)
+PATCH_CELL = "sky130_fd_sc_hd__or2_2"
+PRODUCT_CELL = "sky130_fd_sc_hd__a21o_2"
+# Least number of ones, and of zeros, in a net's values on the patterns for
+# a match by function
+MIN_ONES = 16
 DENSITIES = (0.5, 0.0625, 0.9375, 0.25, 0.75, 0.125, 0.875, 0.5)
 
 
@@ -259,6 +269,11 @@ def main():
     parser.add_argument("--free", action="append", default=[], help="cells that count as sources")
     parser.add_argument("--prefix", default="eco", help="name prefix of new cells and nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--patch-or", action="store_true",
+                        help="where a changed input only gains ones, keep its old logic and OR the smallest "
+                             "new term that makes up the difference")
+    parser.add_argument("--match-function", action="store_true",
+                        help="cut the cone also at old nets of equal values on the random patterns")
     parser.add_argument("--out", required=True, help="Tcl data file")
     parser.add_argument("--report", required=True, help="text report")
     args = parser.parse_args()
@@ -328,36 +343,148 @@ def main():
         if name != "port" and name not in layout_instances:
             continue
         old_by_key.setdefault(old_key(net), origin)
-    anchors = {}
-    cone = {}
-    stack = [net for _, _, net in changed]
-    while stack:
-        net = stack.pop()
-        if net in anchors:
-            continue
-        origin = new["driver"].get(net)
-        if origin is None:
-            print(f"eco_cone: net {net} of the new netlist has no driver", file=sys.stderr)
-            return 1
-        name, pin = origin
-        free_cell = name != "port" and any(fnmatch.fnmatchcase(name, p) for p in args.free)
-        if free_cell:
-            anchors[net] = ("new", net)
-            cone[name] = new["instances"][name]
-            continue
+    # Nets of equal function: the old netlist's nets still in the layout by
+    # their values on the shared random patterns. A net that is nearly
+    # constant on them is not taken, since the patterns barely tell it from
+    # another
+    old_by_value = {}
+    if args.match_function:
+        for net, origin in sorted(old["driver"].items()):
+            name, pin = origin
+            if name != "port" and name not in layout_instances:
+                continue
+            value = old_value(net)
+            ones = bin(value).count("1")
+            if MIN_ONES <= ones <= PATTERN_BITS - MIN_ONES:
+                old_by_value.setdefault(value, origin)
+    def anchor_of(net):
+        """The old net that a new net can stand on, or None."""
         match = old_by_key.get(new_key(net))
         if match is not None:
-            anchors[net] = ("old",) + match
-            continue
-        if name == "port" or is_source(new, cells, name, args.free):
-            print(f"eco_cone: source {name}/{pin} of the new cone has no partner in the layout", file=sys.stderr)
+            return match, False
+        if net not in reads_free:
+            match = old_by_value.get(new_value(net))
+            if match is not None:
+                return match, True
+        return None, False
+
+    def walk(roots, anchors, cone):
+        """Fan-in of the roots down to anchors and sources; returns an error or None."""
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if net in anchors:
+                continue
+            origin = new["driver"].get(net)
+            if origin is None:
+                return f"net {net} of the new netlist has no driver"
+            name, pin = origin
+            free_cell = name != "port" and any(fnmatch.fnmatchcase(name, p) for p in args.free)
+            if free_cell:
+                anchors[net] = ("new", net)
+                cone[name] = new["instances"][name]
+                continue
+            match, by_function = anchor_of(net)
+            if match is not None:
+                anchors[net] = ("old",) + match + (("function",) if by_function else ())
+                continue
+            if name == "port" or is_source(new, cells, name, args.free):
+                return f"source {name}/{pin} of the new cone has no partner in the layout"
+            anchors[net] = ("new", net)
+            cone[name] = new["instances"][name]
+            cell_type, pins = new["instances"][name]
+            for input_pin, input_net in pins.items():
+                if cells[cell_type]["pins"].get(input_pin) != "output":
+                    stack.append(input_net)
+        return None
+
+    def fan_in(net):
+        """Nets of the new netlist's combinational fan-in of a net, itself included."""
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            origin = new["driver"].get(current)
+            if origin is None or origin[0] == "port" or is_source(new, cells, origin[0], args.free):
+                continue
+            cell_type, pins = new["instances"][origin[0]]
+            stack += [n for p, n in pins.items() if cells[cell_type]["pins"].get(p) != "output"]
+        return seen
+
+    anchors = {}
+    cone = {}
+    patches = []
+    roots = []
+    for name, pin, net in changed:
+        if args.patch_or:
+            old_net = old["instances"][name][1].get(pin) if name != "port" else pin
+            old_bits = old_value(old_net)
+            new_bits = new_value(net)
+            best = None
+            cone_nets = sorted(fan_in(net)) if old_bits | new_bits == new_bits else []
+            # First a product of one free net (a revision bit) and another
+            # net, laid as a single AND-OR cell on the kept input
+            for free_net in cone_nets:
+                origin = new["driver"].get(free_net)
+                if origin is None or origin[0] == "port" or \
+                   not any(fnmatch.fnmatchcase(origin[0], p) for p in args.free):
+                    continue
+                # Partners: the nets ANDed with it in the gates that read
+                # it, and those of the earlier inputs' products
+                partners = [partner for _, patch_type, patch_pins in patches if patch_type == PRODUCT_CELL
+                            for partner in [patch_pins["A1"]]]
+                for load, load_pin in new["loads"].get(free_net, []):
+                    if is_source(new, cells, load, args.free):
+                        continue
+                    load_type, load_pins = new["instances"][load]
+                    partners += [partner for partner_pin, partner in sorted(load_pins.items())
+                                 if partner_pin != load_pin and cells[load_type]["pins"].get(partner_pin) == "input"]
+                for partner in partners:
+                    if partner in reads_free:
+                        continue
+                    if old_bits | (new_value(partner) & new_value(free_net)) != new_bits:
+                        continue
+                    trial_cone = {}
+                    if walk([partner], dict(anchors), trial_cone) is not None:
+                        continue
+                    cost = len(set(trial_cone) - set(cone))
+                    if best is None or cost < best[0]:
+                        best = (cost, (PRODUCT_CELL, {"A1": partner, "A2": free_net}))
+            for term in cone_nets if best is None else []:
+                    if term not in reads_free or old_bits | new_value(term) != new_bits:
+                        continue
+                    trial_cone = {}
+                    if walk([term], dict(anchors), trial_cone) is not None:
+                        continue
+                    cost = len(set(trial_cone) - set(cone))
+                    if best is None or cost < best[0]:
+                        best = (cost, (PATCH_CELL, {"B": term}))
+            if best is not None:
+                patch_net = f"{name}/{pin}:patch"
+                kept_net = f"{name}/{pin}:kept"
+                anchors[kept_net] = ("old", name, pin)
+                anchors[patch_net] = ("new", patch_net)
+                patch_type, term_pins = best[1]
+                patch_pins = dict(term_pins)
+                patch_pins["X"] = patch_net
+                patch_pins["A" if patch_type == PATCH_CELL else "B1"] = kept_net
+                patches.append((f"{args.prefix}_patch_{len(patches)}", patch_type, patch_pins))
+                error = walk(list(term_pins.values()), anchors, cone)
+                if error:
+                    print(f"eco_cone: {error}", file=sys.stderr)
+                    return 1
+                roots.append((name, pin, patch_net))
+                continue
+        error = walk([net], anchors, cone)
+        if error:
+            print(f"eco_cone: {error}", file=sys.stderr)
             return 1
-        anchors[net] = ("new", net)
-        cone[name] = new["instances"][name]
-        cell_type, pins = new["instances"][name]
-        for input_pin, input_net in pins.items():
-            if cells[cell_type]["pins"].get(input_pin) != "output":
-                stack.append(input_net)
+        roots.append((name, pin, net))
+    changed = roots
+    function_anchors = sum(1 for a in anchors.values() if a[-1] == "function")
 
     # Tcl data
     net_names = {}
@@ -373,8 +500,10 @@ def main():
 
     lines = ["# Generated by scripts/eco_cone.py from the two synthesized netlists; do not edit", ""]
     lines.append("set eco_cells {")
-    for index, (name, (cell_type, pins)) in enumerate(sorted(cone.items())):
-        cell_name = name if any(fnmatch.fnmatchcase(name, p) for p in args.free) else f"{args.prefix}_cell_{index}"
+    cone_cells = sorted(cone.items()) + [(name, (cell_type, pins)) for name, cell_type, pins in patches]
+    for index, (name, (cell_type, pins)) in enumerate(cone_cells):
+        cell_name = name if any(fnmatch.fnmatchcase(name, p) for p in args.free) or name.startswith(args.prefix) \
+            else f"{args.prefix}_cell_{index}"
         connections = []
         for pin, net in sorted(pins.items()):
             ref = reference(net)
@@ -396,14 +525,17 @@ def main():
     by_type = defaultdict(int)
     for cell_type, _ in cone.values():
         by_type[cell_type] += 1
+    for _, cell_type, _ in patches:
+        by_type[cell_type] += 1
     old_anchor_count = sum(1 for a in anchors.values() if a[0] == "old")
     report = [f"endpoints compared      {len(endpoints)}",
               f"random patterns         {PATTERN_BITS}",
               f"changed endpoints       {len(changed)}"]
     report += [f"  {name}/{pin}" for name, pin, _ in changed]
-    report += [f"cells of the new cone    {len(cone)}",
+    report += [f"inputs kept and ORed     {len(patches)}",
+               f"cells of the new cone    {len(cone) + len(patches)}",
                f"nets of the new cone     {len(net_names)}",
-               f"anchors in the layout    {old_anchor_count}",
+               f"anchors in the layout    {old_anchor_count} ({function_anchors} by function)",
                "cells by type:"]
     report += [f"  {t:<36} {c}" for t, c in sorted(by_type.items())]
     Path(args.report).write_text("\n".join(report) + "\n")
