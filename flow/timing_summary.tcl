@@ -14,13 +14,12 @@ foreach lib $macro_libs {
     read_liberty $lib
 }
 read_db $::env(SUMMARY_ODB)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Parasitics
 # ============================================================================
+# Read ahead of the constraints, whose port delays follow the clock tree's
+# arrival at their reference registers, so that they take the extracted one
 set spef $::env(SUMMARY_SPEF)
 if {![file exists $spef] || [file size $spef] == 0} {
     error "summary: no parasitics in $spef"
@@ -40,6 +39,10 @@ set nets [llength [get_nets *]]
 if {$unannotated > 0.02 * $nets} {
     error "summary: $unannotated of $nets nets have no parasitics"
 }
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 set out [open $::env(SUMMARY_OUT) w]
 puts $out "corner $corner"
