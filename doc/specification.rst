@@ -1271,26 +1271,54 @@ Synthesis draws the whole netlist anew (37,750 cells in run 18), so the new
 netlist is never placed as a whole. Only the logic that changes is taken from
 it. ``scripts/eco_cone.py`` pairs the registers, macros and ports of the new
 netlist with those of release 1.2's synthesized netlist by name, and simulates
-each of their inputs against its partner on random values of the shared
-sources. An input that differs in any pattern has changed. Its fan-in in the
-new netlist is copied, cut at the sources and at every net whose structure
-equals a net of the old netlist whose driver is still in the layout (an
-anchor). The revision tie cells count as sources of their own, so every bit
-that reads them is in the cone whatever its value. Random simulation can show
-a change but cannot prove that an input is unchanged, and the proof of the
-final netlist against the patched RTL settles that. The cone of release 1.3 is
-given below.
+each of their inputs against its partner on 4,096 random values of the shared
+sources. An input that differs in any pattern has changed. The revision tie
+cells count as sources of their own, so every bit that reads them is in the
+cone whatever its value.
 
-.. table:: Changed cone of release 1.3 (run 18)
+A changed input whose old values are contained in its new ones (it only gains
+ones, as a REVISION bit that read 0 does) keeps its old logic: the layout's
+net at the register input stays, and the smallest new term that makes up the
+difference is ORed onto it. First the script tries the product of one
+revision bit and one other net, which one a21o cell lays on the kept input;
+the other net is one that the new netlist ANDs with that bit in a gate, or the
+partner of an earlier input's product. A term that no such product gives is
+taken as a whole net of the new netlist under an or2 cell. Any other changed
+input takes its new fan-in whole. The fan-in that is copied is cut at the
+sources, at every net whose structure equals a net of the old netlist whose
+driver is still in the layout, and at every net whose values on the random
+patterns equal such a net's (an anchor), unless those values hold fewer than
+16 ones or 16 zeros. Random simulation can show a change but can prove neither
+that an input is unchanged nor that two nets are equal. The proof of the final
+netlist against the patched RTL (``make eco-proof``) and sign-off's ``equiv``
+check against the resynthesis settle both. The cone of release 1.3 is given
+below.
+
+.. table:: Changed cone of release 1.3 (run 21)
 
    =======================  ====================================================
    Item                     Result
    =======================  ====================================================
-   Changed register inputs  D of ``u_ahb_bridge.rdata_held[15:8]``, 8 pins
-   Cone cells               329 (321 gates, 8 revision tie cells)
-   Anchors in the layout    283 (279 register outputs, 4 gates)
-   Repair buffers           150 in the first repair, 363 in the second
+   Changed register inputs  D of ``u_ahb_bridge.rdata_held[15:8]``, 8 pins, each
+                            kept and ORed with the product of its REVISION bit
+                            and the PARAMS read select
+   Cone cells               18: 8 a21o_2, the select in a nor2 and an and2, and
+                            8 revision tie cells
+   Anchors in the layout    11 (2 of them by function)
+   Repair                   1 buffer in the first repair; 3 cells resized and
+                            2 buffers in the second
    =======================  ====================================================
+
+The first cone of release 1.3 (runs 18 to 20) copied the whole new fan-in of
+the eight inputs: 329 cells across the register file's read multiplexer, with
+513 repair buffers, 1,817 nets rerouted and 266 old gates left driving
+nothing. Its new nets ran beside the clock wires of the register file and the
+router moved 39 clock nets, so that the ``clk`` tree's mean insertion rose to
+3.857 ns and its skew to 0.306 ns on sign-off's parasitics, against release
+1.2's 3.853 ns and 0.281 ns. Obstructions on the free tracks beside the clock
+wires during the route made the router move 88 clock nets around them and the
+arrivals later still (3.916 ns, skew 0.432 ns). With the kept inputs, 5 clock
+nets move and the tree keeps release 1.2's figures (run 21).
 
 ``flow/eco_change.tcl`` reads the routed database, removes the fill cells and
 locks every placed cell, so that legalization moves only the new cells. The
@@ -1301,14 +1329,13 @@ that follows holds every cell of the start and every spare cell, and only
 sizes the cone's cells and buffers its nets. The nets that gained or lost a
 pin are routed again by incremental global routing. A second repair then runs
 on the global route's parasitics with a slew margin of 50%, because extraction
-found the slew of the cone's long nets up to 37% over the placement estimate.
-Without any repair the cone missed setup by 1.837 ns, and one repair at
-placement left 7 pins over the slew limit, at up to 0.594 ns (run 18). Last,
-the new cells, the spares and the revision cells are kept from any later
-repair, diodes are added where the antenna rule needs them, and the detailed
-router completes the changed nets. The script adds cells and removes none, so
-the old logic of the changed inputs stays in the layout and drives nothing
-(266 gates and the buffers of their nets, finding R5-6 of the design review).
+found the slew of the first cone's long nets up to 37% over the placement
+estimate. Without any repair that cone missed setup by 1.837 ns, and one
+repair at placement left 7 pins over the slew limit, at up to 0.594 ns (run
+18). Last, the new cells, the spares and the revision cells are kept from any
+later repair, diodes are added where the antenna rule needs them, and the
+detailed router completes the changed nets. The script adds cells and removes
+none; with the kept inputs, no old gate is left without a load.
 
 An ECO has a sign-off configuration of its own, ``signoff/plcrx_lane_eco.toml``
 for release 1.3, which includes the same locked limits as release 1.2's. It
@@ -1317,23 +1344,24 @@ equiv check proves the ECO's final netlist. Its ``[frozen]`` table names
 release 1.2's routed DEF as the start and holds the ports, pins, pin order,
 outline, placement and clock tree to it. The only exception is the 45 spare
 flops, which are added cells and no sinks of the clock tree (section 18.3).
-Its targets are listed below with the figures of the ECO layout of run 19. The cell
-limit allows the cone of about 330 cells and the 630 spare cells, and leaves
-about 1,000 cells for the buffers of its repair. The net limit covers the nets
-whose pins change, the new nets and the neighbours that the router moves. The
-timing limits lie 0.05 ns (setup) and 0.02 ns (hold) under release 1.2's
-figures of run 16.
+Its targets are listed below with the figures of the ECO layouts of runs 19
+(the first cone) and 21 (the kept inputs). The targets were set for the first
+cone: the cell limit allows a cone of about 330 cells and the 630 spare cells,
+and leaves about 1,000 cells for the buffers of its repair. The net limit
+covers the nets whose pins change, the new nets and the neighbours that the
+router moves. The timing limits lie 0.05 ns (setup) and 0.02 ns (hold) under
+release 1.2's figures of run 16.
 
 .. table:: Targets of the ECO configuration
 
-   ====================  ==========  ===================================  ===========
-   Figure                Target      Basis                                Run 19
-   ====================  ==========  ===================================  ===========
-   ``cells_added``       <= 2,000    cone, repair buffers, spare cells    1,471
-   ``nets_rerouted``     <= 3,000    changed, new and neighbouring nets   1,817
-   ``setup_slack_ns``    >= 0.563    run 16's +0.613 ns less 0.05 ns      +0.608
-   ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064
-   ====================  ==========  ===================================  ===========
+   ====================  ==========  ===================================  ===========  ===========
+   Figure                Target      Basis                                Run 19       Run 21
+   ====================  ==========  ===================================  ===========  ===========
+   ``cells_added``       <= 2,000    cone, repair buffers, spare cells    1,471        651
+   ``nets_rerouted``     <= 3,000    changed, new and neighbouring nets   1,817        254
+   ``setup_slack_ns``    >= 0.563    run 16's +0.613 ns less 0.05 ns      +0.608       +0.612
+   ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064       +0.064
+   ====================  ==========  ===================================  ===========  ===========
 
 The ECO has make targets of its own, listed below. ``make signoff`` checks that
 the rebuilt DEF of release 1.2 has the SHA-256 recorded in
@@ -1364,10 +1392,13 @@ After the fixes of section 18.3 those checks passed on the new layout, and so
 did every other check that the layout touches. The equiv check leaves one
 register (``u_rs_decoder.stage2_omega1[3]``) undecided at its SAT conflict
 limit, and ``make eco-proof`` proves the final netlist equal to the patched
-RTL. Release 1.3 is therefore not signed off. The route of the change also
-moved 44 clock nets of the register file and ran new nets beside others,
-so the mean ``clk`` insertion at ss is 3.857 ns against 3.853 ns and the skew
-0.306 ns against 0.281 ns (run 19).
+RTL. Release 1.3 is therefore not signed off. The route of that first cone
+also moved clock nets of the register file and ran new nets beside others,
+so the mean ``clk`` insertion at ss was 3.857 ns against 3.853 ns and the
+skew 0.306 ns against 0.281 ns (run 19). Run 21 made the ECO with kept
+register inputs (an 18-cell cone) and ran the whole configuration again: the
+``clk`` tree keeps release 1.2's figures, and the equiv item is the only one
+open.
 
 18.2 Revision cells
 -------------------
@@ -1475,8 +1506,8 @@ slew within the limit at 250 um. That is not so for the return leg alone
 (finding R5-1 of the design review), and the out leg has a driver of its own.
 The reach and cost of a fix are therefore measured here leg by leg.
 
-``make spare-reach`` (run 19) times straight legs of L um in a test circuit at
-ss_100C_1v60, with the wire of the flow's placement estimate (1.75 ohm and
+``make spare-reach`` (runs 19 and 21) times straight legs of L um in a test
+circuit at ss_100C_1v60, with the wire of the flow's placement estimate (1.75 ohm and
 0.177 fF per um, one RC section for a leg) and a slew of 0.2 ns on every
 input and on the clock. It also reads the ECO layout with its sign-off
 parasitics at ss_100C_1v60, in func mode with the 5% derates of the
@@ -1620,18 +1651,19 @@ Slack around the fixes
 
 The share of setup endpoints of the ECO layout whose slack reaches each
 figure is given below, in func mode at ss_100C_1v60 with 5% OCV and the
-sign-off parasitics. Of 20,652 endpoints 20,219 are timed, among them 8,900
-register D pins, and the rest are open outputs of the unused cone and the
-spare flops. The worst slack is 0.868 ns at a register D pin and 0.579 ns
-over all endpoints.
+sign-off parasitics (run 21). Of 20,644 endpoints 20,219 are timed, among
+them 8,900 register D pins, and the rest are open outputs: SRAM data bits
+that nothing reads, the spare flops, gates that the RTL keeps by attribute,
+and diodes. The worst slack is 0.868 ns at a register D pin and 0.575 ns over
+all endpoints.
 
 .. table:: Endpoints by setup slack
 
    ==============================  ======  ======  ======  =========  ======
    Endpoints                       0.5 ns  1.0 ns  1.5 ns  T 1.53 ns  2.0 ns
    ==============================  ======  ======  ======  =========  ======
-   Register D pins (8,900)         100.0%  100.0%  97.8%   97.6%      94.7%
-   All timed endpoints (20,219)    100.0%  99.9%   99.0%   98.9%      97.6%
+   Register D pins (8,900)         100.0%  100.0%  97.8%   97.7%      94.9%
+   All timed endpoints (20,219)    100.0%  99.9%   99.0%   98.9%      97.7%
    ==============================  ======  ======  ======  =========  ======
 
 The register D pins of each unit with a slack of at least T (1.53 ns) are
@@ -1646,13 +1678,13 @@ given below.
    u_viterbi_decoder    1,143   100.0%      2.033
    u_fft_engine         1,063   96.6%       0.970
    u_rs_decoder         933     100.0%      2.162
-   u_register_file      862     99.7%       1.311
+   u_register_file      862     100.0%      1.712
    u_channel_estimator  661     99.5%       1.359
    u_deinterleaver      621     99.5%       1.040
    u_input_stage        438     90.0%       1.273
-   u_ahb_bridge         170     100.0%      1.819
+   u_ahb_bridge         170     100.0%      3.126
    u_header_parser      164     100.0%      3.119
-   u_byte_output        63      100.0%      2.257
+   u_byte_output        63      100.0%      2.249
    u_robo_combiner      54      100.0%      4.153
    u_reset_sync         1       100.0%      10.848
    ===================  ======  ==========  ===========
@@ -1678,7 +1710,7 @@ the 25 um kept for legalization).
    ===============  ==========  ==============
 
 Slack does not set the radius. At each register's own distance from its
-group, 99.0% of the timed register D pins have a slack of at least T. The
+group, 99.1% of the timed register D pins have a slack of at least T. The
 drive of the out leg does. A fix through the nearest group can take its input
 from the D pin's driver for 52.9% of the timed register D pins, and from the
 register's own output for 62.5%. The 250 um radius therefore holds only for

@@ -118,16 +118,17 @@ run (listed in `tb/pending`); `flow/timing_summary.tcl` reads the SDC before
 the parasitics, so its port paths take their reference arrival from the
 unextracted clock tree (its clock insertion figures are not affected).
 
-Open points of release 1.3: the `equiv` item above; the ECO's route moved 44
-clock nets and runs new nets beside others in the register file, so the `clk`
-mean insertion is 3.857 ns against 1.2's 3.853 ns and the skew 0.306 ns,
-missing its 0.30 ns (run 19, listed in `tb/pending`); a fix through a spare
+Open points of release 1.3: the `equiv` item above; a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
-or stronger); the cone leaves 266 old gates and their nets' buffers driving
-nothing; a change of the minor number from 3 to 4 moves three tie nets; in the
-ECO's sign-off a fourth mutant survives (109, a deinterleaver channel select)
-that the testbench, held by the lock, does not catch.
+or stronger); a change of the minor number from 3 to 4 moves three tie nets;
+in the ECO's sign-off a fourth mutant survives (109, a deinterleaver channel
+select) that the testbench, held by the lock, does not catch; 41 gates of the
+input stage's prefix adder, which its RTL keeps by attribute, drive nothing in
+both layouts. The ECO keeps the old logic of each changed register input and
+ORs the new term onto it (18 cells), so its layout keeps release 1.2's clock
+figures (`clk` mean 3.853 ns, skew 0.281 ns, run 21); the first cone of
+329 cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
 
 ## Targets and results
 
@@ -144,7 +145,7 @@ on the release 1.2 layout) unless the last column names another source.
 | Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | 14.72 mW; 1.1: 19.93 mW, 1.0: 19.75 mW | run 16 |
 | clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.853 ns (missed, pending)**; 1.1: 3.587 ns, 1.0: 5.632 ns | run 16 |
 | clk skew over the flops at ss | <= 0.30 ns | 0.281 ns; 1.1: 0.315 ns, 1.0: 0.560 ns | run 16 |
-| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | **3.857 ns, 0.306 ns (missed)** | run 19 |
+| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | 3.853 ns, 0.281 ns (run 19's first cone: 3.857 ns, 0.306 ns) | run 21 |
 | hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **1.632 ns, 0.205 ns (missed)** | run 16 |
 | Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 16 (estimate: SRAMs at 8 mW each) |
 | Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 16 |
@@ -164,10 +165,10 @@ on the release 1.2 layout) unless the last column names another source.
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
 | Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 16 |
-| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 19 (bench, faults) |
-| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 1,471 cells added, 1,817 nets rerouted | run 19 (`frozen`) |
-| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.608 ns, +0.064 ns | run 19 |
-| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 19) |
+| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 21 (bench, faults) |
+| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 651 cells added (18 in the cone, 630 spares), 254 nets rerouted | run 21 (`frozen`) |
+| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.612 ns, +0.064 ns | run 21 |
+| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 21) |
 
 ## Hand-off views
 
