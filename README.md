@@ -23,15 +23,17 @@ release 1.2's routed database: the patches in `eco/revision`,
 `make eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`.
 `make signoff` runs both configurations and the project's checks on both
 layouts. Section 18 of the specification describes the change, the revision
-cells, the spare groups and the reach of a fix through them. In run 19
-(`runs/19_revision_signoff.rst`) the whole ECO configuration on its final
-layout gave SIGNOFF OPEN: 31 checks passed, and `equiv` leaves one RS decoder
-register undecided at its SAT conflict limit. The equivalence proof of `make eco-proof` (tool in
-`tools/`) proves the final netlist equal to the patched RTL, and the item
-stands as a tool row in `tb/pending`.
-Setup is +0.608 ns and hold +0.064 ns (1.2: +0.613 and +0.063), with 1,471
-cells added, none moved or removed, and 1,817 nets rerouted. The picture above
-is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
+cells, the spare groups and the reach of a fix through them. The ECO keeps
+the old logic of each changed register input and ORs the new term onto it,
+an 18-cell cone. In run 21 (`runs/21_kept_inputs.rst`) the whole ECO
+configuration on its final layout gave SIGNOFF OPEN: 31 checks passed, and
+`equiv` leaves one RS decoder register undecided at its SAT conflict limit.
+The equivalence proof of `make eco-proof` (tool in `tools/`) proves the final
+netlist equal to the patched RTL, and the item stands as a tool row in
+`tb/pending`. Setup is +0.612 ns and hold +0.064 ns (1.2: +0.613 and +0.063),
+with 651 cells added (630 of them spares), none moved or removed, and 254
+nets rerouted, and the clock trees keep release 1.2's arrivals. The picture
+above is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
 1.2's are in `views/release-1.2`.
 
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
@@ -56,7 +58,7 @@ missed and listed in `tb/pending`:
   balanced. The skew over the `clk` flops, 0.281 ns, meets its 0.30 ns.
 
 The figures below are those of release 1.2 (run 16, whose layout run 17
-rebuilt byte for byte) unless they name run 19.
+rebuilt byte for byte) unless they name run 21.
 
 What changed from 1.1 to 1.2:
 
