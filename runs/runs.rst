@@ -35,6 +35,7 @@ timing views and are estimates.
    19   ``19_revision_signoff``     ECO sign-off   +0.608    0         +0.064     0         0           0.614 mm2 [2]_
    20   ``20_release``              release 1.3    +0.608    0         +0.064     0         0           0.614 mm2 [2]_
    21   ``21_kept_inputs``          ECO sign-off   +0.612    0         +0.064     0         0           0.609 mm2 [2]_
+   22   ``22_release``              release 1.3    +0.612    0         +0.064     0         0           0.609 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -65,4 +66,6 @@ left only the equiv item open. Run 20 ran the release bars on a clean
 checkout of release 1.3's candidate, 4805719: release 1.2 passed, and the ECO
 failed on the equiv item alone. Run 21 made the ECO with kept register inputs,
 an 18-cell cone that leaves the clock tree at release 1.2's figures, and ran
-its whole sign-off with the equiv item alone open.
+its whole sign-off with the equiv item alone open. Run 22 ran the release
+bars on a clean checkout of the new candidate, ed56426: release 1.2 passed,
+and the ECO failed on the equiv item alone.

@@ -11,12 +11,13 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is not signed off.** Its candidate is commit 4805719, whose
-release run (run 20, `runs/20_release.rst`, `make signoff
-SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout) gave SIGNOFF PASS for
-release 1.2's configuration and SIGNOFF FAIL for the ECO's, on its open
-`equiv` item alone (32 checks passed), with every project check of the target
-passing. Release 1.3 adds a `REVISION` field
+**Release 1.3 is not signed off.** Its candidate is commit ed56426, whose
+release run (run 22, `runs/22_release.rst`, `make signoff
+SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout, 79 minutes) gave
+SIGNOFF PASS for release 1.2's configuration and SIGNOFF FAIL for the ECO's,
+on its open `equiv` item alone (32 checks passed), with every project check
+of the target passing. The earlier candidate 4805719 (run 20) had the first,
+329-cell cone. Release 1.3 adds a `REVISION` field
 (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell a bit,
 and 45 groups of 14 spare cells for later metal-only fixes, as an ECO on
 release 1.2's routed database: the patches in `eco/revision`,
@@ -114,11 +115,13 @@ points (products and sums that synthesis rebuilds) to random simulation, which
 the `equiv` check and the proof of the placed netlist settle; the macros'
 clock pins are not gated by their port selects, which would lower the macros'
 modelled power but not the logic power; `gate_idle_tb` simulates in 31 to
-37 s, and 52 s beside a sign-off, of the unit testbenches' 120 s time-out,
+37 s on an idle machine, and 52 to 81 s beside a sign-off or the other unit
+testbenches (runs 19 to 22), of the unit testbenches' 120 s time-out,
 because the testbench that the lock holds builds its fault hooks into every
-run (listed in `tb/pending`); `flow/timing_summary.tcl` reads the SDC before
-the parasitics, so its port paths take their reference arrival from the
-unextracted clock tree (its clock insertion figures are not affected).
+run (listed in `tb/pending`). `flow/timing_summary.tcl` read the SDC before
+the parasitics until run 21, so that its port paths took their reference
+arrival from the unextracted clock tree; it now reads the parasitics first
+and its worst paths equal sign-off's.
 
 Open points of release 1.3: the `equiv` item above; a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
