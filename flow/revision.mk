@@ -60,12 +60,18 @@ eco-synth: eco-source tech
 # Changed cone and spare groups
 # ----------------------------------------------------------------------------
 ECO_FREE := u_register_file.u_revision.*
+# Register inputs whose old logic the sign-off equivalence check can't decide
+# against the resynthesis (its SAT conflict limit): the ECO rewires them to
+# the new synthesis's own gates, though their values are unchanged (section
+# 18.1 of the specification)
+ECO_CARRY := u_rs_decoder.stage2_omega1[3]/D
 
 $(ECO_BUILD)/cone.tcl: eco-synth antenna
 	@$(STAMP) $(ECO_BUILD)/cone.stamp --inputs $(NETLIST) $(ECO_NETLIST) $(BUILD)/final.v scripts/eco_cone.py \
-	    $(BUILD)/tech.stamp --values "$(ECO_FREE)" --outputs $@ -- \
+	    $(BUILD)/tech.stamp --values "$(ECO_FREE)" "$(ECO_CARRY)" --outputs $@ -- \
 	    python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
 	        --tech $(TECH_DIR)/tech.mk --free "'$(ECO_FREE)'" --prefix eco_revision --match-function --patch-or \
+	        $(foreach pin,$(ECO_CARRY),--carry "'$(pin)'") \
 	        --out $@ --report $(ECO_BUILD)/cone.txt
 
 $(ECO_BUILD)/spares.tcl: antenna
@@ -73,6 +79,24 @@ $(ECO_BUILD)/spares.tcl: antenna
 	    --values $(SPARE_PLAN_RADIUS) "$(CORE_AREA)" --outputs $@ -- \
 	    python3 scripts/spare_map.py --def $(BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
 	        --radius $(SPARE_PLAN_RADIUS) --core $(CORE_AREA) --plan $@ --report $(ECO_BUILD)/spare_plan.txt
+
+# The cone's own check (each moved input, with the cone laid on the layout's
+# nets, takes the new netlist's values on the patterns) must fail when old
+# nets are taken by their driver's name alone, since the layout's inverter
+# pairs turn some of them round
+.PHONY: eco-cone-cases
+eco-cone-cases: eco-synth antenna
+	@mkdir -p $(ECO_BUILD)/cases
+	@if python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
+	        --tech $(TECH_DIR)/tech.mk --free '$(ECO_FREE)' --prefix eco_revision --match-function --patch-or \
+	        $(foreach pin,$(ECO_CARRY),--carry '$(pin)') --trust-layout-names \
+	        --out $(ECO_BUILD)/cases/cone_by_name.tcl --report $(ECO_BUILD)/cases/cone_by_name.txt \
+	        > $(ECO_BUILD)/cases/cone_by_name.log 2>&1; then \
+	    echo "eco-cone-cases: the cone by names alone passed its check"; exit 1; \
+	fi
+	@grep -q "other values than the new netlist" $(ECO_BUILD)/cases/cone_by_name.log || \
+	    { echo "eco-cone-cases: the cone by names alone failed for another reason"; cat $(ECO_BUILD)/cases/cone_by_name.log; exit 1; }
+	@echo "eco-cone-cases: the cone by names alone failed its check, as it must"
 
 # ----------------------------------------------------------------------------
 # Change, spares and route on release 1.2's routed database
@@ -160,6 +184,7 @@ ECO_MISSES := $(ECO_BUILD)/check_misses.txt
 eco-checks: eco-revision
 	@rm -f $(ECO_MISSES)
 	$(MAKE) --no-print-directory eco-proof || echo "eco-proof" >> $(ECO_MISSES)
+	$(MAKE) --no-print-directory eco-cone-cases || echo "eco-cone-cases" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) unit xprop latencies THREADS=$(THREADS) \
 	    || echo "unit, xprop and latencies of the patched copy" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory scan SCAN_DB=$(ECO_BUILD)/final.odb SCAN_PREREQ=eco-revision \

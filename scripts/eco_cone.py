@@ -12,8 +12,18 @@
 # strength aside) equals a net of the old netlist whose driver is still in
 # the layout, and with --match-function also at every net whose values on
 # the random patterns equal such a net's, so that the new logic reuses the
-# layout's own where synthesis has drawn the same function anew. The result
-# is a Tcl data file for the layout's ECO script.
+# layout's own where synthesis has drawn the same function anew. Such an old
+# net is taken only where the layout's net on the same driver pin has its
+# values on the patterns too: the layout's repair can turn an inverter's
+# input round (an inverter pair), so that the pin then carries the
+# complement. The result is a Tcl data file for the layout's ECO script.
+#
+# With --carry REGISTER/PIN an input whose value is unchanged is rewired to
+# the new netlist's fan-in all the same, cut only at sources and at nets of
+# equal structure, never by function, so that the final netlist holds the new
+# synthesis's own gates for it. It serves an input whose old and new logic an
+# equivalence check can't decide against each other; the old gates that
+# drove only that input are left in place without a load.
 #
 # Random simulation shows a change but cannot prove its absence, nor prove
 # two nets equal. The final netlist's proofs against the patched RTL and the
@@ -105,7 +115,7 @@ def family(cell_type):
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-def read_netlist(path, cells):
+def read_netlist(path, cells, physical=False):
     text = Path(path).read_text()
     inputs, outputs = [], []
     for direction, msb, lsb, name in PORT_DECL.findall(text):
@@ -119,6 +129,9 @@ def read_netlist(path, cells):
         name = clean(name)
         pins = {pin: clean(net) for pin, net in CONNECTION.findall(body)}
         if cell_type not in cells:
+            # Taps and fill of a layout have no Liberty cell and no logic
+            if physical:
+                continue
             raise ValueError(f"{path}: no Liberty cell {cell_type}")
         instances[name] = (cell_type, pins)
         for pin, net in pins.items():
@@ -274,6 +287,12 @@ def main():
                              "new term that makes up the difference")
     parser.add_argument("--match-function", action="store_true",
                         help="cut the cone also at old nets of equal values on the random patterns")
+    parser.add_argument("--carry", action="append", default=[], metavar="REGISTER/PIN",
+                        help="rewire this input to the new netlist's own gates, though its value is unchanged "
+                             "(the register's name without the cell suffix that follows a $)")
+    parser.add_argument("--trust-layout-names", action="store_true",
+                        help="take an old net wherever its driver's name is in the layout, without its values "
+                             "(a bad input for the cone's own check, which must then fail)")
     parser.add_argument("--out", required=True, help="Tcl data file")
     parser.add_argument("--report", required=True, help="text report")
     args = parser.parse_args()
@@ -295,8 +314,7 @@ def main():
                 COMBINATIONAL[cell_type] = {p: compile_function(info["functions"][p], inputs) for p in outputs}
         old = read_netlist(args.old, cells)
         new = read_netlist(args.new, cells)
-        layout_text = Path(args.layout).read_text()
-        layout_instances = {clean(name) for _, name, _ in INSTANCE.findall(layout_text)}
+        layout = read_netlist(args.layout, cells, physical=True)
     except (OSError, ValueError, SyntaxError) as error:
         print(f"eco_cone: {error}", file=sys.stderr)
         return 2
@@ -327,9 +345,18 @@ def main():
     # An input that reads a free cell changes too, whatever its value
     reads_free = free_readers(new, cells, args.free)
     changed = []
+    carried = []
+    carry = set(args.carry)
     for name, pin, new_net, old_net in endpoints:
         if old_net is None or new_net in reads_free or old_value(old_net) != new_value(new_net):
             changed.append((name, pin, new_net))
+        elif f"{name.split('$')[0]}/{pin}" in carry:
+            carried.append((name, pin, new_net))
+            carry.discard(f"{name.split('$')[0]}/{pin}")
+    if carry:
+        print(f"eco_cone: --carry names no unchanged register or port input: {' '.join(sorted(carry))}",
+              file=sys.stderr)
+        return 1
     if not changed:
         print("eco_cone: no input of a register, macro or port changed", file=sys.stderr)
         return 1
@@ -337,12 +364,27 @@ def main():
     # Cone, cut at sources and at structurally equal nets still in the layout
     old_key = structure(old, cells, [])
     new_key = structure(new, cells, args.free)
-    old_by_key = {}
-    for net, origin in old["driver"].items():
+    layout_value = simulate(layout, cells, [], seeds)
+
+    def in_layout(net, origin):
+        """Whether the layout's net on the old net's driver pin has its values."""
         name, pin = origin
-        if name != "port" and name not in layout_instances:
+        if name == "port":
+            return True
+        instance = layout["instances"].get(name)
+        if instance is None or instance[1].get(pin) is None:
+            return False
+        return args.trust_layout_names or layout_value(instance[1][pin]) == old_value(net)
+
+    old_by_key = {}
+    turned = 0
+    for net, origin in old["driver"].items():
+        if old_key(net) in old_by_key:
             continue
-        old_by_key.setdefault(old_key(net), origin)
+        if origin[0] != "port" and origin[0] in layout["instances"] and not in_layout(net, origin):
+            turned += 1
+        if in_layout(net, origin):
+            old_by_key[old_key(net)] = origin
     # Nets of equal function: the old netlist's nets still in the layout by
     # their values on the shared random patterns. A net that is nearly
     # constant on them is not taken, since the patterns barely tell it from
@@ -350,25 +392,24 @@ def main():
     old_by_value = {}
     if args.match_function:
         for net, origin in sorted(old["driver"].items()):
-            name, pin = origin
-            if name != "port" and name not in layout_instances:
-                continue
             value = old_value(net)
+            if value in old_by_value:
+                continue
             ones = bin(value).count("1")
-            if MIN_ONES <= ones <= PATTERN_BITS - MIN_ONES:
-                old_by_value.setdefault(value, origin)
-    def anchor_of(net):
+            if MIN_ONES <= ones <= PATTERN_BITS - MIN_ONES and in_layout(net, origin):
+                old_by_value[value] = origin
+    def anchor_of(net, by_function=True):
         """The old net that a new net can stand on, or None."""
         match = old_by_key.get(new_key(net))
         if match is not None:
             return match, False
-        if net not in reads_free:
+        if by_function and net not in reads_free:
             match = old_by_value.get(new_value(net))
             if match is not None:
                 return match, True
         return None, False
 
-    def walk(roots, anchors, cone):
+    def walk(roots, anchors, cone, by_function=True):
         """Fan-in of the roots down to anchors and sources; returns an error or None."""
         stack = list(roots)
         while stack:
@@ -384,9 +425,9 @@ def main():
                 anchors[net] = ("new", net)
                 cone[name] = new["instances"][name]
                 continue
-            match, by_function = anchor_of(net)
+            match, function_match = anchor_of(net, by_function)
             if match is not None:
-                anchors[net] = ("old",) + match + (("function",) if by_function else ())
+                anchors[net] = ("old",) + match + (("function",) if function_match else ())
                 continue
             if name == "port" or is_source(new, cells, name, args.free):
                 return f"source {name}/{pin} of the new cone has no partner in the layout"
@@ -418,6 +459,17 @@ def main():
     cone = {}
     patches = []
     roots = []
+    wanted_nets = []
+    # Carried inputs first, so that their fan-in stands on no net that a
+    # match by function anchored for another input
+    for name, pin, net in carried:
+        error = walk([net], anchors, cone, by_function=False)
+        if error:
+            print(f"eco_cone: {error}", file=sys.stderr)
+            return 1
+        roots.append((name, pin, net))
+        wanted_nets.append(net)
+    carried_cells = len(cone)
     for name, pin, net in changed:
         if args.patch_or:
             old_net = old["instances"][name][1].get(pin) if name != "port" else pin
@@ -477,14 +529,73 @@ def main():
                     print(f"eco_cone: {error}", file=sys.stderr)
                     return 1
                 roots.append((name, pin, patch_net))
+                wanted_nets.append(net)
                 continue
         error = walk([net], anchors, cone)
         if error:
             print(f"eco_cone: {error}", file=sys.stderr)
             return 1
         roots.append((name, pin, net))
+        wanted_nets.append(net)
     changed = roots
     function_anchors = sum(1 for a in anchors.values() if a[-1] == "function")
+
+    # The cone laid on the layout's own nets must give each moved input the
+    # new netlist's values on the patterns
+    cone_driver = {}
+    for name, (cell_type, pins) in cone.items():
+        for pin, net in pins.items():
+            if cells[cell_type]["pins"].get(pin) == "output":
+                cone_driver[net] = (cell_type, pin, pins)
+    for _, cell_type, pins in patches:
+        cone_driver[pins["X"]] = (cell_type, "X", pins)
+    laid = {}
+
+    def laid_value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in laid:
+                stack.pop()
+                continue
+            kind = anchors.get(current)
+            if kind is not None and kind[0] == "old":
+                layout_net = kind[2] if kind[1] == "port" else layout["instances"][kind[1]][1].get(kind[2])
+                laid[current] = layout_value(layout_net) if layout_net is not None else None
+                stack.pop()
+                continue
+            origin = new["driver"].get(current)
+            if origin is not None and origin[0] != "port" and \
+               any(fnmatch.fnmatchcase(origin[0], p) for p in args.free):
+                # A free cell is a source here, as in the new netlist's
+                # simulation
+                laid[current] = new_value(current)
+                stack.pop()
+                continue
+            cell_type, pin, pins = cone_driver[current]
+            function = COMBINATIONAL[cell_type][pin]
+            if function[0] is None:
+                laid[current] = (1 << PATTERN_BITS) - 1 if function[1] else 0
+                stack.pop()
+                continue
+            code, used = function[0]
+            missing = [pins[p] for p in used if pins.get(p) is not None and pins[p] not in laid]
+            if missing:
+                stack.extend(missing)
+                continue
+            if any(laid[pins[p]] is None for p in used if p in pins):
+                laid[current] = None
+            else:
+                scope = {p: laid[pins[p]] if p in pins else 0 for p in used}
+                laid[current] = eval(code, {}, scope) & ((1 << PATTERN_BITS) - 1)
+            stack.pop()
+        return laid[net]
+
+    for (name, pin, net), wanted in zip(roots, wanted_nets):
+        if laid_value(net) != new_value(wanted):
+            print(f"eco_cone: the cone laid on the layout gives {name}/{pin} other values than the new netlist",
+                  file=sys.stderr)
+            return 1
 
     # Tcl data
     net_names = {}
@@ -530,12 +641,15 @@ def main():
     old_anchor_count = sum(1 for a in anchors.values() if a[0] == "old")
     report = [f"endpoints compared      {len(endpoints)}",
               f"random patterns         {PATTERN_BITS}",
-              f"changed endpoints       {len(changed)}"]
-    report += [f"  {name}/{pin}" for name, pin, _ in changed]
+              f"changed endpoints       {len(changed) - len(carried)}"]
+    report += [f"  {name}/{pin}" for name, pin, _ in changed[len(carried):]]
+    report += [f"carried inputs          {len(carried)}, {carried_cells} cells of the new netlist"]
+    report += [f"  {name}/{pin}" for name, pin, _ in carried]
     report += [f"inputs kept and ORed     {len(patches)}",
                f"cells of the new cone    {len(cone) + len(patches)}",
                f"nets of the new cone     {len(net_names)}",
                f"anchors in the layout    {old_anchor_count} ({function_anchors} by function)",
+               f"old nets not taken        {turned}, whose layout pin carries other values",
                "cells by type:"]
     report += [f"  {t:<36} {c}" for t, c in sorted(by_type.items())]
     Path(args.report).write_text("\n".join(report) + "\n")
