@@ -36,6 +36,7 @@ timing views and are estimates.
    20   ``20_release``              release 1.3    +0.608    0         +0.064     0         0           0.614 mm2 [2]_
    21   ``21_kept_inputs``          ECO sign-off   +0.612    0         +0.064     0         0           0.609 mm2 [2]_
    22   ``22_release``              release 1.3    +0.612    0         +0.064     0         0           0.609 mm2 [2]_
+   23   ``23_carried_register``     ECO sign-off   +0.612    0         +0.064     0         0           0.611 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -68,4 +69,8 @@ failed on the equiv item alone. Run 21 made the ECO with kept register inputs,
 an 18-cell cone that leaves the clock tree at release 1.2's figures, and ran
 its whole sign-off with the equiv item alone open. Run 22 ran the release
 bars on a clean checkout of the new candidate, ed56426: release 1.2 passed,
-and the ECO failed on the equiv item alone.
+and the ECO failed on the equiv item alone. Run 23 carried the undecided
+register's input into the ECO's cone, fixed a fault of the cone script that
+this showed, and the equiv check passed; its whole sign-off failed only on
+the views, which had not been built before it, and passed that check once
+they were.

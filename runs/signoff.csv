@@ -27,7 +27,7 @@ plcrx_lane_eco,bench_ahb_write_min_hclk_cycles,8
 plcrx_lane_eco,bench_cycles,110103
 plcrx_lane_eco,bench_g3_frame_cycles,9033
 plcrx_lane_eco,bench_sample_rate_msps,11.607
-plcrx_lane_eco,cell_area_um2,609087
+plcrx_lane_eco,cell_area_um2,610952
 plcrx_lane_eco,core_area_um2,5.07994e+06
 plcrx_lane_eco,die_area_um2,5.18222e+06
 plcrx_lane_eco,excepted_endpoints,3774
@@ -37,7 +37,7 @@ plcrx_lane_eco,logic_power_mw,14.7174
 plcrx_lane_eco,max_delays_ns,62.82
 plcrx_lane_eco,period_ns,12.82
 plcrx_lane_eco,power_mw,124.701
-plcrx_lane_eco,setup_slack_ns,0.612464
+plcrx_lane_eco,setup_slack_ns,0.612402
 plcrx_lane_eco,synth_cells,37740
 plcrx_lane_eco,timed_endpoints,40437
-plcrx_lane_eco,wire_length_um,2.72011e+06
+plcrx_lane_eco,wire_length_um,2.72871e+06
