@@ -115,8 +115,9 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
    R5-5  minor     1.2's and 1.3's views shared ``views/``.          1.2's views move to ``views/release-1.2``.      ``rebuilt`` of both
    R5-6  minor     The cone is not minimal: 266 old gates and the    The cone keeps the old logic of each changed    run 21 (cone report,
                    old D nets' buffers are left driving nothing.     input and ORs the new term onto it: 18 cells,   ``make eco-proof``,
-                                                                     and no gate loses its last load (section        sign-off ``frozen``)
-                                                                     18.1).
+                                                                     and no gate loses its last load (section        sign-off ``frozen``);
+                                                                     18.1). The input carried in run 23 leaves one   run 23
+                                                                     old gate without a load.
    R5-7  minor     A change of minor 3 to 4 flips three tie nets,    Port anchors are mapped to their nets in the    not covered
                    not one; a port anchor would not be found.        layout script.
    ====  ========  ================================================  ==============================================  =============================

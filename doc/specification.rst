@@ -1288,13 +1288,34 @@ input takes its new fan-in whole. The fan-in that is copied is cut at the
 sources, at every net whose structure equals a net of the old netlist whose
 driver is still in the layout, and at every net whose values on the random
 patterns equal such a net's (an anchor), unless those values hold fewer than
-16 ones or 16 zeros. Random simulation can show a change but can prove neither
-that an input is unchanged nor that two nets are equal. The proof of the final
-netlist against the patched RTL (``make eco-proof``) and sign-off's ``equiv``
-check against the resynthesis settle both. The cone of release 1.3 is given
-below.
+16 ones or 16 zeros. An old net is taken only where the layout's net on the
+same driver pin carries its values on the patterns too: the layout's repair
+turns some inverters' inputs round (inverter pairs), so that 424 driver pins
+of release 1.2's layout carry the complement of their synthesized net. Last,
+the script lays the cone on the layout's nets and checks that every moved
+input then takes the new netlist's values on the patterns, and fails
+otherwise; ``make eco-cone-cases`` shows that check failing on a cone whose
+old nets are taken by their driver's name alone. Random simulation can show a
+change but can prove neither that an input is unchanged nor that two nets are
+equal. The proof of the final netlist against the patched RTL (``make
+eco-proof``) and sign-off's ``equiv`` check against the resynthesis settle
+both.
 
-.. table:: Changed cone of release 1.3 (run 21)
+An input whose values are unchanged can also be carried (``ECO_CARRY`` in
+``flow/revision.mk``): it is rewired to the new netlist's own fan-in, cut
+only at the sources and at nets of equal structure, never by function, and
+the old gates that drove only that input stay in place without a load. This
+serves an input whose old and new logic the ``equiv`` check can't decide
+against each other. Release 1.3 carries the D input of
+``u_rs_decoder.stage2_omega1[3]``: between release 1.2's gates of that input
+and the resynthesis's, which draws the RS decoder's logic anew, the check
+stopped at its SAT conflict limit of 50,000 in runs 18 to 22, on a leftover
+miter of 472 AND gates that took 487,131 conflicts to be found
+unsatisfiable. With the resynthesis's own gates for that input the check
+passes (run 23). One old gate is left without a load. The cone of release 1.3
+is given below.
+
+.. table:: Changed cone of release 1.3 (run 23)
 
    =======================  ====================================================
    Item                     Result
@@ -1302,12 +1323,20 @@ below.
    Changed register inputs  D of ``u_ahb_bridge.rdata_held[15:8]``, 8 pins, each
                             kept and ORed with the product of its REVISION bit
                             and the PARAMS read select
-   Cone cells               18: 8 a21o_2, the select in a nor2 and an and2, and
-                            8 revision tie cells
-   Anchors in the layout    11 (2 of them by function)
-   Repair                   1 buffer in the first repair; 3 cells resized and
-                            2 buffers in the second
+   Carried register input   D of ``u_rs_decoder.stage2_omega1[3]``, 154 cells of
+                            the resynthesis (83 xor2 and xnor2, 2 xnor3, 49
+                            inverters and 20 other gates)
+   Cone cells               172: the 154 carried cells, and for the changed
+                            inputs 8 a21o_2, the select in a nor2 and an and2,
+                            and 8 revision tie cells
+   Anchors in the layout    104 (2 of them by function)
+   Old gates left unloaded  1, the old driver of the carried input
+   Repair                   1 cell resized and 35 buffers in the first repair;
+                            27 cells resized and 128 buffers in the second
    =======================  ====================================================
+
+Run 21's cone had the 18 cells of the changed inputs alone, and 11 anchors;
+the cone of the changed inputs is the same in run 23.
 
 The first cone of release 1.3 (runs 18 to 20) copied the whole new fan-in of
 the eight inputs: 329 cells across the register file's read multiplexer, with
@@ -1318,7 +1347,9 @@ router moved 39 clock nets, so that the ``clk`` tree's mean insertion rose to
 1.2's 3.853 ns and 0.281 ns. Obstructions on the free tracks beside the clock
 wires during the route made the router move 88 clock nets around them and the
 arrivals later still (3.916 ns, skew 0.432 ns). With the kept inputs, 5 clock
-nets move and the tree keeps release 1.2's figures (run 21).
+nets move and the tree keeps release 1.2's figures (run 21), and so it does
+with the carried input as well, whose cells lie in the RS decoder (run 23: 5
+clock nets moved, mean 3.853 ns, skew 0.281 ns).
 
 ``flow/eco_change.tcl`` reads the routed database, removes the fill cells and
 locks every placed cell, so that legalization moves only the new cells. The
@@ -1335,7 +1366,8 @@ repair at placement left 7 pins over the slew limit, at up to 0.594 ns (run
 18). Last, the new cells, the spares and the revision cells are kept from any
 later repair, diodes are added where the antenna rule needs them, and the
 detailed router completes the changed nets. The script adds cells and removes
-none; with the kept inputs, no old gate is left without a load.
+none; the kept inputs leave no old gate without a load, and the carried input
+leaves one.
 
 An ECO has a sign-off configuration of its own, ``signoff/plcrx_lane_eco.toml``
 for release 1.3, which includes the same locked limits as release 1.2's. It
@@ -1345,7 +1377,7 @@ release 1.2's routed DEF as the start and holds the ports, pins, pin order,
 outline, placement and clock tree to it. The only exception is the 45 spare
 flops, which are added cells and no sinks of the clock tree (section 18.3).
 Its targets are listed below with the figures of the ECO layouts of runs 19
-(the first cone) and 21 (the kept inputs). The targets were set for the first
+(the first cone), 21 (the kept inputs) and 23 (with the carried input). The targets were set for the first
 cone: the cell limit allows a cone of about 330 cells and the 630 spare cells,
 and leaves about 1,000 cells for the buffers of its repair. The net limit
 covers the nets whose pins change, the new nets and the neighbours that the
@@ -1354,14 +1386,14 @@ release 1.2's figures of run 16.
 
 .. table:: Targets of the ECO configuration
 
-   ====================  ==========  ===================================  ===========  ===========
-   Figure                Target      Basis                                Run 19       Run 21
-   ====================  ==========  ===================================  ===========  ===========
-   ``cells_added``       <= 2,000    cone, repair buffers, spare cells    1,471        651
-   ``nets_rerouted``     <= 3,000    changed, new and neighbouring nets   1,817        254
-   ``setup_slack_ns``    >= 0.563    run 16's +0.613 ns less 0.05 ns      +0.608       +0.612
-   ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064       +0.064
-   ====================  ==========  ===================================  ===========  ===========
+   ====================  ==========  ===================================  ===========  ===========  ===========
+   Figure                Target      Basis                                Run 19       Run 21       Run 23
+   ====================  ==========  ===================================  ===========  ===========  ===========
+   ``cells_added``       <= 2,000    cone, repair buffers, spare cells    1,471        651          959
+   ``nets_rerouted``     <= 3,000    changed, new and neighbouring nets   1,817        254          735
+   ``setup_slack_ns``    >= 0.563    run 16's +0.613 ns less 0.05 ns      +0.608       +0.612       +0.612
+   ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064       +0.064       +0.064
+   ====================  ==========  ===================================  ===========  ===========  ===========
 
 The ECO has make targets of its own, listed below. ``make signoff`` checks that
 the rebuilt DEF of release 1.2 has the SHA-256 recorded in
@@ -1376,10 +1408,13 @@ then those of the ECO.
    ``make eco-revision``         the steps above
    ``make eco-signoff``          the sign-off command on the ECO configuration
    ``make eco-checks``           the project's own checks on the ECO layout and the patched
-                                 copy (the proof below, unit testbenches, four-state reset
-                                 check, latencies, scan, clock gating, timing summary, power
-                                 breakdown, spare groups, 512x32 instances, floorplan)
+                                 copy (the proof below, the cone's bad case, unit
+                                 testbenches, four-state reset check, latencies, scan, clock
+                                 gating, timing summary, power breakdown, spare groups, 512x32
+                                 instances, floorplan)
    ``make eco-proof``            proof of the ECO's final netlist against the patched RTL
+   ``make eco-cone-cases``       the cone's own check failing on a cone whose old nets are
+                                 taken by name alone
    ``make eco-views``            hand-off views of the ECO layout in ``build/eco/views``
    ``make eco-views-commit``     the same, with the LEF and models copied into ``views/``
    ============================  ============================================================
@@ -1389,16 +1424,18 @@ structure, constrained, parasitics, power, IR, routing and DRC checks failed on
 the spare flops' open clock pins, on two mcon spacing errors inside spare
 xor2 cells and on tie nets whose cell names the parasitics did not match.
 After the fixes of section 18.3 those checks passed on the new layout, and so
-did every other check that the layout touches. The equiv check leaves one
+did every other check that the layout touches. The equiv check left one
 register (``u_rs_decoder.stage2_omega1[3]``) undecided at its SAT conflict
 limit, and ``make eco-proof`` proves the final netlist equal to the patched
-RTL. Release 1.3 is therefore not signed off. The route of that first cone
+RTL; release 1.3 was therefore not signed off on that layout. The route of that first cone
 also moved clock nets of the register file and ran new nets beside others,
 so the mean ``clk`` insertion at ss was 3.857 ns against 3.853 ns and the
 skew 0.306 ns against 0.281 ns (run 19). Run 21 made the ECO with kept
 register inputs (an 18-cell cone) and ran the whole configuration again: the
-``clk`` tree keeps release 1.2's figures, and the equiv item is the only one
-open.
+``clk`` tree keeps release 1.2's figures, and the equiv item was the only one
+open. Run 23 carried the undecided register's input (section 18.1 above), and
+the equiv check passed, with every other check of the configuration once the
+views had been rebuilt from the new layout.
 
 18.2 Revision cells
 -------------------

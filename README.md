@@ -11,30 +11,30 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is not signed off.** Its candidate is commit ed56426, whose
-release run (run 22, `runs/22_release.rst`, `make signoff
-SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout, 79 minutes) gave
-SIGNOFF PASS for release 1.2's configuration and SIGNOFF FAIL for the ECO's,
-on its open `equiv` item alone (32 checks passed), with every project check
-of the target passing. The earlier candidate 4805719 (run 20) had the first,
-329-cell cone. Release 1.3 adds a `REVISION` field
-(`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell a bit,
-and 45 groups of 14 spare cells for later metal-only fixes, as an ECO on
-release 1.2's routed database: the patches in `eco/revision`,
-`make eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`.
-`make signoff` runs both configurations and the project's checks on both
-layouts. Section 18 of the specification describes the change, the revision
-cells, the spare groups and the reach of a fix through them. The ECO keeps
-the old logic of each changed register input and ORs the new term onto it,
-an 18-cell cone. In run 21 (`runs/21_kept_inputs.rst`) the whole ECO
-configuration on its final layout gave SIGNOFF OPEN: 31 checks passed, and
-`equiv` leaves one RS decoder register undecided at its SAT conflict limit.
-The equivalence proof of `make eco-proof` (tool in `tools/`) proves the final
-netlist equal to the patched RTL, and the item stands as a tool row in
-`tb/pending`. Setup is +0.612 ns and hold +0.064 ns (1.2: +0.613 and +0.063),
-with 651 cells added (630 of them spares), none moved or removed, and 254
-nets rerouted, and the clock trees keep release 1.2's arrivals. The picture
-above is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
+**Release 1.3 is not yet signed off.** A release is signed off only by its
+release run (`make signoff SIGNOFF_OPTIONS="--release -j 10"` on a clean
+checkout of its commit, section 18.1 of the specification), and until that
+run of this layout is recorded here, release 1.2 stays the signed-off
+release. The earlier candidates 4805719 (run 20) and ed56426 (run 22) failed
+their release runs on the `equiv` item alone. Release 1.3 adds a `REVISION`
+field (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell
+a bit, and 45 groups of 14 spare cells for later metal-only fixes, as an ECO
+on release 1.2's routed database: the patches in `eco/revision`, `make
+eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`. `make
+signoff` runs both configurations and the project's checks on both layouts.
+Section 18 of the specification describes the change, the revision cells,
+the spare groups and the reach of a fix through them. The ECO keeps the old
+logic of each changed register input and ORs the new term onto it (18
+cells), and it carries one register input whose values are unchanged,
+`u_rs_decoder.stage2_omega1[3]`'s, to the resynthesis's own gates (154
+cells), since the `equiv` check could not decide release 1.2's gates of it
+against the resynthesis's at its SAT conflict limit. With that, run 23
+(`runs/23_carried_register.rst`) passed `equiv` and every other check of the
+ECO configuration, the views once they had been rebuilt from its layout.
+Setup is +0.612 ns and hold +0.064 ns (1.2: +0.613 and +0.063), with 959
+cells added (630 of them spares), none moved or removed, and 735 nets
+rerouted, and the clock trees keep release 1.2's arrivals. The picture above
+is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
 1.2's are in `views/release-1.2`.
 
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
@@ -59,7 +59,7 @@ missed and listed in `tb/pending`:
   balanced. The skew over the `clk` flops, 0.281 ns, meets its 0.30 ns.
 
 The figures below are those of release 1.2 (run 16, whose layout run 17
-rebuilt byte for byte) unless they name run 21.
+rebuilt byte for byte) unless they name a later run.
 
 What changed from 1.1 to 1.2:
 
@@ -115,25 +115,26 @@ points (products and sums that synthesis rebuilds) to random simulation, which
 the `equiv` check and the proof of the placed netlist settle; the macros'
 clock pins are not gated by their port selects, which would lower the macros'
 modelled power but not the logic power; `gate_idle_tb` simulates in 31 to
-37 s on an idle machine, and 52 to 81 s beside a sign-off or the other unit
-testbenches (runs 19 to 22), of the unit testbenches' 120 s time-out,
+37 s on an idle machine, and 52 to 83 s beside a sign-off or the other unit
+testbenches (runs 19 to 23), of the unit testbenches' 120 s time-out,
 because the testbench that the lock holds builds its fault hooks into every
 run (listed in `tb/pending`). `flow/timing_summary.tcl` read the SDC before
 the parasitics until run 21, so that its port paths took their reference
 arrival from the unextracted clock tree; it now reads the parasitics first
 and its worst paths equal sign-off's.
 
-Open points of release 1.3: the `equiv` item above; a fix through a spare
+Open points of release 1.3: a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
 or stronger); a change of the minor number from 3 to 4 moves three tie nets;
 in the ECO's sign-off a fourth mutant survives (109, a deinterleaver channel
 select) that the testbench, held by the lock, does not catch; 41 gates of the
 input stage's prefix adder, which its RTL keeps by attribute, drive nothing in
-both layouts. The ECO keeps the old logic of each changed register input and
-ORs the new term onto it (18 cells), so its layout keeps release 1.2's clock
-figures (`clk` mean 3.853 ns, skew 0.281 ns, run 21); the first cone of
-329 cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
+both layouts; the carried register input leaves one old gate without a
+load. The ECO keeps the old logic of each changed register input and ORs the
+new term onto it (18 cells), so its layout keeps release 1.2's clock figures
+(`clk` mean 3.853 ns, skew 0.281 ns, runs 21 and 23); the first cone of 329
+cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
 
 ## Targets and results
 
@@ -150,7 +151,7 @@ on the release 1.2 layout) unless the last column names another source.
 | Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | 14.72 mW; 1.1: 19.93 mW, 1.0: 19.75 mW | run 16 |
 | clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.853 ns (missed, pending)**; 1.1: 3.587 ns, 1.0: 5.632 ns | run 16 |
 | clk skew over the flops at ss | <= 0.30 ns | 0.281 ns; 1.1: 0.315 ns, 1.0: 0.560 ns | run 16 |
-| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | 3.853 ns, 0.281 ns (run 19's first cone: 3.857 ns, 0.306 ns) | run 21 |
+| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | 3.853 ns, 0.281 ns (run 19's first cone: 3.857 ns, 0.306 ns) | run 23 |
 | hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **1.632 ns, 0.205 ns (missed)** | run 16 |
 | Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 16 (estimate: SRAMs at 8 mW each) |
 | Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 16 |
@@ -170,10 +171,10 @@ on the release 1.2 layout) unless the last column names another source.
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
 | Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 16 |
-| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 21 (bench, faults) |
-| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 651 cells added (18 in the cone, 630 spares), 254 nets rerouted | run 21 (`frozen`) |
-| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.612 ns, +0.064 ns | run 21 |
-| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 21) |
+| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 23 (bench, faults) |
+| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 959 cells added (630 spares, 168 cells of the cone after its repair, 161 repair buffers), 735 nets rerouted | run 23 (`frozen`) |
+| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.612 ns, +0.064 ns | run 23 |
+| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 23) |
 
 ## Hand-off views
 
