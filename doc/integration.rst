@@ -12,9 +12,8 @@ This note describes release 1.3 of ``plcrx_lane``, an engineering change on the
 routed layout of release 1.2. It adds the REVISION field of PARAMS and 45
 groups of spare cells (section 11). Its sign-off configuration holds its
 ports, pins, pin order, outline, placement and clock tree to release 1.2's
-layout. Its sign-off of run 23 passed every check, the hand-off views once
-they had been rebuilt from its layout; the README says whether its release
-run has signed it off. The figures of sections 3 to 9 come from release 1.2
+layout. Its release run (run 24, on a clean checkout of commit b2675e0) gave
+SIGNOFF PASS, so release 1.3 is signed off. The figures of sections 3 to 9 come from release 1.2
 (run 16). On release 1.3's layout the timing summary of run 23 measured the
 same clock arrivals (``clk`` at ss: mean 3.853 ns, skew 0.281 ns; ``hclk``
 mean 1.633 ns against 1.632 ns) and the same worst setup and hold within

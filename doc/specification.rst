@@ -1435,7 +1435,9 @@ register inputs (an 18-cell cone) and ran the whole configuration again: the
 ``clk`` tree keeps release 1.2's figures, and the equiv item was the only one
 open. Run 23 carried the undecided register's input (section 18.1 above), and
 the equiv check passed, with every other check of the configuration once the
-views had been rebuilt from the new layout.
+views had been rebuilt from the new layout. Run 24, the release run of commit
+b2675e0 on a clean checkout, gave SIGNOFF PASS for both configurations, and
+release 1.3 is signed off.
 
 18.2 Revision cells
 -------------------

@@ -37,6 +37,7 @@ timing views and are estimates.
    21   ``21_kept_inputs``          ECO sign-off   +0.612    0         +0.064     0         0           0.609 mm2 [2]_
    22   ``22_release``              release 1.3    +0.612    0         +0.064     0         0           0.609 mm2 [2]_
    23   ``23_carried_register``     ECO sign-off   +0.612    0         +0.064     0         0           0.611 mm2 [2]_
+   24   ``24_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -73,4 +74,5 @@ and the ECO failed on the equiv item alone. Run 23 carried the undecided
 register's input into the ECO's cone, fixed a fault of the cone script that
 this showed, and the equiv check passed; its whole sign-off failed only on
 the views, which had not been built before it, and passed that check once
-they were.
+they were. Run 24 ran the release bars on a clean checkout of b2675e0 and
+gave SIGNOFF PASS for release 1.2 and for the ECO: release 1.3.

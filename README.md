@@ -11,13 +11,13 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is not yet signed off.** A release is signed off only by its
-release run (`make signoff SIGNOFF_OPTIONS="--release -j 10"` on a clean
-checkout of its commit, section 18.1 of the specification), and until that
-run of this layout is recorded here, release 1.2 stays the signed-off
-release. The earlier candidates 4805719 (run 20) and ed56426 (run 22) failed
-their release runs on the `equiv` item alone. Release 1.3 adds a `REVISION`
-field (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell
+**Release 1.3 is commit b2675e0** and is signed off: its release run (run
+24, `runs/24_release.rst`, `make signoff SIGNOFF_OPTIONS="--release -j 10"`
+on a clean checkout, 90 minutes) gave SIGNOFF PASS for release 1.2's
+configuration and for the ECO's (33 checks passed each), and every project
+check of the target passed. The earlier candidates 4805719 (run 20) and
+ed56426 (run 22) failed their release runs on the `equiv` item alone.
+Release 1.3 adds a `REVISION` field (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell
 a bit, and 45 groups of 14 spare cells for later metal-only fixes, as an ECO
 on release 1.2's routed database: the patches in `eco/revision`, `make
 eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`. `make
@@ -115,8 +115,8 @@ points (products and sums that synthesis rebuilds) to random simulation, which
 the `equiv` check and the proof of the placed netlist settle; the macros'
 clock pins are not gated by their port selects, which would lower the macros'
 modelled power but not the logic power; `gate_idle_tb` simulates in 31 to
-37 s on an idle machine, and 52 to 83 s beside a sign-off or the other unit
-testbenches (runs 19 to 23), of the unit testbenches' 120 s time-out,
+37 s on an idle machine, and 52 to 97 s beside a sign-off or the other unit
+testbenches (runs 19 to 24), of the unit testbenches' 120 s time-out,
 because the testbench that the lock holds builds its fault hooks into every
 run (listed in `tb/pending`). `flow/timing_summary.tcl` read the SDC before
 the parasitics until run 21, so that its port paths took their reference
