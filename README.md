@@ -223,7 +223,7 @@ tests of the project's own checks, then
 `signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`,
 and last the ECO configuration's lock, design and bench checks on the patched
 copy of release 1.3 (`make eco-source`, no layout needed). A clean clone took
-8.9 minutes in all on this machine (commit ed56426).
+11.7 minutes in all on this machine (commit 49c7fb7, with an empty HOME).
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
 sign-off and the project's own scripts; with
