@@ -37,7 +37,9 @@ gating-tests: synth
 # its idle window, naming that gate, when a register is read in the window,
 # when the lane does no work first, when a gate's test enable is not scan_en,
 # when an enable is wider than its duty ceiling and when a gate has no
-# ceiling. Each bad case stops after the first idle window.
+# ceiling. Each bad case stops after the first idle window. The cases that
+# force a gate's enable or test enable run on a build with the monitor's fault
+# hooks, which must itself pass on the good design.
 .PHONY: gate-idle-tests
 
 GATE_IDLE_RUN      := $(VERIF_BUILD)/unit/gate_idle_tb
@@ -48,15 +50,31 @@ GATE_IDLE_TIED     := u_input_stage.u_pin_gate
 GATE_IDLE_WIDENED  := u_viterbi_decoder.u_select_gate
 GATE_IDLE_UNLISTED := u_byte_output.u_pop_gate
 GATE_IDLE_BAD_RUN  := timeout 120 $(GATE_IDLE_RUN)/obj/gate_idle_tb +verilator+error+limit+1000 +only_first_window
+GATE_IDLE_FAULTS   := $(VERIF_BUILD)/gate_idle_faults
+GATE_IDLE_HOOK_RUN := timeout 120 $(GATE_IDLE_FAULTS)/obj/gate_idle_tb +verilator+error+limit+1000 +only_first_window
 
-gate-idle-tests: $(GATE_IDLE_RUN)/verdict
+$(GATE_IDLE_FAULTS)/obj/gate_idle_tb: tb/unit/gate_idle_tb.sv $(UNIT_SOURCES) tb/sim.mk flow/gating.mk
+	@rm -rf $(GATE_IDLE_FAULTS)
+	@mkdir -p $(GATE_IDLE_FAULTS)
+	@$(UNIT_BUILD) -DGATE_IDLE_FAULTS --top-module gate_idle_tb -Mdir $(GATE_IDLE_FAULTS)/obj -o gate_idle_tb \
+	    tb/unit/gate_idle_tb.sv > $(GATE_IDLE_FAULTS)/build.log 2>&1 \
+	    || { echo "gate-idle  fault build failed (see $(GATE_IDLE_FAULTS)/build.log)"; exit 1; }
+
+gate-idle-tests: $(GATE_IDLE_RUN)/verdict $(GATE_IDLE_FAULTS)/obj/gate_idle_tb
 	@rm -rf $(GATE_IDLE_CASES)
 	@mkdir -p $(GATE_IDLE_CASES)
 	@status=0; \
 	grep -q '^PASS' $(GATE_IDLE_RUN)/verdict \
 	  || { echo "gate-idle  good design  FAIL: $$(cat $(GATE_IDLE_RUN)/verdict)"; status=1; }; \
+	log=$(GATE_IDLE_CASES)/fault_build.log; \
+	$(GATE_IDLE_HOOK_RUN) > $$log 2>&1; \
+	if [ "$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  echo "gate-idle  fault build on the good design  PASS"; \
+	else \
+	  echo "gate-idle  fault build on the good design  FAIL (see $$log)"; status=1; \
+	fi; \
 	log=$(GATE_IDLE_CASES)/forced.log; \
-	$(GATE_IDLE_BAD_RUN) +force_gate=$(GATE_IDLE_FORCED) > $$log 2>&1; \
+	$(GATE_IDLE_HOOK_RUN) +force_gate=$(GATE_IDLE_FORCED) > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log && grep -q 'forcing the enable of .*\.$(GATE_IDLE_FORCED) high' $$log \
 	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_FORCED): enable high in' $$log; then \
 	  echo "gate-idle  forced $(GATE_IDLE_FORCED)  PASS: rejected"; \
@@ -80,7 +98,7 @@ gate-idle-tests: $(GATE_IDLE_RUN)/verdict
 	  echo "gate-idle  read in idle  FAIL: not rejected (see $$log)"; status=1; \
 	fi; \
 	log=$(GATE_IDLE_CASES)/tied.log; \
-	$(GATE_IDLE_BAD_RUN) +tie_test_enable=$(GATE_IDLE_TIED) > $$log 2>&1; \
+	$(GATE_IDLE_HOOK_RUN) +tie_test_enable=$(GATE_IDLE_TIED) > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log \
 	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_TIED): test_enable differs from scan_en' $$log \
 	    && grep -q '^ERROR at cycle [0-9]*: .*\.$(GATE_IDLE_TIED): gated clock rose in [1-9][0-9]* cycles with enable and scan_en low' $$log; then \
@@ -90,7 +108,7 @@ gate-idle-tests: $(GATE_IDLE_RUN)/verdict
 	  echo "gate-idle  test enable of $(GATE_IDLE_TIED) tied high  FAIL: not rejected by name (see $$log)"; status=1; \
 	fi; \
 	log=$(GATE_IDLE_CASES)/widened.log; \
-	$(GATE_IDLE_BAD_RUN) +widen_gate=$(GATE_IDLE_WIDENED) > $$log 2>&1; \
+	$(GATE_IDLE_HOOK_RUN) +widen_gate=$(GATE_IDLE_WIDENED) > $$log 2>&1; \
 	if grep -q -x 'BENCH FAIL' $$log \
 	    && grep -q '^ERROR at cycle [0-9]*: $(GATE_IDLE_WIDENED): enable high in [0-9.]*% of the work stretch, above its ceiling' $$log \
 	    && [ $$(grep -c '^ERROR at' $$log) -eq 1 ]; then \
