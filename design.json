@@ -63,7 +63,7 @@
       "+test=malformed +seed=4",
       "+test=oversize +seed=5 +then=margins",
       "+test=diff_switch +seed=6",
-      "+test=bad_header +seed=7",
+      "+test=bad_header +seed=7 +then=queue_order",
       "+test=backpressure +case=g3_modes +seed=15 +full_stalls",
       "+test=reset_sweep +seed=9",
       "+test=reset_clk +case=bad_header +seed=10",

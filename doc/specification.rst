@@ -753,7 +753,12 @@ needs, or none, is delivered as an aborted record.
 
 Each channel owns one deinterleaver buffer of 2,048 soft values. Complete blocks
 wait in a queue of four entries, header blocks first and otherwise in order of
-completion. The decoder reads a block one soft value a cycle. The path from the
+completion. Each time the decoder takes a block, it takes the waiting header
+block that completed first, or the waiting block that completed first when no
+header waits. The blocks left in the queue keep their order of completion, so
+a header that completes behind payloads of other channels is decoded before
+them, and the payloads follow in their own order. The decoder reads a block one
+soft value a cycle. The path from the
 read address register to the ACS input register is exactly five cycles.
 
 .. table:: Deinterleaver read path

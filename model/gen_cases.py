@@ -83,6 +83,8 @@ class Case:
         self.uses_time_diff = set()
         self.next_tag = 1
         self.hard_errors = []
+        self.order = None
+        self.delivery = None
 
     def channel(self, chan, band, hdr_mod, hdr_diff, hdr_reps, hdr_tonemap=0, preambles=2,
                 notch=None, noise=NOISE):
@@ -137,12 +139,29 @@ class Case:
     def garbage(self, chan, kind, malform, other=None):
         return ("symbol", self.tx[chan].garbage(kind, malform), (malform, other))
 
+    def schedule(self, *groups):
+        """Channel of every symbol in stream order, in place of the round robin."""
+        self.order = [int(chan) for group in groups for chan in group]
+
+    def deliver(self, tokens):
+        """Blocks in the order of the byte stream, such as "0H 3P" (channel, kind)."""
+        self.delivery = tokens.split()
+
     # ------------------------------------------------------------------------
     # Sample stream, symbol by symbol over the channels
     # ------------------------------------------------------------------------
 
+    @staticmethod
+    def item_samples(item):
+        _, symbol, malform = item
+        if malform is None:
+            return transmitter.symbol_samples(symbol)
+        return transmitter.symbol_samples(symbol, malform[0], malform[1])
+
     def samples(self):
         queues = {chan: list(items) for chan, items in self.queues.items()}
+        if self.order is not None:
+            return self.scheduled_samples(queues)
         stream = []
         while any(queues.values()):
             for chan in range(4):
@@ -151,11 +170,19 @@ class Case:
                 item = queues[chan].pop(0)
                 if item is None:
                     continue
-                _, symbol, malform = item
-                if malform is None:
-                    stream += transmitter.symbol_samples(symbol)
-                else:
-                    stream += transmitter.symbol_samples(symbol, malform[0], malform[1])
+                stream += self.item_samples(item)
+        return stream
+
+    def scheduled_samples(self, queues):
+        stream = []
+        for chan in self.order:
+            if not queues[chan] or queues[chan][0] is None:
+                raise ValueError("%s: schedule asks for a symbol that channel %d does not have" %
+                                 (self.name, chan))
+            stream += self.item_samples(queues[chan].pop(0))
+        left = [chan for chan in range(4) if queues[chan]]
+        if left:
+            raise ValueError("%s: symbols of channels %s are not scheduled" % (self.name, left))
         return stream
 
     # ------------------------------------------------------------------------
@@ -465,6 +492,45 @@ def case_low_margin(seed=26):
     return case
 
 
+def case_queue_order():
+    case = Case("queue_order", 8)
+    for chan in range(4):
+        case.channel(chan, G3_BAND, QPSK, 0, 1)
+
+    # first frames: two long payloads (9 symbols each) and two short ones
+    case.send(0, PSK8, 0, 1, RS_NONE, 0, 120)
+    case.send(1, QPSK, 0, 1, RS_NONE, 0, 8)
+    case.send(2, PSK8, 0, 1, RS_NONE, 0, 12)
+    case.send(3, PSK8, 0, 1, RS_NONE, 0, 120)
+
+    # second frames, one symbol a block
+    case.send(0, QPSK, 0, 1, RS_NONE, 0, 8)
+    case.send(1, BPSK, 0, 1, RS_NONE, 0, 3)
+    case.send(2, PSK8, 0, 1, RS_NONE, 0, 10)
+
+    # Symbols in stream order, one channel digit each. A long block of 966
+    # trellis steps (about 7,700 cycles) outlasts the three symbols behind it
+    # (about 1,300 cycles each), so their blocks wait together. Fillers keep
+    # every payload but the last behind its channel's decoded header.
+    case.schedule(
+        "0123" "0123",              # preambles
+        "012",                      # headers 0 to 2, each decoded at once
+        "000000000",                # long payload 0 taken by the decoder
+        "123",                      # waiting [1P 2P 3H]
+        "0011",                     # preambles of the second frames
+        "30323232" "33333",         # long payload 3 among header 0, preambles and header 2
+        "210",                      # waiting [2P 1H 0P]
+        "1")                        # payload 1 behind its header
+
+    # header first, then the payloads in order of completion
+    case.deliver("0H 1H 2H 0P"
+                 " 3H 1P 2P"
+                 " 0H 2H 3P"
+                 " 1H 2P 0P"
+                 " 1P")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "g3_modes": case_g3_modes,
@@ -474,13 +540,55 @@ CASES = {
     "diff_switch": case_diff_switch,
     "bad_header": case_bad_header,
     "low_margin": case_low_margin,
+    "queue_order": case_queue_order,
 }
+
+
+def delivery_words(case, delivered):
+    """First byte of every block, in the case's delivery order."""
+    kinds = {"H": receiver.KIND_HEADER, "P": receiver.KIND_PAYLOAD}
+    pending = {chan: [item for item in delivered if item.chan == chan] for chan in range(4)}
+    words = []
+    for token in case.delivery:
+        chan, kind = int(token[0]), kinds[token[1]]
+        if not pending[chan] or pending[chan][0].kind != kind:
+            raise RuntimeError("%s: delivery %s does not match the next block of channel %d" %
+                               (case.name, token, chan))
+        words.append(receiver.expected_stream([pending[chan].pop(0)])[0])
+    left = [chan for chan in range(4) if pending[chan]]
+    if left:
+        raise RuntimeError("%s: blocks of channels %s missing from the delivery" % (case.name, left))
+    return words
+
+
+def write_order(folder, words):
+    with open(os.path.join(folder, "order.hex"), "w") as handle:
+        for word in words:
+            handle.write("%04X\n" % word)
+        handle.write(vectors.END_EXPECTED + "\n")
+
+
+def read_order(folder):
+    with open(os.path.join(folder, "order.hex")) as handle:
+        lines = handle.read().split("\n")
+    if lines[-1] == "":
+        lines.pop()
+    if not lines or lines[-1] != vectors.END_EXPECTED:
+        raise ValueError("order.hex: no end line")
+    words = []
+    for number, line in enumerate(lines[:-1], 1):
+        if len(line) != 4 or any(c not in "0123456789ABCDEF" for c in line):
+            raise ValueError("order.hex line %d: %r" % (number, line))
+        words.append(int(line, 16))
+    return words
 
 
 def generate(name, out_dir):
     case = CASES[name]()
     writes, samples, expected, counters, model = case.build()
     vectors.write_case(os.path.join(out_dir, name), writes, samples, expected, counters)
+    if case.delivery is not None:
+        write_order(os.path.join(out_dir, name), delivery_words(case, model.delivered))
     soft = soft_summary(model.delivered)
     summary = {
         "samples": len(samples),

@@ -413,10 +413,47 @@ def test_case_matches_model(name):
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
 def test_case_is_current(name, tmp_path):
     gen_cases.generate(name, str(tmp_path))
-    for file_name in ("config.hex", "samples.hex", "expected.hex", "counters.hex"):
+    file_names = sorted(os.listdir(os.path.join(tmp_path, name)))
+    assert file_names == sorted(os.listdir(os.path.join(gen_cases.CASES_DIR, name)))
+    for file_name in file_names:
         with open(os.path.join(tmp_path, name, file_name)) as fresh, \
                 open(os.path.join(gen_cases.CASES_DIR, name, file_name)) as stored:
             assert fresh.read() == stored.read(), file_name
+
+
+def _order_problems(order, expected):
+    firsts = [word for word in expected if (word >> 9) & 1]
+    problems = []
+    if sorted(order) != sorted(firsts):
+        problems.append("%d blocks listed, not the %d first bytes of the expected file" %
+                        (len(order), len(firsts)))
+    for chan in range(4):
+        if [word for word in order if word >> 14 == chan] != [word for word in firsts if word >> 14 == chan]:
+            problems.append("channel %d out of its own order" % chan)
+    return problems
+
+
+ORDERED_CASES = sorted(name for name in gen_cases.CASES
+                       if os.path.exists(os.path.join(gen_cases.CASES_DIR, name, "order.hex")))
+
+
+@pytest.mark.parametrize("name", ORDERED_CASES)
+def test_order_is_a_delivery_of_the_expected_blocks(name):
+    folder = os.path.join(gen_cases.CASES_DIR, name)
+    order = gen_cases.read_order(folder)
+    _, _, expected, _ = vectors.read_case(folder)
+    assert _order_problems(order, expected) == []
+
+    # the check itself rejects a swap within a channel and a lost block
+    swapped = list(order)
+    first, second = [index for index, word in enumerate(order) if word >> 14 == order[0] >> 14][:2]
+    swapped[first], swapped[second] = swapped[second], swapped[first]
+    assert _order_problems(swapped, expected) == ["channel %d out of its own order" % (order[0] >> 14)]
+    assert len(_order_problems(order[:-1], expected)) == 2
+
+
+def test_queue_order_case_has_its_order():
+    assert "queue_order" in ORDERED_CASES
 
 
 def test_margins_case_is_current(tmp_path):
