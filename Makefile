@@ -286,6 +286,7 @@ signoff: gds final-picture release-1.0 eco-picture
 	$(MAKE) --no-print-directory xprop || echo "xprop" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) mutant-tests || echo "mutant-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory gating gating-tests || echo "gating" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory timing-summary || echo "timing-summary" >> $(SIGNOFF_MISSES)
 	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def \
