@@ -1,5 +1,5 @@
 diff --git a/tb/plcrx_lane_tb.sv b/tb/plcrx_lane_tb.sv
-index 750829f..4444641 100644
+index 797d43a..4f10988 100644
 --- a/tb/plcrx_lane_tb.sv
 +++ b/tb/plcrx_lane_tb.sv
 @@ -52,6 +52,9 @@ module plcrx_lane_tb;
@@ -12,7 +12,7 @@ index 750829f..4444641 100644
    typedef enum int {
      REGISTER_RW,
      REGISTER_ID,
-@@ -381,9 +384,13 @@ module plcrx_lane_tb;
+@@ -404,9 +407,13 @@ module plcrx_lane_tb;
        REGISTER_ID:
          if (data !== ID_VALUE)
            fail($sformatf("ID read 0x%08h", data));
@@ -28,7 +28,7 @@ index 750829f..4444641 100644
        REGISTER_COUNTER, REGISTER_NOISE:
          if (data[31:16] !== '0 || (lane_quiet && data !== '0))
            fail($sformatf("0x%03h read 0x%08h%s", address, data, lane_quiet ? " with no samples offered" : ""));
-@@ -1093,6 +1100,17 @@ module plcrx_lane_tb;
+@@ -1132,6 +1139,17 @@ module plcrx_lane_tb;
    // ==========================================================================
    // Steps of the runs
    // ==========================================================================
@@ -46,7 +46,7 @@ index 750829f..4444641 100644
    task automatic configure();
      logic [31:0] data;
      logic        error;
-@@ -1569,6 +1587,7 @@ module plcrx_lane_tb;
+@@ -1627,6 +1645,7 @@ module plcrx_lane_tb;
      $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, period_ns);
  
      power_up();
