@@ -9,7 +9,8 @@ The plan was reviewed by reading only, against the requirements, in three
 passes: normal operation across the units, limits, errors and mode changes, and
 budgets recomputed from the kit's views. A second review added the cases R2-1
 to R2-3, and a review of the clock gating of release 1.2, by reading and by
-short simulations, added R4-1 to R4-7. Each row below gives the failing case,
+short simulations, added R4-1 to R4-7, and the stronger tests of release 1.3
+added R6-1 to R6-3. Each row below gives the failing case,
 its severity, the fix in the specification, and the test or run that covers
 it. Tests named ``tb:NAME`` are
 runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
@@ -120,6 +121,19 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                                                                      old gate without a load.
    R5-7  minor     A change of minor 3 to 4 flips three tie nets,    Port anchors are mapped to their nets in the    not covered
                    not one; a port anchor would not be found.        layout script.
+   R6-1  serious   No testbench run put a header behind payloads of  Section 10.1 states the block that each take    ``tb:bad_header`` with
+                   other channels as the decoder took its next       picks. The case ``queue_order`` holds three     ``+then=queue_order``;
+                   block, so a queue that drops or repeats an entry  blocks in the queue twice, the header last and  ``make mutant-tests``
+                   there passed (mutant 109 of the ECO's draw).      in the middle, and the testbench checks every   (``m109_queue_select``);
+                                                                     block's first byte against the order.           runs 25 and 26
+   R6-2  minor     ``make mutant-tests`` ran neither in              ``make signoff`` runs it, and the patch was     runs 25 and 26
+                   ``make signoff`` nor in CI, and mutant 107's      renewed to the gated RS decoder.
+                   patch had not applied since the RS decoder's
+                   gating.
+   R6-3  note      Twelve survivors of the draws with seeds 2 and    Ten fail unit benches, some of them extended,   ``make mutant-tests``
+                   3 passed every testbench run, mostly changes      of which two (seed 2's 9 and 93) cannot reach   (runs 25 and 26);
+                   that the cases' decoding margin hides.            a port in the lane. Seed 2's 103 is proved      arguments in
+                                                                     unobservable and seed 3's 104 is argued so.     ``tb/mutants.mk``
    ====  ========  ================================================  ==============================================  =============================
 
 2 Checked and found to hold

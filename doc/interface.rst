@@ -88,10 +88,11 @@ nothing is lost or repeated.
    ================  =====  ====================================================
 
 Blocks of one channel leave in the order in which their frames arrived. Blocks
-of different channels leave in the order of the decoder queue: a complete
-header block is decoded before complete payload blocks, and otherwise blocks go
-in order of completion. The order between channels is therefore free for the
-host, which must sort the stream by ``dec_chan``.
+of different channels leave in the order of the decoder queue: each time the
+decoder is free, it takes the waiting header block that completed first, or
+else the waiting block that completed first. The order between channels
+therefore depends on when blocks complete against the decoder's work, and the
+host must sort the stream by ``dec_chan``.
 
 3 AHB-Lite slave
 ================
