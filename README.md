@@ -37,6 +37,19 @@ rerouted, and the clock trees keep release 1.2's arrivals. The picture above
 is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
 1.2's are in `views/release-1.2`.
 
+The tests of release 1.3 were strengthened afterwards with its layout
+unchanged (run 25, `runs/25_stronger_tests.rst`). The case `queue_order`
+holds three complete blocks of other channels in the decoder queue while a
+long payload is decoded, twice, and the testbench checks every block's first
+byte against the order of section 10.1 of the specification, which now states
+the block that each take picks. It catches the ECO's surviving mutant 109 and
+the same change in release 1.2's draw. The twelve survivors of two more draws
+(seeds 2 and 3) are answered in `make mutant-tests`, ten by unit testbenches
+that fail on a patch that mirrors them and two by written arguments in
+`tb/mutants.mk` (seed 2's 103, proved unobservable, and seed 3's 104, argued
+from the reset minimum). `gate_idle_tb` builds its fault hooks only for its
+bad cases again, and simulates in 15 to 17 s beside other runs.
+
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
 in the chip without a change to the floorplan, the function or the tests: the
 outline, ports, pin shapes and pin order are those of 1.0's routed layout,
@@ -114,11 +127,7 @@ architecture gives for the transform alone; the RTL proof leaves 224 compare
 points (products and sums that synthesis rebuilds) to random simulation, which
 the `equiv` check and the proof of the placed netlist settle; the macros'
 clock pins are not gated by their port selects, which would lower the macros'
-modelled power but not the logic power; `gate_idle_tb` simulates in 31 to
-37 s on an idle machine, and 52 to 97 s beside a sign-off or the other unit
-testbenches (runs 19 to 24), of the unit testbenches' 120 s time-out,
-because the testbench that the lock holds builds its fault hooks into every
-run (listed in `tb/pending`). `flow/timing_summary.tcl` read the SDC before
+modelled power but not the logic power. `flow/timing_summary.tcl` read the SDC before
 the parasitics until run 21, so that its port paths took their reference
 arrival from the unextracted clock tree; it now reads the parasitics first
 and its worst paths equal sign-off's.
@@ -127,11 +136,17 @@ Open points of release 1.3: a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
 or stronger); a change of the minor number from 3 to 4 moves three tie nets;
-in the ECO's sign-off a fourth mutant survives (109, a deinterleaver channel
-select) that the testbench, held by the lock, does not catch; 41 gates of the
+41 gates of the
 input stage's prefix adder, which its RTL keeps by attribute, drive nothing in
 both layouts; the carried register input leaves one old gate without a
-load. The ECO keeps the old logic of each changed register input and ORs the
+load. The top-level testbench has no case with a 6-repetition header on
+channel 0 or 3, a short header block or a blanked sample that starts a cut
+symbol, and the cases' decoding margin hides one wrong soft value in eight and
+one-step metric or twiddle errors, so the survivors of the extra draws that
+these show are caught by unit testbenches only; the queue order is not checked
+in the runs with long byte-stream stalls; the twelve runs take 39.7 s of the
+40 s that the sign-off command asks on a quiet machine, and more beside other
+work (run 25). The ECO keeps the old logic of each changed register input and ORs the
 new term onto it (18 cells), so its layout keeps release 1.2's clock figures
 (`clk` mean 3.853 ns, skew 0.281 ns, runs 21 and 23); the first cone of 329
 cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
@@ -170,7 +185,8 @@ on the release 1.2 layout) unless the last column names another source.
 | Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
 | Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 16 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% (ECO 93.3%, 95%; seeds 2 and 3: 86.7%, 85% and 93.3%, 85%, every survivor answered in `make mutant-tests`) | run 16, run 25 |
+| Decoder queue: the waiting header first, else completion order (section 10.1) | as specified | 14 blocks of `queue_order` in order; mutant 109 caught | run 25 |
 | `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 23 (bench, faults) |
 | ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 959 cells added (630 spares, 168 cells of the cone after its repair, 161 repair buffers), 735 nets rerouted | run 23 (`frozen`) |
 | ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.612 ns, +0.064 ns | run 23 |
@@ -226,7 +242,9 @@ copy of release 1.3 (`make eco-source`, no layout needed). A clean clone took
 11.7 minutes in all on this machine (commit 49c7fb7, with an empty HOME).
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
-sign-off and the project's own scripts; with
+sign-off and the project's own scripts, `make mutant-tests` among them (each
+surviving mutant as a patch that its run must fail, with the run passing on
+the RTL as it is); with
 `SIGNOFF_OPTIONS=--release` on a clean checkout it is the release run, and with
 `SIGNOFF_OPTIONS=--record` it renews `runs/signoff.csv`. `make views` builds the hand-off views.
 Results go to `build/`, which may be a link to a cache folder.
