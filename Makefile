@@ -283,6 +283,7 @@ signoff: gds final-picture release-1.0 eco-picture
 	$(MAKE) --no-print-directory power-breakdown || echo "power-breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory check || echo "check" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory unit || echo "unit" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory gate-idle-tests || echo "gate-idle-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory xprop || echo "xprop" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
@@ -302,9 +303,9 @@ signoff: gds final-picture release-1.0 eco-picture
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The flow through placement with its proof, checks and early sign-off, the
-# unit testbenches, and the sign-off bench runs of release 1.2 and of the
+# unit testbenches with the idle bench's bad cases, and the sign-off bench runs of release 1.2 and of the
 # revision ECO, whose patched copy needs no layout
-ci: check equivalence early unit xprop verif-tests model-tests eco-source
+ci: check equivalence early unit gate-idle-tests xprop verif-tests model-tests eco-source
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench
 
