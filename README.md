@@ -48,7 +48,11 @@ the same change in release 1.2's draw. The twelve survivors of two more draws
 that fail on a patch that mirrors them and two by written arguments in
 `tb/mutants.mk` (seed 2's 103, proved unobservable, and seed 3's 104, argued
 from the reset minimum). `gate_idle_tb` builds its fault hooks only for its
-bad cases again, and simulates in 15 to 17 s beside other runs.
+bad cases again, and simulates in 13 to 17 s beside other runs (35 s with its
+build in run 26), of its 120 s time-out. The release run of these tests, run
+26 (`runs/26_release.rst`, on a clean checkout of commit ccc6ec0), gave
+SIGNOFF PASS for both configurations with release 1.3's layout (its final
+DEFs equal those of run 24), and every project check of the target passed.
 
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
 in the chip without a change to the floorplan, the function or the tests: the
