@@ -125,13 +125,13 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    other channels as the decoder took its next       picks. The case ``queue_order`` holds three     ``+then=queue_order``;
                    block, so a queue that drops or repeats an entry  blocks in the queue twice, the header last and  ``make mutant-tests``
                    there passed (mutant 109 of the ECO's draw).      in the middle, and the testbench checks every   (``m109_queue_select``);
-                                                                     block's first byte against the order.           runs 25 and 26
-   R6-2  minor     ``make mutant-tests`` ran neither in              ``make signoff`` runs it, and the patch was     runs 25 and 26
+                                                                     block's first byte against the order.           runs 25 to 27
+   R6-2  minor     ``make mutant-tests`` ran neither in              ``make signoff`` runs it, and the patch was     runs 25 to 27
                    ``make signoff`` nor in CI, and mutant 107's      renewed to the gated RS decoder.
                    patch had not applied since the RS decoder's
                    gating.
    R6-3  note      Twelve survivors of the draws with seeds 2 and    Ten fail unit benches, some of them extended,   ``make mutant-tests``
-                   3 passed every testbench run, mostly changes      of which two (seed 2's 9 and 93) cannot reach   (runs 25 and 26);
+                   3 passed every testbench run, mostly changes      of which two (seed 2's 9 and 93) cannot reach   (runs 25 to 27);
                    that the cases' decoding margin hides.            a port in the lane. Seed 2's 103 is proved      arguments in
                                                                      unobservable and seed 3's 104 is argued so.     ``tb/mutants.mk``
    ====  ========  ================================================  ==============================================  =============================

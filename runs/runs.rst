@@ -40,6 +40,7 @@ timing views and are estimates.
    24   ``24_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
    25   ``25_stronger_tests``       tests only     not run   not run   not run    not run   not run     unchanged
    26   ``26_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
+   27   ``27_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -81,4 +82,6 @@ gave SIGNOFF PASS for release 1.2 and for the ECO: release 1.3. Run 25 added
 the queue order case, answered the survivors of two more mutant draws and ran
 the checks that need no layout, with release 1.3's layout unchanged. Run 26
 ran the release bars on a clean checkout of ccc6ec0 with those tests and gave
-SIGNOFF PASS for release 1.2 and for the ECO.
+SIGNOFF PASS for release 1.2 and for the ECO. Run 27 repeated them on
+e20e632, whose target also runs the idle bench's bad cases, with the same
+verdicts.

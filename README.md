@@ -48,11 +48,15 @@ the same change in release 1.2's draw. The twelve survivors of two more draws
 that fail on a patch that mirrors them and two by written arguments in
 `tb/mutants.mk` (seed 2's 103, proved unobservable, and seed 3's 104, argued
 from the reset minimum). `gate_idle_tb` builds its fault hooks only for its
-bad cases again, and simulates in 13 to 17 s beside other runs (35 s with its
-build in run 26), of its 120 s time-out. The release run of these tests, run
-26 (`runs/26_release.rst`, on a clean checkout of commit ccc6ec0), gave
+bad cases again, and simulates in 13 to 17 s beside other runs (34 s with its
+build in run 27), of its 120 s time-out. **The stronger tests are signed off at commit
+e20e632**: its release run, run 27 (`runs/27_release.rst`, `make signoff
+SIGNOFF_OPTIONS="--release -j 10"` on a clean checkout, 67 minutes), gave
 SIGNOFF PASS for both configurations with release 1.3's layout (its final
-DEFs equal those of run 24), and every project check of the target passed.
+DEFs equal those of run 24), and every project check of the target passed,
+`make mutant-tests` and `make gate-idle-tests` among them. Run 26 had given
+the same on ccc6ec0, whose target did not yet run `make gate-idle-tests`.
+Release 1.3 is still b2675e0's layout.
 
 **Release 1.2 is commit e2082d5** and replaces release 1.0 (commit de8f75d)
 in the chip without a change to the floorplan, the function or the tests: the
@@ -148,9 +152,9 @@ channel 0 or 3, a short header block or a blanked sample that starts a cut
 symbol, and the cases' decoding margin hides one wrong soft value in eight and
 one-step metric or twiddle errors, so the survivors of the extra draws that
 these show are caught by unit testbenches only; the queue order is not checked
-in the runs with long byte-stream stalls; the twelve runs take 39.7 s of the
-40 s that the sign-off command asks on a quiet machine, and more beside other
-work (run 25). The ECO keeps the old logic of each changed register input and ORs the
+in the runs with long byte-stream stalls; the twelve runs take 34 to 40 s of
+the 40 s that the sign-off command asks (39.7 s in run 25, 34.2 s in run 27),
+and more beside other work (56 s in CI). The ECO keeps the old logic of each changed register input and ORs the
 new term onto it (18 cells), so its layout keeps release 1.2's clock figures
 (`clk` mean 3.853 ns, skew 0.281 ns, runs 21 and 23); the first cone of 329
 cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
