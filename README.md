@@ -154,7 +154,7 @@ one-step metric or twiddle errors, so the survivors of the extra draws that
 these show are caught by unit testbenches only; the queue order is not checked
 in the runs with long byte-stream stalls; the twelve runs take 34 to 40 s of
 the 40 s that the sign-off command asks (39.7 s in run 25, 34.2 s in run 27),
-and more beside other work (56 s in CI). The ECO keeps the old logic of each changed register input and ORs the
+and more beside other work (43 to 56 s in CI). The ECO keeps the old logic of each changed register input and ORs the
 new term onto it (18 cells), so its layout keeps release 1.2's clock figures
 (`clk` mean 3.853 ns, skew 0.281 ns, runs 21 and 23); the first cone of 329
 cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
@@ -247,7 +247,7 @@ tests of the project's own checks, then
 `signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`,
 and last the ECO configuration's lock, design and bench checks on the patched
 copy of release 1.3 (`make eco-source`, no layout needed). A clean clone took
-11.7 minutes in all on this machine (commit 49c7fb7, with an empty HOME).
+10.9 minutes in all on this machine (commit 1ecee8c, with an empty HOME).
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
 sign-off and the project's own scripts, `make mutant-tests` among them (each
