@@ -19,13 +19,24 @@ for lib in $macro_libs; do
     lib_list="$lib_list, '$(realpath "$lib")'"
 done
 
+define_options=""
+for define in $RTL_DEFINES; do
+    define_options="$define_options -D $define"
+done
+
 # Reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$DESIGN_TOP" $lib_options --remove-port scan_out \
+gatesyn ref --top "$DESIGN_TOP" $lib_options $define_options --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 
-PROOF_NETLIST="$work/in/placed.v" laypnr -exit -no_init -threads "$THREADS" tools/proof_netlist.tcl \
-    > "$work/netlist.log" 2>&1
-cp -r "$SYNTH_DIR/hints" "$work/in/hints"
+# The placed database by default; PROOF_SET_ASIDE names cells that the
+# netlist leaves out while nothing else reads them
+PROOF_ODB=${PROOF_ODB:-$FLOW_DIR/placed.odb} PROOF_NETLIST="$work/in/placed.v" \
+    laypnr -exit -no_init -threads "$THREADS" tools/proof_netlist.tcl > "$work/netlist.log" 2>&1 \
+    || { tail -5 "$work/netlist.log"; exit 1; }
+
+# Stages of the synthesis that guide the search, one set only, since a
+# second set of middle netlists is left out
+cp -r "${PROOF_HINTS:-$SYNTH_DIR/hints}" "$work/in/hints"
 
 cat > "$work/job.yaml" <<JOB
 input_paths:

@@ -26,7 +26,11 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 
 # Registers keep the names and polarity of the text, so that the sign-off
 # register check and the equivalence proof can pair them

@@ -10,8 +10,10 @@ SYNTH_RUN    := gatesyn $(SYNTH_SCRIPT)
 LAYOUT_RUN := laypnr -exit -no_init -threads $(THREADS)
 
 # Equivalence of the placed netlist and the RTL, also as make eqcheck
-PROOF_FILES := tools/eqcheck.sh tools/proof_netlist.tcl
-PROOF_RUN   := sh tools/eqcheck.sh
+PROOF_FILES   := tools/eqcheck.sh tools/proof_netlist.tcl
+PROOF_RUN     := sh tools/eqcheck.sh
+# Passes a proof only when every compare point is decided
+PROOF_VERDICT := python3 tools/proof_verdict.py
 
 .PHONY: eqcheck
 eqcheck: equivalence
