@@ -5,6 +5,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sram_1024x8.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_tie.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/ahb_bridge.sv",
@@ -22,6 +23,9 @@
     "rtl/plcrx_lane.sv"
   ],
   "inc": [],
+  "defines": {
+    "PLCRX_REVISION": "8'h13"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -52,6 +56,9 @@
       "tb/plcrx_lane_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "PLCRX_EXPECTED_REVISION": "8'h13"
+    },
     "data": [
       "tests/cases"
     ],

@@ -17,6 +17,19 @@ link_design $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Revision cells are kept through tie fan-out and repair with their names and
+# pins, so that a later release number is a change of metal alone
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_register_file.u_revision.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_cells
+    }
+}
+if {$revision_cells != 8} {
+    error "floorplan: $revision_cells revision cells in the netlist, not 8"
+}
+
 # ============================================================================
 # Outline
 # ============================================================================

@@ -3,7 +3,9 @@
 // ============================================================================
 
 module plcrx_lane #(
-  parameter int ACS_UNITS = 8
+  parameter int         ACS_UNITS = 8,
+  // Release number, major in [7:4] and minor in [3:0], from the design's defines
+  parameter logic [7:0] REVISION  = `PLCRX_REVISION
 ) (
   // Front end
   input  logic        fe_valid,
@@ -124,7 +126,8 @@ module plcrx_lane #(
   );
 
   register_file #(
-    .ACS_UNITS (ACS_UNITS)
+    .ACS_UNITS (ACS_UNITS),
+    .REVISION  (REVISION)
   ) u_register_file (
     .clk                (clk),
     .rst_n              (rst_n_sync),

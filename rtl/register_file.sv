@@ -3,7 +3,8 @@
 // ============================================================================
 
 module register_file #(
-  parameter int ACS_UNITS = 16
+  parameter int         ACS_UNITS = 16,
+  parameter logic [7:0] REVISION  = 8'h00
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -325,6 +326,13 @@ module register_file #(
   end
 
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  revision_tie #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     read_value = 32'd0;
@@ -332,7 +340,7 @@ module register_file #(
       read_value = ID_VALUE;
     end
     if (reg_addr == WORD_PARAMS) begin
-      read_value = {24'd0, 8'(ACS_UNITS)};
+      read_value = {16'd0, revision, 8'(ACS_UNITS)};
     end
     if (counter_group) begin
       read_value = {16'd0, count[reg_addr[4:2]]};
