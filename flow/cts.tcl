@@ -8,7 +8,7 @@ source flow/repair.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
-read_db $flow_dir/drivers.odb
+read_db $flow_dir/spares.odb
 read_constraints $::env(SDC_FUNC)
 
 source flow/wire_rc.tcl

@@ -73,6 +73,26 @@ PORT_REGISTERS_MAX := 4
 SRAM_DRIVER        := sky130_fd_sc_hd__buf_8
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# A fix that taps an x1 register output needs its spare group within 100 um,
+# and a tap of x2 or stronger within 250 um (section 18.4 of the
+# specification). The final layout must keep these shares of the registers,
+# in percent, within each distance of a group's centre. The x1 share allows
+# for the few registers that timing repair moves far after the groups are
+# placed.
+SPARE_X1_RADIUS    := 100
+SPARE_X1_SHARE     := 99.9
+SPARE_X2_RADIUS    := 250
+SPARE_X2_SHARE     := 100.0
+# The groups are planned at a smaller radius, from candidate centres on a
+# grid, in um. The margin covers their legalization, which moves a group's
+# centre by up to 5 um, and the moves of the registers in the tree and repair
+# stages.
+SPARE_GROUP_RADIUS := 75
+SPARE_GROUP_GRID   := 25
+
+# ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 CTS_MAX_SKEW        := 0.2

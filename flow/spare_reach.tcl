@@ -9,11 +9,11 @@ set reach_dir $::env(REACH_DIR)
 set part      $::env(REACH_PART)
 set spares    spare_group_
 
-# A session holds one design: the ECO layout, or the test circuit
+# A session holds one design: the final layout, or the test circuit
 if {$part eq "layout"} {
 
 # ============================================================================
-# ECO layout at ss_100C_1v60
+# Final layout at ss_100C_1v60
 # ============================================================================
 read_liberty $lib_slow
 foreach lib $macro_libs {

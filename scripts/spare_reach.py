@@ -219,7 +219,7 @@ def main():
     register_d = timed[(timed.pin == "D") & timed.master.str.match(r"sky130_fd_sc_hd__s?df")
                        & ~timed.instance.str.startswith(args.spares)]
 
-    heading("Setup slack of the ECO layout at ss_100C_1v60, func mode")
+    heading("Setup slack of the layout at ss_100C_1v60, func mode")
     lines.append(f"endpoints {len(endpoints)}, timed {len(timed)}, register D pins timed {len(register_d)}")
     lines.append(f"worst slack: register D {register_d.slack.min():.3f} ns, all {timed.slack.min():.3f} ns")
     thresholds = sorted([("0.5", 0.5), ("1.0", 1.0), (f"T={cost:.2f}", cost), ("1.5", 1.5), ("2.0", 2.0)],
@@ -261,7 +261,7 @@ def main():
 
     heading("Registers by distance to the nearest group (Manhattan, origin to group centre)")
     lines.append(f"groups {len(centres)}, registers {len(flops)}, farthest {nearest.max():.1f} um, mean {nearest.mean():.1f} um")
-    lines.append("groups planned: groups that the cover of release 1.2's registers takes at that planning radius")
+    lines.append("groups planned: groups that a plan on the same registers takes at that radius")
     lines.append(f"{'within um':>10s}{'share':>9s}{'groups planned':>16s}")
     for limit in sorted({100, 120, 150, 200, 250} | set(planned)):
         count = f"{planned[limit]:>16d}" if limit in planned else f"{'-':>16s}"
