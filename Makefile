@@ -6,13 +6,16 @@ include flow/settings.mk
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Defines of the design and of its testbench, as NAME=VALUE
+RTL_DEFINES   := $(shell python3 -c 'import json; d = json.load(open("design.json")).get("defines") or {}; print(" ".join(k + "=" + v for k, v in d.items()))')
+BENCH_DEFINES := $(shell python3 -c 'import json; d = json.load(open("design.json"))["bench"].get("defines") or {}; print(" ".join(k + "=" + v for k, v in d.items()))')
 EXTRA_RTL ?=
 SIGNOFF   := signoff/$(DESIGN_TOP).toml
 # Such as --record, to renew runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 STAMP     := python3 scripts/stamp.py
 
-export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT
+export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT RTL_DEFINES
 export DIE_AREA CORE_AREA PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export CLOCK_GATE_MAX_REGISTERS CLOCK_GATE_MAX_SPAN
@@ -23,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 # A layout stage: its script, with the log kept in the build folder
 layout_stage = $(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all tech synth floorplan place picture drivers cts groute droute eco antenna gds final-picture layout-picture
+.PHONY: all tech synth floorplan place picture drivers spares cts groute droute eco antenna gds final-picture layout-picture
 .PHONY: early equivalence check quick signoff ci clean
 all: gds final-picture check
 
@@ -42,7 +45,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(EXTRA_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(BUILD)/
 
 synth: tech
 	@mkdir -p $(SYNTH_DIR)
-	@$(STAMP) $(BUILD)/synth.stamp --inputs $(SYNTH_INPUTS) --values "$(DONT_USE_SYNTH)" \
+	@$(STAMP) $(BUILD)/synth.stamp --inputs $(SYNTH_INPUTS) --values "$(DONT_USE_SYNTH)" "$(RTL_DEFINES)" \
 	    --outputs $(NETLIST) -- \
 	    "$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }"
 	python3 scripts/check_no_512x32.py $(NETLIST)
@@ -96,16 +99,39 @@ DRIVERS_INPUTS := $(BUILD)/placed.odb flow/drivers.tcl flow/libraries.tcl flow/c
 drivers: place
 	@$(STAMP) $(BUILD)/drivers.stamp --inputs $(DRIVERS_INPUTS) \
 	    --values $(SRAM_DRIVER) $(PORT_REGISTERS_MAX) "$(NPC_PADDED)" "$(DONT_USE)" \
-	    --outputs $(BUILD)/drivers.odb -- "$(call layout_stage,drivers)"
+	    --outputs $(BUILD)/drivers.odb $(BUILD)/drivers.def -- "$(call layout_stage,drivers)"
 
 drivers: export DONT_USE := $(DONT_USE)
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# The groups are planned on the registers where the drivers stage left them
+SPARES_INPUTS := $(BUILD)/drivers.odb $(BUILD)/drivers.def flow/spares.tcl scripts/spare_map.py \
+                 flow/libraries.tcl flow/checks.tcl $(BUILD)/tech.stamp
+
+spares: drivers
+	@$(STAMP) $(BUILD)/spares.stamp --inputs $(SPARES_INPUTS) \
+	    --values $(SPARE_GROUP_RADIUS) $(SPARE_GROUP_GRID) "$(CORE_AREA)" "$(NPC_PADDED)" \
+	    --outputs $(BUILD)/spare_plan.tcl $(BUILD)/spares.odb $(BUILD)/spares.def -- \
+	    "python3 scripts/spare_map.py --def $(BUILD)/drivers.def --tech $(TECH_DIR)/tech.mk \
+	         --radius $(SPARE_GROUP_RADIUS) --grid $(SPARE_GROUP_GRID) --prune --core $(CORE_AREA) \
+	         --plan $(BUILD)/spare_plan.tcl --report $(BUILD)/spare_plan.txt > /dev/null || exit 1; \
+	     $(call layout_stage,spares)"
+	@for radius in $(SPARE_X1_RADIUS) $(SPARE_X2_RADIUS); do \
+	    python3 scripts/spare_map.py --def $(BUILD)/spares.def --tech $(TECH_DIR)/tech.mk --radius $$radius \
+	        --check --planned $(BUILD)/spare_plan.tcl --report $(BUILD)/spares_$$radius.txt > /dev/null; \
+	    [ $$? -le 1 ] || exit 1; \
+	    echo "spares: $$(grep -h 'groups placed' $(BUILD)/spares_$$radius.txt | tr -s ' '), within $$radius um" \
+	         "$$(grep -h 'registers within' $(BUILD)/spares_$$radius.txt | awk '{ print $$4 }') of the registers"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-CTS_INPUTS := $(BUILD)/drivers.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/spares.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 
-cts: drivers
+cts: spares
 	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
 	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(CLOCK_GATE_MAX_REGISTERS) $(CLOCK_GATE_MAX_SPAN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/cts.odb -- "$(call layout_stage,cts)"
@@ -218,6 +244,7 @@ early: place
 
 equivalence: place
 	@$(STAMP) $(BUILD)/equivalence.stamp --inputs $(BUILD)/placed.odb $(RTL_FILES) $(EXTRA_RTL) $(PROOF_FILES) \
+	    --values "$(RTL_DEFINES)" \
 	    -- "$(PROOF_RUN)"
 
 equivalence: export RTL_FILES := $(RTL_FILES) $(EXTRA_RTL)
@@ -241,6 +268,8 @@ check: place
 	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk; test $$? -eq 1
 	python3 scripts/check_floorplan.py --def $(BUILD)/cases/bad_floorplan/wider_die.def \
 	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk | grep "FAIL  outline (0.000, 0.000)"
+	python3 scripts/check_revision.py --design design.json $(NETLIST) $(BUILD)/placed.def
+	python3 scripts/check_revision.py --value 0x14 $(BUILD)/placed.def; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)
@@ -268,46 +297,55 @@ release-1.0:
 quick: gds
 	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/quick
 
-# Release 1.2's layout, which must be the one of its release run, its views,
-# which sign-off compares with the committed ones, the whole sign-off in both
-# modes at every corner and the project's own checks, then the same for the
-# revision ECO of release 1.3. Every part runs, and the target fails if any
-# of them failed. Each part is a line of its own, so that make -n runs none.
+# The layout, its views, which sign-off compares with the committed ones, the
+# whole sign-off in both modes at every corner and the project's own checks,
+# then release 1.3 rebuilt from its commit and the proof that the RTL equals
+# its netlist, and the parts of an ECO where ECO_NAME names one. Every part
+# runs, and the target fails if any of them failed.
+# Each part is a line of its own, so that make -n runs none.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 
-signoff: gds final-picture release-1.0 eco-picture
+signoff: gds final-picture release-1.0
 	@rm -f $(SIGNOFF_MISSES)
-	sha256sum -c runs/release_1_2_final_def.sha256 || echo "final DEF of release 1.2" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory views || echo "views" >> $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || echo "sign-off of $(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory power-breakdown || echo "power-breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory check || echo "check" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory unit || echo "unit" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory gate-idle-tests || echo "gate-idle-tests" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory revision-tests || echo "revision-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory xprop || echo "xprop" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) mutant-tests || echo "mutant-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory gating gating-tests || echo "gating" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory timing-summary || echo "timing-summary" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory spare-check || echo "spare-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory spare-check-cases || echo "spare-check-cases" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory spare-reach || echo "spare-reach" >> $(SIGNOFF_MISSES)
 	python3 scripts/check_no_512x32.py $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def \
 	    || echo "check_no_512x32" >> $(SIGNOFF_MISSES)
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.mk \
 	    --tech $(TECH_DIR)/tech.mk || echo "check_floorplan" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory eco-views || echo "eco-views" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory eco-signoff || echo "eco-signoff" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory eco-checks || echo "eco-checks" >> $(SIGNOFF_MISSES)
+	python3 scripts/check_revision.py --design design.json $(NETLIST) $(BUILD)/final.v $(BUILD)/final.def \
+	    || echo "check_revision" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory release-1.3 || echo "release-1.3" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory release-1.3-proof || echo "release-1.3-proof" >> $(SIGNOFF_MISSES)
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-views || echo "eco-views" >> $(SIGNOFF_MISSES))
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-signoff || echo "eco-signoff" >> $(SIGNOFF_MISSES))
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-checks || echo "eco-checks" >> $(SIGNOFF_MISSES))
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed parts:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The flow through placement with its proof, checks and early sign-off, the
-# unit testbenches with the idle bench's bad cases, and the sign-off bench runs of release 1.2 and of the
-# revision ECO, whose patched copy needs no layout
-ci: check equivalence early unit gate-idle-tests xprop verif-tests model-tests eco-source
+# unit testbenches with the bad cases of the idle and revision checks, and
+# the sign-off bench runs, which need no layout
+ci: check spare-check-cases equivalence early unit gate-idle-tests revision-tests xprop verif-tests model-tests
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-source)
+	$(if $(ECO_NAME),signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench)
 
 model-tests:
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m pytest model/test_model.py -q \
@@ -320,6 +358,7 @@ include flow/timing.mk
 include flow/gating.mk
 include flow/power.mk
 include flow/revision.mk
+include flow/releases.mk
 include flow/spare.mk
 
 .DEFAULT_GOAL := all

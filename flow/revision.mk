@@ -1,24 +1,41 @@
 # ============================================================================
-# revision.mk : release 1.3, the revision ECO on release 1.2's layout
+# revision.mk : functional ECO on the routed layout
 # ============================================================================
 
 # Rules here must not take over the including Makefile's default goal
 REVISION_SAVED_GOAL := $(.DEFAULT_GOAL)
 
+# The change is named by its folder of eco/, which holds its patches, as in
+# make eco-revision ECO_NAME=NAME. With no name the ECO targets stop at once.
+ECO_NAME    ?=
 ECO_BUILD   := build/eco
 ECO_SOURCE  := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/revision/*.patch))
-ECO_SIGNOFF := signoff/$(DESIGN_TOP)_eco.toml
+ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)/*.patch)))
+ECO_SIGNOFF ?= signoff/$(DESIGN_TOP)_eco.toml
 ECO_LAYOUT  := $(ECO_BUILD)/layout
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 
-# Every register of the logic lies within this distance of a spare group
-# (section 18.3 of the specification)
-SPARE_RADIUS := 250
-# The plan keeps 25 um in hand for the legalization of the groups' cells
-SPARE_PLAN_RADIUS := 225
+# The base layout places its own spare groups, so a change adds none unless
+# it is made on a layout without them
+ECO_NEW_SPARES ?= no
+ECO_SPARE_PLAN := $(if $(filter yes,$(ECO_NEW_SPARES)),$(ECO_BUILD)/spares.tcl,$(BUILD)/spare_plan.tcl)
 
-.PHONY: eco-source eco-synth eco-revision eco-signoff eco-checks eco-picture eco-layout-picture
+ECO_TARGETS := eco-source eco-synth eco-revision eco-cone-cases eco-proof eco-views eco-views-commit \
+               eco-signoff eco-checks eco-picture eco-layout-picture
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(ECO_NAME),)
+
+$(ECO_TARGETS):
+	@echo "$@: no ECO is named; give ECO_NAME, the folder of eco/ that holds its patches"
+	@exit 1
+
+else
+
+ifeq ($(ECO_PATCHES),)
+$(error ECO_NAME=$(ECO_NAME): no patches in eco/$(ECO_NAME))
+endif
 
 # ----------------------------------------------------------------------------
 # Patched copy of the project
@@ -39,9 +56,11 @@ eco-source:
 	    d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
 	    json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	    $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_BUILD)/design.json
-	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+	@echo "eco-source: $(words $(ECO_PATCHES)) patches of eco/$(ECO_NAME) applied in $(ECO_SOURCE)"
 
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
+ECO_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
+# A patch can change the defines, the release number among them
+ECO_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_BUILD)/design.json")).get("defines") or {}; print(" ".join(k + "=" + v for k, v in d.items()))' 2>/dev/null)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -49,8 +68,8 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 eco-synth: eco-source tech
 	@mkdir -p $(ECO_BUILD)/synth
 	@$(STAMP) $(ECO_BUILD)/synth.stamp --inputs $(ECO_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(BUILD)/tech.stamp \
-	    --values "$(DONT_USE_SYNTH)" --outputs $(ECO_NETLIST) -- \
-	    "RTL_FILES='$(ECO_RTL)' SYNTH_DIR=$(ECO_BUILD)/synth DONT_USE='$(DONT_USE_SYNTH)' \
+	    --values "$(DONT_USE_SYNTH)" "$(ECO_DEFINES)" --outputs $(ECO_NETLIST) -- \
+	    "RTL_FILES='$(ECO_RTL)' RTL_DEFINES=\"$(ECO_DEFINES)\" SYNTH_DIR=$(ECO_BUILD)/synth DONT_USE='$(DONT_USE_SYNTH)' \
 	     $(SYNTH_RUN) > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }"
 	python3 scripts/check_no_512x32.py $(ECO_NETLIST)
 	python3 scripts/logic_depth.py $(ECO_NETLIST) --tech $(TECH_DIR)/tech.mk --count 20 \
@@ -59,37 +78,42 @@ eco-synth: eco-source tech
 # ----------------------------------------------------------------------------
 # Changed cone and spare groups
 # ----------------------------------------------------------------------------
-ECO_FREE := u_register_file.u_revision.*
+# The revision tie cells count as sources of their own
+ECO_FREE ?= u_register_file.u_revision.*
 # Register inputs whose old logic the sign-off equivalence check can't decide
-# against the resynthesis (its SAT conflict limit): the ECO rewires them to
-# the new synthesis's own gates, though their values are unchanged (section
-# 18.1 of the specification)
-ECO_CARRY := u_rs_decoder.stage2_omega1[3]/D
+# against the resynthesis (its SAT conflict limit) are rewired to the new
+# synthesis's own gates, though their values are unchanged (section 18.1 of
+# the specification)
+ECO_CARRY ?=
+
+ECO_CONE_OPTIONS = --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v --tech $(TECH_DIR)/tech.mk \
+                   $(foreach pattern,$(ECO_FREE),--free '$(pattern)') --prefix eco_$(ECO_NAME) \
+                   --match-function --patch-or $(foreach pin,$(ECO_CARRY),--carry '$(pin)')
 
 $(ECO_BUILD)/cone.tcl: eco-synth antenna
 	@$(STAMP) $(ECO_BUILD)/cone.stamp --inputs $(NETLIST) $(ECO_NETLIST) $(BUILD)/final.v scripts/eco_cone.py \
-	    $(BUILD)/tech.stamp --values "$(ECO_FREE)" "$(ECO_CARRY)" --outputs $@ -- \
-	    python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
-	        --tech $(TECH_DIR)/tech.mk --free "'$(ECO_FREE)'" --prefix eco_revision --match-function --patch-or \
-	        $(foreach pin,$(ECO_CARRY),--carry "'$(pin)'") \
-	        --out $@ --report $(ECO_BUILD)/cone.txt
+	    $(BUILD)/tech.stamp --values "$(ECO_FREE)" "$(ECO_CARRY)" "$(ECO_NAME)" --outputs $@ -- \
+	    "python3 scripts/eco_cone.py $(ECO_CONE_OPTIONS) --out $@ --report $(ECO_BUILD)/cone.txt"
 
 $(ECO_BUILD)/spares.tcl: antenna
+ifeq ($(ECO_NEW_SPARES),yes)
 	@$(STAMP) $(ECO_BUILD)/spares.stamp --inputs $(BUILD)/final.def scripts/spare_map.py $(BUILD)/tech.stamp \
-	    --values $(SPARE_PLAN_RADIUS) "$(CORE_AREA)" --outputs $@ -- \
+	    --values $(SPARE_GROUP_RADIUS) $(SPARE_GROUP_GRID) "$(CORE_AREA)" --outputs $@ -- \
 	    python3 scripts/spare_map.py --def $(BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
-	        --radius $(SPARE_PLAN_RADIUS) --core $(CORE_AREA) --plan $@ --report $(ECO_BUILD)/spare_plan.txt
+	        --radius $(SPARE_GROUP_RADIUS) --grid $(SPARE_GROUP_GRID) --prune --core $(CORE_AREA) \
+	        --plan $@ --report $(ECO_BUILD)/spare_plan.txt
+else
+	@rm -f $(ECO_BUILD)/spares.stamp
+	@printf '# No new spare groups\n\nset spare_groups {}\n' > $@
+endif
 
 # The cone's own check (each moved input, with the cone laid on the layout's
 # nets, takes the new netlist's values on the patterns) must fail when old
 # nets are taken by their driver's name alone, since the layout's inverter
 # pairs turn some of them round
-.PHONY: eco-cone-cases
 eco-cone-cases: eco-synth antenna
 	@mkdir -p $(ECO_BUILD)/cases
-	@if python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
-	        --tech $(TECH_DIR)/tech.mk --free '$(ECO_FREE)' --prefix eco_revision --match-function --patch-or \
-	        $(foreach pin,$(ECO_CARRY),--carry '$(pin)') --trust-layout-names \
+	@if python3 scripts/eco_cone.py $(ECO_CONE_OPTIONS) --trust-layout-names \
 	        --out $(ECO_BUILD)/cases/cone_by_name.tcl --report $(ECO_BUILD)/cases/cone_by_name.txt \
 	        > $(ECO_BUILD)/cases/cone_by_name.log 2>&1; then \
 	    echo "eco-cone-cases: the cone by names alone passed its check"; exit 1; \
@@ -99,7 +123,7 @@ eco-cone-cases: eco-synth antenna
 	@echo "eco-cone-cases: the cone by names alone failed its check, as it must"
 
 # ----------------------------------------------------------------------------
-# Change, spares and route on release 1.2's routed database
+# Change, spares and route on the routed database
 # ----------------------------------------------------------------------------
 # Slew margin of the cone's second repair, in percent
 ECO_SLEW_MARGIN := 50
@@ -123,8 +147,7 @@ eco-revision: $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/spares.tcl
 	@for ext in odb def v; do \
 	    cmp -s $(ECO_LAYOUT)/changed.$$ext $(ECO_BUILD)/final.$$ext || cp $(ECO_LAYOUT)/changed.$$ext $(ECO_BUILD)/final.$$ext; \
 	done
-	python3 scripts/spare_map.py --def $(ECO_BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
-	    --radius $(SPARE_RADIUS) --check --report $(ECO_BUILD)/spare_check.txt
+	$(call spare_check,$(ECO_BUILD)/final.def,$(SPARE_X2_RADIUS),$(SPARE_X2_SHARE),--planned $(ECO_SPARE_PLAN),$(ECO_BUILD)/spare_check.txt)
 	@$(STAMP) $(ECO_BUILD)/gds.stamp --inputs $(ECO_BUILD)/final.def scripts/merge_gds.py $(BUILD)/tech.stamp \
 	    --outputs $(ECO_BUILD)/$(DESIGN_TOP).gds -- \
 	    "$(GDS_PYTHON) scripts/merge_gds.py --tech $(TECH_DIR)/tech.mk --def $(ECO_BUILD)/final.def \
@@ -137,33 +160,36 @@ eco-picture: eco-revision
 	    "PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=1600 \
 	     openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }"
 
-# The small picture of the documents is release 1.3's, written to doc/ only
-# on request
+# The small picture of the documents is the ECO layout's, written to doc/
+# only on request
 eco-layout-picture: eco-revision
 	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(ECO_BUILD)/layout_full.png PICTURE_WIDTH=1000 \
 	    openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/layout_picture.log 2>&1
 	magick $(ECO_BUILD)/layout_full.png -strip -colors 64 -define png:compression-level=9 doc/layout.png
 
 # ----------------------------------------------------------------------------
+# Proof of the ECO's final netlist against the patched RTL
+# ----------------------------------------------------------------------------
+# Sign-off's equiv check compares the final netlist with the resynthesis,
+# where a register's old and new logic can stop it at its conflict limit, so
+# the netlist is also proved against the patched RTL here. Spare cells that
+# no fix has taken are set aside by name.
+ECO_PROOF_SET_ASIDE ?= spare_group_*
+
+eco-proof: eco-revision
+	@rm -rf $(ECO_BUILD)/proof && mkdir -p $(ECO_BUILD)/proof
+	FLOW_DIR=$(ECO_BUILD)/proof PROOF_ODB=$(ECO_BUILD)/final.odb PROOF_SET_ASIDE='$(ECO_PROOF_SET_ASIDE)' \
+	    TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES='$(ECO_RTL)' RTL_DEFINES="$(ECO_DEFINES)" \
+	    $(PROOF_RUN) > $(ECO_BUILD)/proof/proof.log 2>&1 || { tail -20 $(ECO_BUILD)/proof/proof.log; exit 1; }
+	$(PROOF_VERDICT) $(ECO_BUILD)/proof
+
+# ----------------------------------------------------------------------------
 # Hand-off views of the ECO layout
 # ----------------------------------------------------------------------------
-# The views of release 1.3 are the ones handed off, in views/; release 1.2's
-# stay in views/release-1.2 for its own sign-off
+# The views of the ECO layout are the ones handed off, in views/
 ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_ODB=$(ECO_BUILD)/final.odb VIEWS_GDS=$(ECO_BUILD)/$(DESIGN_TOP).gds \
              VIEWS_COMMITTED=views
 
-# Sign-off's equiv check leaves one register of the RS decoder undecided
-# between release 1.2's netlist and the resynthesis, so the ECO's final
-# netlist is also proved against the patched RTL here
-.PHONY: eco-proof
-eco-proof: eco-revision
-	@rm -rf $(ECO_BUILD)/proof && mkdir -p $(ECO_BUILD)/proof
-	cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/proof/placed.odb
-	FLOW_DIR=$(ECO_BUILD)/proof TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES='$(ECO_RTL)' \
-	    $(PROOF_RUN) > $(ECO_BUILD)/proof/proof.log 2>&1 || { tail -20 $(ECO_BUILD)/proof/proof.log; exit 1; }
-	@grep -h "Verdict" $(ECO_BUILD)/proof/proof.log
-
-.PHONY: eco-views eco-views-commit
 eco-views: eco-revision
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
@@ -197,12 +223,16 @@ eco-checks: eco-revision
 	$(MAKE) --no-print-directory power-breakdown POWER_TABLE=$(ECO_BUILD)/signoff/power/instances.tsv \
 	    POWER_NETLIST=$(ECO_BUILD)/final.v POWER_OUT=$(ECO_BUILD)/power_breakdown.rst \
 	    || echo "power-breakdown" >> $(ECO_MISSES)
-	python3 scripts/spare_map.py --def $(ECO_BUILD)/final.def --tech $(TECH_DIR)/tech.mk \
-	    --radius $(SPARE_RADIUS) --check --report $(ECO_BUILD)/spare_check.txt || echo "spare_map" >> $(ECO_MISSES)
+	$(call spare_check,$(ECO_BUILD)/final.def,$(SPARE_X1_RADIUS),$(SPARE_X1_SHARE),--planned $(ECO_SPARE_PLAN),$(ECO_BUILD)/spare_check_$(SPARE_X1_RADIUS).txt) \
+	    || echo "spare check at $(SPARE_X1_RADIUS) um" >> $(ECO_MISSES)
+	$(call spare_check,$(ECO_BUILD)/final.def,$(SPARE_X2_RADIUS),$(SPARE_X2_SHARE),--planned $(ECO_SPARE_PLAN),$(ECO_BUILD)/spare_check_$(SPARE_X2_RADIUS).txt) \
+	    || echo "spare check at $(SPARE_X2_RADIUS) um" >> $(ECO_MISSES)
 	python3 scripts/check_no_512x32.py $(ECO_NETLIST) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def \
 	    || echo "check_no_512x32" >> $(ECO_MISSES)
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/settings.mk \
 	    --tech $(TECH_DIR)/tech.mk || echo "check_floorplan" >> $(ECO_MISSES)
 	@if [ -s $(ECO_MISSES) ]; then echo "eco-checks: failed parts:"; cat $(ECO_MISSES); exit 1; fi
+
+endif
 
 .DEFAULT_GOAL := $(REVISION_SAVED_GOAL)

@@ -7,7 +7,7 @@ VIEWS_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 VIEWS_DIR       := build/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
-VIEWS_COMMITTED ?= views/release-1.2
+VIEWS_COMMITTED ?= views
 VIEWS_ODB       ?= $(BUILD)/final.odb
 VIEWS_GDS       ?= $(BUILD)/$(DESIGN_TOP).gds
 

@@ -161,14 +161,14 @@ reason = "held stable while the request or acknowledge is up, and loaded on the 
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make views rebuilds these from the routed layout, and the committed copies
-# must equal the rebuild. Release 1.3's views, which are handed off, stand
-# in views/ and belong to the ECO's configuration.
+# must equal the rebuild. The views of earlier releases stay in their own
+# folders of views/.
 [[rebuilt]]
-committed = "views/release-1.2/plcrx_lane.lef"
+committed = "views/plcrx_lane.lef"
 built = "build/views/plcrx_lane.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/plcrx_lane_*.lib"
+committed = "views/plcrx_lane_*.lib"
 built = "build/views/plcrx_lane_*.lib"
 
 # ----------------------------------------------------------------------------
@@ -265,3 +265,9 @@ patch = "tests/faults/unsynchronized_request.patch"
 build = "make fault-netlist-def THREADS=2"
 needs = ["build/flow/final.def"]
 fails = "crossings:synchroniser/u_ahb_bridge.req"
+
+# The design carries release 0x14 while the testbench expects 0x13 from its
+# own define, so every run fails on its PARAMS read after power-up
+[[fault]]
+patch = "tests/faults/revision_value.patch"
+fails = "bench"
