@@ -50,7 +50,14 @@ dict for {pin net_name} $pins {
     if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $net_name]] }
     if {$gate eq "NULL"} { set gate [$block findInst [string map {[ \\[ ] \\]} $gate_name]] }
     if {$net eq "NULL" || $gate eq "NULL"} { error "antenna: no net $net_name or cell $gate_name" }
-    lassign [$gate getLocation] x y
+    # Diodes start at the gate's pin, since a macro's origin can lie far from
+    # its pins and the detour back to the diode would load the net
+    set pin_name [string map {\\ {}} [string range $pin [expr {$split + 1}] end]]
+    set iterm [$gate findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "antenna: no pin $pin_name on $gate_name" }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set copy 0} {$copy < $::env(ANTENNA_DIODES)} {incr copy} {
         set cell [odb::dbInst_create $block $diode "antenna_diode_$::env(ANTENNA_ROUND)_$count"]
         $cell setLocation $x $y
