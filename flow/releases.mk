@@ -17,6 +17,8 @@ RELEASE_1_3     := b2675e03f2331c90ef540f2ec9dce14009daeeb4
 RELEASE_1_3_DIR ?= build/release-1.3
 RELEASE_1_3_ECO  = $(RELEASE_1_3_DIR)/src/build/eco
 RELEASE_1_3_DEF ?= $(RELEASE_1_3_ECO)/final.def
+# Release 1.2's layout, laid out on the way
+RELEASE_1_2_DEF ?= $(RELEASE_1_3_DIR)/src/build/flow/final.def
 
 release-1.3:
 	@mkdir -p $(RELEASE_1_3_DIR)
@@ -25,6 +27,7 @@ release-1.3:
 	    git -C $(RELEASE_1_3_DIR)/src init -q && git -C $(RELEASE_1_3_DIR)/src add -A; }
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_1_3_DIR)/src eco-revision THREADS=$(THREADS)
 	sed 's|  .*|  $(RELEASE_1_3_DEF)|' runs/release_1_3_final_def.sha256 | sha256sum -c -
+	sed 's|  .*|  $(RELEASE_1_2_DEF)|' runs/release_1_2_final_def.sha256 | sha256sum -c -
 
 # ----------------------------------------------------------------------------
 # Proof of the RTL against release 1.3's layout
