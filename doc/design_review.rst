@@ -9,8 +9,9 @@ The plan was reviewed by reading only, against the requirements, in three
 passes: normal operation across the units, limits, errors and mode changes, and
 budgets recomputed from the kit's views. A second review added the cases R2-1
 to R2-3, and a review of the clock gating of release 1.2, by reading and by
-short simulations, added R4-1 to R4-7, and the stronger tests of release 1.3
-added R6-1 to R6-3. Each row below gives the failing case,
+short simulations, added R4-1 to R4-7, the stronger tests of release 1.3
+added R6-1 to R6-3, and the fold-in of release 1.3 into the RTL added R7-1 to
+R7-4. Each row below gives the failing case,
 its severity, the fix in the specification, and the test or run that covers
 it. Tests named ``tb:NAME`` are
 runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
@@ -134,6 +135,20 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    3 passed every testbench run, mostly changes      of which two (seed 2's 9 and 93) cannot reach   (runs 25 to 27);
                    that the cases' decoding margin hides.            a port in the lane. Seed 2's 103 is proved      arguments in
                                                                      unobservable and seed 3's 104 is argued so.     ``tb/mutants.mk``
+   R7-1  serious   The RTL and testbench still described release     The RTL takes REVISION from the design's        ``make release-1.3-proof``,
+                   1.2, with release 1.3's change held as patches,   define, the testbenches check it against their  ``make revision-tests``,
+                   so every layout made from ``rtl/`` lost the       own define, and the RTL is proved equal to      ``check_revision.py``;
+                   revision field.                                   release 1.3's final netlist (section 18.5).     runs 28 to 30
+   R7-2  minor     The spare groups stood only in the ECO layout,    The flow places 221 groups before the clock     ``make spare-check`` and its
+                   45 of them, with 44.2% of the registers within    tree, every register within 100 um of a         bad cases; runs 28 to 30
+                   the 100 um that a fix at an x1 output needs.      group (section 18.3).
+   R7-3  note      The unloaded gates kept by attribute were         Section 18.5 and the README give 16 gates of    ``make release-1.3-proof``
+                   counted as 41 of the input stage. They are 16     the input stage and 24 of the Viterbi           (run 28)
+                   there and 24 in the Viterbi decoder, and the      decoder, set aside by name in the proof.
+                   41st unloaded cell is a clock leaf buffer.
+   R7-4  note      The added PARAMS read moved the bench's timing,   ``make mutant-tests`` lists the mutant under    ``make mutant-tests``
+                   and ``m103_queue_channel`` had been caught only   the ``queue_order`` run, which caught it at     (runs 28 to 30)
+                   by the long-stall run's timing.                   every seed tried.
    ====  ========  ================================================  ==============================================  =============================
 
 2 Checked and found to hold

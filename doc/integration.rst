@@ -20,6 +20,14 @@ mean 1.633 ns against 1.632 ns) and the same worst setup and hold within
 1 ps, and its models differ from release 1.2's by at most 4.3 ps; the other
 figures have not been measured again.
 
+The RTL has since taken in release 1.3's change, and the base layout made
+from it (run 29) carries the same revision cells from synthesis on and 221
+spare groups placed before the clock tree. It is the start of the next
+release and not a release itself, so the chip keeps taking release 1.3. Its
+views stand in ``views/`` (section 2), and its outline, pins and pin order
+are those of release 1.0, as sign-off checks. Its timing and power differ from
+release 1.3's and are given in its run record, not in this note.
+
 Release 1.2 replaces release 1.0 without a change to the outline, pins, power
 hook-up, scan chains or function. What the chip sees change is the clock timing
 and the power. Every register but the synchronizers is now clocked through a
@@ -41,12 +49,13 @@ transfers and registers are specified in the interface document
 2 Views
 =======
 
-The views below are built by ``make views`` from release 1.2's routed layout
-into ``build/views``, and by ``make eco-views`` from release 1.3's ECO layout
-into ``build/eco/views`` under the same names. The LEF and the four Liberty
-models of release 1.3 are committed in ``views/``, which the chip takes, and
-those of release 1.2 in ``views/release-1.2``. Sign-off holds each set equal
-to a rebuild.
+The views below are built by ``make views`` from the routed layout into
+``build/views``. The LEF and the four Liberty models of release 1.3, which
+the chip takes, are committed in ``views/release-1.3``, those of release 1.2
+in ``views/release-1.2``, and those of the base layout in ``views/``. Sign-off
+holds the base layout's set equal to a rebuild. The sets of the releases are
+kept as their release runs signed them off, and ``make release-1.3`` rebuilds
+release 1.3's layout from its commit.
 
 .. table:: Hand-off views
 
@@ -306,7 +315,8 @@ of every release.
 The layout holds eight tie cells that drive REVISION
 (``u_register_file.u_revision.g_bit[i].u_cell``) and 45 groups of 14 spare
 cells (``spare_group_N_*``), so that a later fix or release number needs a
-change of metal only (section 18 of the specification). The chip-level flow
+change of metal only (section 18 of the specification). The base layout holds
+the same tie cells and 221 groups. The chip-level flow
 must not remove, move, resize or re-tie any of them. This holds as long as the
 chip takes the block's GDS as it is. A flow that reads the block's netlist must
 keep these cells as they are. The spare flops (``spare_group_N_flop``) are no

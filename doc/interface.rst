@@ -171,6 +171,10 @@ every release are listed below.
    1.3      1        3        8       0x00001308
    =======  =======  =======  ======  ==========
 
+The base layout made from the RTL after release 1.3 (run 29) carries the
+same function and reads 0x00001308. It is no release, and the next release
+sets its own number.
+
 REVISION is a constant of the layout and has no reset. Every read of PARAMS
 that ends OKAY returns the value of the table, from the first transfer after
 power-up on, and a read while the clk domain is in reset ends with ERROR like

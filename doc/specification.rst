@@ -933,6 +933,13 @@ read 0 in these bits, as unused bits, and cannot be told apart by it. The
 values of every release are listed below, with ``ACS_UNITS`` at 8. Section 18.2
 describes the cells that hold the field.
 
+The RTL takes the field from the top level's parameter ``REVISION``, whose
+value is the define ``PLCRX_REVISION`` of the design file (``design.json``),
+8'h13 at present. Release 1.3 added the field by an engineering change on
+release 1.2's layout. The RTL has held it since, so every layout made from
+the RTL carries it, and a later release sets its number in the define. The
+testbench checks the field against a define of its own (section 18.2).
+
 .. table:: REVISION by release
 
    =======  ========  ==========
@@ -1167,29 +1174,30 @@ first synthesis gave 37,032 cells at 16 units, and the decoder is about 930
 cells smaller at 8. The table gives the synthesized cells of each unit at 8
 units, before scan, with the combinational cells counted in the unit of the
 register they feed (``make synth``, ``build/flow/synth/cells_by_unit.txt``), at
-the freeze and after the changes of section 17.
+the freeze and in the synthesis of the base layout (run 29), which holds the
+changes of section 17 and the revision cells of section 18.2.
 
 .. table:: Cells by unit (ACS_UNITS = 8)
 
    =====================  ======  ==========  ======  ==========  ======
    Unit                   Cells   Area (um2)  Cells   Area (um2)  Plan
-                          freeze  freeze      now     now
+                          freeze  freeze      base    base
    =====================  ======  ==========  ======  ==========  ======
-   ``demapper``           10,592  104,070     11,753  133,474     4,500
-   ``rs_decoder``         6,715   57,958      6,811   59,055      6,500
-   ``fft_engine``         6,034   59,069      6,472   64,088      7,500
-   ``viterbi_decoder``    3,507   40,863      3,607   41,410      5,000
-   ``deinterleaver``      2,679   25,043      2,710   25,517      2,500
-   ``input_stage``        1,670   18,778      1,895   20,861      1,800
-   ``channel_estimator``  1,629   20,014      1,608   20,048      3,500
-   ``register_file``      1,480   25,348      1,483   25,346      2,400
-   ``ahb_bridge``         951     9,378       945     9,606       400
-   ``header_parser``      364     5,007       365     4,941       300
-   ``byte_output``        210     2,530       209     2,589       400
-   ``robo_combiner``      173     2,158       174     2,146       700
-   top level              59      392         97      604
-   ten SRAM macros        31      1,919,686   31      1,919,686
-   total                  36,094  2,290,373   38,160  2,329,449   35,000
+   ``demapper``           10,592  104,070     11,427  131,955     4,500
+   ``rs_decoder``         6,715   57,958      6,721   58,766      6,500
+   ``fft_engine``         6,034   59,069      6,202   63,158      7,500
+   ``viterbi_decoder``    3,507   40,863      3,701   42,152      5,000
+   ``deinterleaver``      2,679   25,043      2,697   25,197      2,500
+   ``input_stage``        1,670   18,778      2,031   21,885      1,800
+   ``channel_estimator``  1,629   20,014      1,600   19,897      3,500
+   ``register_file``      1,480   25,348      1,495   25,452      2,400
+   ``ahb_bridge``         951     9,378       970     9,520       400
+   ``header_parser``      364     5,007       356     4,919       300
+   ``byte_output``        210     2,530       247     2,660       400
+   ``robo_combiner``      173     2,158       180     2,190       700
+   top level              59      392         92      616
+   ten SRAM macros        31      1,919,686   31      1,919,765
+   total                  36,094  2,290,373   37,750  2,328,130   35,000
    =====================  ======  ==========  ======  ==========  ======
 
 The demapper holds the frame sequencer and pipelined multipliers, so it is
@@ -1238,23 +1246,35 @@ the freeze, and synthesis fails on any stage deeper than 30 cell levels.
 18 Engineering changes
 ======================
 
-A signed-off release is frozen. Its RTL, testbench and flow scripts stay as
-they are, so that make rebuilds its routed database from the checkout, and a
-later change is made as an engineering change (ECO) on that database. Release
-1.3 is such a change on release 1.2 (commit e2082d5). It adds the REVISION
-field of PARAMS (section 11.2) and 45 groups of spare cells, and leaves every
-other register, port, latency and function as release 1.2 has them.
+A signed-off release is frozen. make rebuilds its routed database from its
+commit, and a later change can be made as an engineering change (ECO) on that
+database. Release 1.3 was such a change on release 1.2 (commit e2082d5). It
+added the REVISION field of PARAMS (section 11.2) and 45 groups of spare
+cells, and left every other register, port, latency and function as release
+1.2 has them.
+
+The RTL and the testbench have since taken in the change of release 1.3, and
+the equivalence checker proves the RTL equal to release 1.3's final netlist
+(section 18.5). The base layout made from this RTL carries the revision cells
+from synthesis on and places its own spare groups before the clock tree
+(sections 18.2 and 18.3), as a block does after its first metal change. It is
+the start of the next release, which lays the block out anew for power and
+area, and is not a release itself. The ECO stage and its scripts stay in the
+flow for the next change on a routed layout.
 
 18.1 Making a change
 --------------------
 
-The RTL and testbench changes of an ECO are patches in a folder of ``eco/``,
-which for release 1.3 holds ``eco/revision/rtl.patch`` and
-``eco/revision/tb.patch``. make applies them to a copy of the checked-in tree
-in ``build/eco/src`` and writes a design file that points at the copy, so
-``rtl/`` and ``tb/`` keep the frozen release's text. ``make eco-revision`` then
-runs the steps below on release 1.2's routed database
-(``build/flow/final.odb``), which the unchanged flow rebuilds.
+The RTL and testbench changes of an ECO are patches in a folder of ``eco/``
+(for release 1.3, ``eco/revision`` at commit b2675e0), named by ``ECO_NAME``
+on make's command line. make applies them to a copy of the checked-in tree in
+``build/eco/src`` and writes a design file that points at the copy, so
+``rtl/`` and ``tb/`` keep the frozen layout's text. ``make eco-revision
+ECO_NAME=NAME`` then runs the steps below on the routed database
+(``build/flow/final.odb``), which the unchanged flow rebuilds. Without
+``ECO_NAME`` the ECO targets stop at once. The base layout holds its spare
+groups already, so a change on it plans none unless ``ECO_NEW_SPARES=yes``.
+The rest of this section describes the change as release 1.3 made it.
 
 .. table:: Steps of make eco-revision
 
@@ -1374,8 +1394,9 @@ detailed router completes the changed nets. The script adds cells and removes
 none; the kept inputs leave no old gate without a load, and the carried input
 leaves one.
 
-An ECO has a sign-off configuration of its own, ``signoff/plcrx_lane_eco.toml``
-for release 1.3, which includes the same locked limits as release 1.2's. It
+An ECO has a sign-off configuration of its own (``signoff/plcrx_lane_eco.toml``
+at release 1.3's commit), which includes the same locked limits as the base
+layout's. It
 takes the patched design file and the resynthesized netlist, against which the
 equiv check proves the ECO's final netlist. Its ``[frozen]`` table names
 release 1.2's routed DEF as the start and holds the ports, pins, pin order,
@@ -1400,10 +1421,9 @@ release 1.2's figures of run 16.
    ``hold_slack_ns``     >= 0.043    run 16's +0.063 ns less 0.02 ns      +0.064       +0.064       +0.064
    ====================  ==========  ===================================  ===========  ===========  ===========
 
-The ECO has make targets of its own, listed below. ``make signoff`` checks that
-the rebuilt DEF of release 1.2 has the SHA-256 recorded in
-``runs/release_1_2_final_def.sha256``, and runs the parts of release 1.2 and
-then those of the ECO.
+The ECO has make targets of its own, listed below, each given ``ECO_NAME``.
+A new change writes its own sign-off configuration from release 1.3's, and
+``make signoff`` then runs the ECO's parts after those of the base layout.
 
 .. table:: Targets of an ECO
 
@@ -1450,18 +1470,31 @@ release 1.3 is signed off.
 Each bit of REVISION (PARAMS[15:8]) is driven by a sky130_fd_sc_hd__conb_1 tie
 cell of its own, in the wrapper module ``revision_tie`` of the register file
 (instances ``u_register_file.u_revision.g_bit[i].u_cell``, i = 0 to 7). The
-wrapper's parameter VALUE comes from the register file's ``REVISION``
-(8'h13 in release 1.3). Bit i is connected to the cell's HI output where
-VALUE[i] is 1 and to its LO output otherwise, and the other output is left
-open. The cells carry a keep attribute through synthesis and are marked
-don't-touch in the layout, so every bit keeps its own cell in the final
-netlist. The top-level testbench of the patched copy reads PARAMS once after
-power-up, before any traffic, and checks REVISION in every PARAMS read.
+wrapper's parameter VALUE comes from the register file's parameter
+``REVISION``, which the top level passes down from its own. The top level's
+value is the define ``PLCRX_REVISION`` of the design file (8'h13), and the
+RTL has no default for it, so a build without the define stops. Bit i is
+connected to the cell's HI output where VALUE[i] is 1 and to its LO output
+otherwise, and the other output is left open. The cells carry a keep
+attribute through synthesis, and the floorplan marks them don't-touch, so that
+tie fan-out, repair and legalization keep each one with its name and pins.
+``scripts/check_revision.py`` reads the synthesized netlist, the placement and
+the final netlist and DEF, and fails unless the eight cells are there and the
+loads on their outputs give the value of the define. It is seen to fail with
+an expected value of 0x14.
+
+The testbench checks the field against a define of its own,
+``PLCRX_EXPECTED_REVISION`` in the bench part of the design file, and never
+against the RTL's. The top-level testbench reads PARAMS once after power-up
+in every run, before any traffic, and checks REVISION in every PARAMS read,
+and ``ahb_bridge_tb`` checks the same against its own expected value. ``make
+revision-tests`` shows both failing when the two defines differ. A later
+release changes the two defines and no file of ``tb/``.
 
 A metal-only change of the release number moves a bit's net from one output of
 its cell to the other, and changes nothing else. No cell is added, removed or
-moved. The patch of such a change sets ``REVISION`` to the new value, so that
-the proof of section 18.1 holds the changed netlist to it. A change of 0x13 to
+moved. Such a change sets both defines to the new value, so that the proof of
+section 18.1 holds the changed netlist to it. A change of 0x13 to
 0x14 moves three nets, as the table below shows.
 
 .. table:: Tie connections of 0x13 and 0x14
@@ -1480,10 +1513,12 @@ the proof of section 18.1 holds the changed netlist to it. A change of 0x13 to
 18.3 Spare cells
 ----------------
 
-Release 1.3 adds 45 groups of spare cells for later metal-only fixes. Each
-group holds the 14 cells below, 630 cells in all. The gates are of drive 2
-rather than 1, and the two buf_4 drive the longer wires, because a fix must
-reach a register some distance from its group.
+The base layout carries 221 groups of spare cells for later metal-only fixes,
+placed by the flow before the clock tree (run 29). Release 1.3 had 45 groups,
+added by its ECO. Each group holds the 14 cells below, 3,094 cells in all in
+the base layout. The gates are of drive 2 rather than 1, and the two buf_4
+drive the longer wires, because a fix must reach a register some distance
+from its group.
 
 .. table:: Cells of a spare group
 
@@ -1510,30 +1545,73 @@ output is left open. The one exception is the B input of the ``xor2_2``, which
 sits on the tie's HI output (net ``spare_group_N_high``), because contacts on
 both of its inputs on one net break the mcon spacing rule (ct.2, two markers in
 run 19 before this was changed). The flop is thus held in reset with its clock
-low, and the spare flops are no sinks of the clock tree. The frozen check of
-the ECO configuration lists them as its one exception. The spare flops are
-plain flops on no scan chain, and the floorplan check leaves out the cells
-named ``spare_group_*``.
-The spare cells are added in the layout and are not in the synthesized
-netlist, so the size of section 16 and the starting utilization of section 14
-leave them out. They are counted in the figure ``cells_added`` of section
-18.1, as the table of targets shows.
+low. The floorplan check leaves out the cells named ``spare_group_*``. The
+spare cells are added in the layout and are not in the synthesized netlist, so
+the size of section 16 and the starting utilization of section 14 leave them
+out.
+
+The spare flops are no sinks of the clock tree and stand on no scan chain.
+A spare flop's use is unknown until a fix, so on the tree it could not sit
+behind any of the 165 clock gates and would hang on the free-running clock.
+With the 221 flops on ``clk``, a trial of the tree stage in run 28 gave 325 more clock
+buffers and 33.5 mm more clock wire, and the tree's estimated power at the
+typical corner rose from 18.0 mW to 20.5 mW. The flops' own clock pins draw
+3.16 uW each at 78 MHz (0.70 mW in all). That is about 3.2 mW on a clock that
+never stops, against a logic power goal of 16.0 mW and release 1.2's 14.72 mW
+(section 3.3). A scan chain needs a clocked flop as well, and in addition the
+scan twin (sdfrtp_2, 6.3 um2 more a flop), the reset taken off the tie, 221
+more loads on the ``scan_en`` tree, and the chains stitched again after the
+groups are placed, which lengthens the ``clk`` chains by about 2.5%. A fix
+that uses a spare flop therefore connects its clock pin to the leaf net of the
+tree that clocks the registers it serves, and its reset to the reset net of
+those registers, in metal. The flop's pin adds 1.8 fF to that leaf net, and
+the new state bit stays off the scan chains, which the fix must list.
 
 A fix nearly always changes what a register loads, so the groups follow the
-registers. ``scripts/spare_map.py`` plans them on release 1.2's routed DEF.
-The candidate centres lie on a 25 um grid in the core, outside every macro and
-a margin of 10 um around it. One group at a time, the script takes the
-candidate that comes within 225 um (Manhattan) of the most registers not yet
-covered, and moves it towards the mean of the registers that it newly covers
-wherever they all stay covered. The groups thus stand in the middle channel
-and in the south region, around the register file, the bridge and the units'
-control and pipeline registers, and the ends of the south region, which hold
-no registers, get none. The plan keeps 25 um in hand for legalization. After
-the change the same script checks the placed groups at 250 um, from the origin
-of every register to the centre of its nearest group. In run 18 the 45 groups
-cover every register, and the farthest lies 225.4 um from its nearest group. A
-spare cell at that distance must still drive the wire back to its register
-within the slew limit, and the reach that this leaves a fix is derived next.
+registers. ``scripts/spare_map.py`` plans them on the placement, after the
+port and SRAM drivers and before the clock tree. The candidate centres lie on
+a 25 um grid in the core, outside every macro and a margin of 10 um around it.
+One group at a time, the script takes the candidate that comes within the
+planning radius (Manhattan) of the most registers not yet covered, and moves
+it towards the mean of the registers that it newly covers wherever they all
+stay covered. Groups that the others make redundant are then dropped. The
+groups are created, legalized with every other cell held in place, fixed and
+marked don't-touch with their tie nets, so that the tree, repair, legalization
+and routing neither move, resize, buffer nor remove them.
+
+A fix at an x1 register output needs its group within 100 um (section 18.4),
+so the plan aims at every register within 100 um on the final layout. The
+planning radius is 75 um. The margin covers the legalization of the groups,
+which moves a centre by up to 5 um, and the registers that the tree and
+repair stages move: at plans of 85 and 90 um, repair in the tree stage moved
+and resized ``u_input_stage.fe_ready`` 114 um, beyond 100 um of its group.
+The plans tried in run 28 are listed below. Area and leakage are those of the spare
+cells from the cell library, the leakage at the typical corner of the power
+analysis.
+
+.. table:: Spare plans on the base layout's placement
+
+   =============  ======  =====  ==========  ============  ==========================
+   Plan radius    Groups  Cells  Area (um2)  Leakage (nW)  Registers within 100 um
+   (um)                                                    after the tree
+   =============  ======  =====  ==========  ============  ==========================
+   100            137     1,918  16,800      7.4           99.84% at placement
+   90             166     2,324  20,355      9.0           99.99% (farthest 122.0 um)
+   85             192     2,688  23,543      10.4          99.99% (farthest 110.6 um)
+   80             218     3,052  26,731      11.8          100% (farthest 86.5 um)
+   75             221     3,094  27,099      12.0          100% (farthest 79.1 um)
+   =============  ======  =====  ==========  ============  ==========================
+
+The 221 groups take 0.53% of the core and add 5.1% to the area of the
+placed logic cells. Their leakage is negligible, and their tie nets run
+inside each group. ``make spare-check`` checks the final DEF: every planned
+group must stand whole, and at least 99.9% of the registers must lie within
+100 um of a group's centre and all of them within 250 um, measured from the
+origin of every register to the centre of its nearest group. ``make
+spare-check-cases`` shows it failing on copies of the placement with a group,
+a flop, every odd group and all groups but one taken out. In run 29 every
+register lies within 100 um, the farthest 79.1 um from its group and the mean
+41.5 um.
 
 18.4 Spare reach
 ----------------
@@ -1775,3 +1853,46 @@ have more pins and wire, which shortens its reach. Only taps at a register D
 pin's driver and at a register output were measured, and the T of a fix does
 not include what the out leg adds to the other paths through the tapped net.
 The layout's slack comes from the sign-off extraction of the same layout.
+
+18.5 Releases rebuilt and the RTL's proof
+-----------------------------------------
+
+Every signed-off release is rebuilt from its own commit by its own flow, in a
+folder of ``build/``, and the current layout is compared with it or proved
+against it. The targets are listed below.
+
+.. table:: Rebuilt releases
+
+   ==============================  =======  ===========================================  ===============================================
+   Target                          Release  Work                                         Held to
+   ==============================  =======  ===========================================  ===============================================
+   ``make release-1.0``            1.0      ``make antenna`` at commit de8f75d           the base layout's ports, pins, pin order and
+                                                                                         outline (sign-off's frozen check)
+   ``make release-1.3``            1.3      release 1.2's layout, then ``make            the SHA-256 of run 23's ECO DEF and of run
+                                            eco-revision`` at commit b2675e0             17's release 1.2 DEF
+   ``make release-1.3-proof``      1.3      proof of the RTL against release 1.3's       every compare point decided and equal
+                                            final netlist
+   ==============================  =======  ===========================================  ===============================================
+
+Release 1.3's commit copies the files that git tracks into its patched tree,
+so the rebuild gives its archive an index of its own before the first build.
+Release 1.2 is not rebuilt on its own: ``make release-1.3`` lays it out on the
+way, and checks its routed DEF against the SHA-256 of run 17
+(``runs/release_1_2_final_def.sha256``) as well.
+
+The proof holds the RTL of the checkout, with ``PLCRX_REVISION`` at 8'h13,
+against the netlist of release 1.3's final ECO database, with the equivalence
+checker that proves every placed netlist of the project (see ``tools/``).
+Test mode is off (``scan_en`` at 0, the scan outputs taken off both sides),
+the design starts from reset, and the ten macros are compared at their pins.
+Two kinds of cells of release 1.3 are set aside by name, each only while
+nothing outside the set reads it: the 630 spare cells (``spare_group_*``),
+and the 40 gates that the RTL keeps by attribute and that drive nothing in
+that layout, 16 of the input stage's prefix adders and 24 of the Viterbi
+decoder's ACS adders. Cells that read nothing that reaches a compare point
+stay in the netlist and are listed in the proof's log. The target passes only
+with the verdict EQUIVALENT, a certificate that the checker's own proof
+checker accepted, and every compare point compared, and it fails on any
+other outcome, an undecided point among them. Run 28 proved all 1,094
+compare points (52 outputs, 547 macro pins and 495 register inputs) in 19 s.
+With the define at 8'h14 the same proof fails at ``hrdata[10]``.
