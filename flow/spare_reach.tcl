@@ -33,10 +33,13 @@ puts $messages
 if {[regexp -all -line {^\[(WARNING|ERROR) [A-Z]+-} $messages] > 0} {
     error "reach: warnings while reading $spef"
 }
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "reach: no annotation report"
 }
+# The spare cells' outputs are open by design, so they are not counted
+set spare_outputs [regexp -all -line {^\s+spare_group_\S+$} $annotation]
+set unannotated [expr {$unannotated - $spare_outputs}]
 set nets [llength [get_nets *]]
 if {$unannotated > 0.02 * $nets} {
     error "reach: $unannotated of $nets nets have no parasitics"

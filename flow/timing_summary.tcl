@@ -31,10 +31,13 @@ if {[regexp -all -line {^\[(WARNING|ERROR) [A-Z]+-} $messages] > 0} {
 }
 # Drivers without a wire, such as tie cells that abut their load and unread
 # ports, have no parasitics of their own
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "summary: no annotation report"
 }
+# The spare cells' outputs are open by design, so they are not counted
+set spare_outputs [regexp -all -line {^\s+spare_group_\S+$} $annotation]
+set unannotated [expr {$unannotated - $spare_outputs}]
 set nets [llength [get_nets *]]
 if {$unannotated > 0.02 * $nets} {
     error "summary: $unannotated of $nets nets have no parasitics"
