@@ -310,27 +310,28 @@ below.
 The figures of the three trees are compared below, from the tree builder's
 log, the power breakdown and the project's timing summary of the routed layout
 on sign-off's parasitics (late arrival at the flop clock pins with derates).
-Release 1.0 is run 12, release 1.1 is run 14 and release 1.2 is run 16.
+Release 1.0 is run 12, release 1.1 is run 14, release 1.2 is run 16 and the
+base layout is run 30.
 
-.. table:: Clock tree of releases 1.0, 1.1 and 1.2
+.. table:: Clock tree of releases 1.0, 1.1 and 1.2 and of the base layout
 
-   ===========================================  ===============  ===============  ===============
-   Figure                                       Release 1.0      Release 1.1      Release 1.2
-   ===========================================  ===============  ===============  ===============
-   ``clk`` clock cells (builder, balance)       1,814            1,347            971
-   ``clk`` clock gates                          132              232              165
-   ``clk`` levels of the tree                   16               11               12
-   ``clk`` wire, builder's estimate             263 mm           240 mm           230 mm
-   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810   3.740 to 4.021
-   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns         3.853 ns
-   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns         0.281 ns
-   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns         1.481 ns
-   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns         0.111 ns
-   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns         1.632 ns
-   ``hclk`` skew over the flops at ss           0.088 ns         0.102 ns         0.205 ns
-   Hold buffers                                 1,572            683              1,130
-   Clock power on the workload                  8.50 mW          8.31 mW          5.17 mW
-   ===========================================  ===============  ===============  ===============
+   ===========================================  ===============  ===============  ===============  ===============
+   Figure                                       Release 1.0      Release 1.1      Release 1.2      Base layout
+   ===========================================  ===============  ===============  ===============  ===============
+   ``clk`` clock cells (builder, balance)       1,814            1,347            971              967 + 445
+   ``clk`` clock gates                          132              232              165              165
+   ``clk`` levels of the tree                   16               11               12               14
+   ``clk`` wire, builder's estimate             263 mm           240 mm           230 mm           228 mm
+   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810   3.740 to 4.021   4.501 to 4.783
+   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns         3.853 ns         4.608 ns
+   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns         0.281 ns         0.282 ns
+   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns         1.481 ns         1.738 ns
+   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns         0.111 ns         0.148 ns
+   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns         1.632 ns         2.196 ns
+   ``hclk`` skew over the flops at ss           0.088 ns         0.102 ns         0.205 ns         0.130 ns
+   Hold buffers                                 1,572            683              1,130            2,168
+   Clock power on the workload                  8.50 mW          8.31 mW          5.17 mW          6.97 mW
+   ===========================================  ===============  ===============  ===============  ===============
 
 Release 1.2 meets the skew target of at most 0.30 ns at ss and misses the mean
 insertion target of at most 3.5 ns, at 3.853 ns. A gate at the centre of its
@@ -343,6 +344,13 @@ copies) gave 4.86 and 4.45 ns, and gates of the strongest size 4.14 ns. The
 ``hclk`` flops arrive 0.03 ns later on the mean than in release 1.1, because
 the bridge's write data gate is no longer copied, and its four synchronizer
 flops arrive 0.1 ns before the gated ones.
+
+The base layout's tree is built by the same steps on a new placement. Its
+root stands in the middle of the die, and the branch to the demapper's
+pipeline gate turns east and back, so that gate's clock pin arrives about
+0.7 ns later than in release 1.2, and the builder delays every other gate to
+it. The mean insertion rises to 4.608 ns, and the clock power on the
+workload to 6.97 mW, which takes the logic power over its goal (run 29).
 
 4 Input stage
 =============
@@ -1840,6 +1848,34 @@ fixes that tap a driver of the out leg table with a reach of 250 um or more
 (x2 and larger registers, buffers and inverters, a22o_2). A fix at an x1
 register output needs its group within 100 um (sdfxtp_1), which 44.2% of the
 registers are today and which the plan covers with 156 groups.
+
+Base layout
+~~~~~~~~~~~
+
+The tables above were measured on release 1.3's ECO layout, with 45 groups.
+``make spare-reach`` measures the base layout in the same way (run 30). The
+legs of the test circuit give the same figures. On the layout, the 221
+groups leave every register within 79.1 um of its nearest group (41.5 um on
+the mean), so the 100 um that a fix at an x1 register output needs holds for
+all of them. The shares that the figures below give are of the 8,900 timed
+register D pins.
+
+.. table:: Fixes through the nearest group, base layout against release 1.3
+
+   ========================================  ===========  ===========
+   Figure                                    Release 1.3  Base layout
+   ========================================  ===========  ===========
+   Registers within 100 um of a group        44.2%        100.0%
+   D pin driver reaches the group            52.9%        79.0%
+   Register's own output reaches the group   62.5%        100.0%
+   Slack covers T at the group's distance    99.1%        97.9%
+   Worst setup slack at a register D pin     0.868 ns     0.344 ns
+   ========================================  ===========  ===========
+
+The D pins have less slack, since the base layout closes with +0.172 ns of
+setup against release 1.3's +0.612 ns. The share of D pins with at least
+1.53 ns falls from 97.7% to 96.1%, lowest in the input stage (77.4%) and the
+FFT (92.4%).
 
 Limits of the figures
 ~~~~~~~~~~~~~~~~~~~~~

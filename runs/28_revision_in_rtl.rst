@@ -133,15 +133,15 @@ below. A spare flop's use is unknown, so it could sit behind no clock gate.
 
 .. table:: Spare flops on the clock tree (tree stage, placement estimate)
 
-   ============================  ===========  ===========
-   Figure                        Off the tree On ``clk``
-   ============================  ===========  ===========
-   ``clk`` sinks                 8,887        9,108
-   Clock buffers                 967          1,292
-   Leaf buffers                  722          931
-   Clock wire (um)               227,752      261,281
-   Clock power, typical corner   18.0 mW      20.5 mW
-   ============================  ===========  ===========
+   ============================  ============  ============
+   Figure                        Off the tree  On ``clk``
+   ============================  ============  ============
+   ``clk`` sinks                 8,887         9,108
+   Clock buffers                 967           1,292
+   Leaf buffers                  722           931
+   Clock wire (um)               227,752       261,281
+   Clock power, typical corner   18.0 mW       20.5 mW
+   ============================  ============  ============
 
 The flops' own clock pins draw 3.16 uW each at 78 MHz. The flops stay off the
 tree and the scan chains, as section 18.3 of the specification explains. The
