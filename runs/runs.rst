@@ -41,6 +41,10 @@ timing views and are estimates.
    25   ``25_stronger_tests``       tests only     not run   not run   not run    not run   not run     unchanged
    26   ``26_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
    27   ``27_release``              release 1.3    +0.612    0         +0.064     0         0           0.611 mm2 [2]_
+   28   ``28_revision_in_rtl``      RTL and proof  not run   not run   not run    not run   not run     not run
+   29   ``29_base_layout``          full sign-off  +0.172    0         +0.096     0         0           0.634 mm2 [2]_
+   30   ``30_base_record``          full sign-off  +0.172    0         +0.096     0         0           0.634 mm2 [2]_
+   31   ``31_release``              release bars   +0.172    0         +0.096     0         0           0.634 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -84,4 +88,11 @@ the checks that need no layout, with release 1.3's layout unchanged. Run 26
 ran the release bars on a clean checkout of ccc6ec0 with those tests and gave
 SIGNOFF PASS for release 1.2 and for the ECO. Run 27 repeated them on
 e20e632, whose target also runs the idle bench's bad cases, with the same
-verdicts.
+verdicts. Run 28 took release 1.3's change into the RTL and the testbench,
+rebuilt release 1.3 from its commit and proved the RTL equal to its netlist.
+Run 29 laid out the base layout of the next release from that RTL with spare
+groups placed before the clock tree, and its sign-off failed on a slew that
+the antenna stage caused, which the flow now avoids, and on the logic power
+goal. Run 30 renewed ``runs/signoff.csv`` from the base layout on a clean
+clone, with only the logic power goal open. Run 31 ran the release bars on a clean checkout
+of 8436528, and failed on the pending logic power goal alone.

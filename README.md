@@ -11,17 +11,64 @@ corner.
 
 ![Layout](doc/layout.png)
 
-**Release 1.3 is commit b2675e0** and is signed off: its release run (run
+**The head is the base layout of the next release, not a release.** The RTL
+and the testbench hold release 1.3's change: `REVISION` (`PARAMS[15:8]`,
+0x13, so `PARAMS` reads 0x00001308) is a top-level parameter set by the
+define `PLCRX_REVISION` of `design.json`, from one tie cell a bit
+(`rtl/revision_tie.sv`), and the testbenches check it against their own
+define `PLCRX_EXPECTED_REVISION` (`make revision-tests` shows both failing
+when the two differ). A later release changes the two defines and no file
+of `tb/`. `make release-1.3` rebuilds release 1.3 from its commit (release
+1.2's layout by its own flow, then the ECO) and checks its ECO DEF against
+run 23's SHA-256, and `make release-1.3-proof` proves the RTL equal to
+release 1.3's final netlist with the equivalence checker: all 1,094 compare
+points decided, with test mode off and the 630 spare cells and the 40 gates
+kept by attribute that drive nothing set aside by name (run 28,
+`runs/28_revision_in_rtl.rst`). The layout is made with release 1.2's flow
+and floorplan plus one stage, which plans 221 groups of 14 spare cells on the
+placement and places them, fixed, before the clock tree, so that every
+register lies within 100 um of a group (79.1 um at most), the reach that a
+metal fix at an x1 register output needs (section 18.3 of the
+specification). The spare flops stay off the clock tree and the scan chains,
+which would cost about 3.2 mW on the free-running clock. The antenna stage
+now puts its diodes at the violating pin, since diodes at a macro's origin
+broke the slew limit on an SRAM data pin (run 29,
+`runs/29_base_layout.rst`).
+
+The base layout misses the logic power goal: 16.51 mW against at most
+16.0 mW (releases 1.2 and 1.3: 14.72 mW), listed in `tb/pending`. The rise
+is all in the `clk` tree. In the new placement the tree reaches the
+demapper's pipeline gate (2,228 flops) 0.69 ns later than in release 1.2,
+the tree builder delays every other gate to it with 88 more buffers on the
+clock that never stops, and the ECO balance puts 445 clkbuf_16 on early
+leaves against 219. Two changes of the balance were measured and gained at
+most 0.11 mW, so the flow keeps release 1.2's. The power and area release
+that follows lays the block out anew and must take the tree in hand. The
+release run on a clean checkout of commit 8436528 (run 31,
+`runs/31_release.rst`, `make signoff SIGNOFF_OPTIONS="--release -j 10"`, 53
+minutes) failed on that goal alone: 32 checks of the sign-off command passed,
+among them DRC, LVS, equiv, frozen and record, and every project part of the
+target passed, `make release-1.3` and `make release-1.3-proof` among them.
+The base layout is therefore not signed off. Its figures are the baseline of the next release (runs 29 and 30, setup
++0.172 ns, hold +0.096 ns, `clk` mean insertion 4.608 ns with 0.282 ns of
+skew). `runs/signoff.csv` holds them, written by `signoff run --record` in a
+run of its own (run 30), since a release run compares with the record.
+The hand-off views in `views/` are the base layout's, release 1.3's are in
+`views/release-1.3` and release 1.2's in `views/release-1.2`; the picture
+above is of the base layout, and release 1.3's is `doc/layout_release_1_3.png`.
+
+**Release 1.3 is commit b2675e0** and stays the released layout. It is signed off: its release run (run
 24, `runs/24_release.rst`, `make signoff SIGNOFF_OPTIONS="--release -j 10"`
 on a clean checkout, 90 minutes) gave SIGNOFF PASS for release 1.2's
 configuration and for the ECO's (33 checks passed each), and every project
 check of the target passed. The earlier candidates 4805719 (run 20) and
 ed56426 (run 22) failed their release runs on the `equiv` item alone.
-Release 1.3 adds a `REVISION` field (`PARAMS[15:8]`, 0x13, so `PARAMS` reads 0x00001308) from one tie cell
-a bit, and 45 groups of 14 spare cells for later metal-only fixes, as an ECO
-on release 1.2's routed database: the patches in `eco/revision`, `make
-eco-revision`, and the configuration `signoff/plcrx_lane_eco.toml`. `make
-signoff` runs both configurations and the project's checks on both layouts.
+Release 1.3 added the `REVISION` field from one tie cell a bit, and 45
+groups of 14 spare cells for later metal-only fixes, as an ECO on release
+1.2's routed database: the patches in `eco/revision`, `make eco-revision`,
+and the configuration `signoff/plcrx_lane_eco.toml`, all at b2675e0. The
+head keeps the ECO stage and its scripts for the next change
+(`ECO_NAME=NAME`, section 18.1), without those patches.
 Section 18 of the specification describes the change, the revision cells,
 the spare groups and the reach of a fix through them. The ECO keeps the old
 logic of each changed register input and ORs the new term onto it (18
@@ -33,9 +80,7 @@ against the resynthesis's at its SAT conflict limit. With that, run 23
 ECO configuration, the views once they had been rebuilt from its layout.
 Setup is +0.612 ns and hold +0.064 ns (1.2: +0.613 and +0.063), with 959
 cells added (630 of them spares), none moved or removed, and 735 nets
-rerouted, and the clock trees keep release 1.2's arrivals. The picture above
-is of the 1.3 layout. The hand-off views in `views/` are 1.3's, and release
-1.2's are in `views/release-1.2`.
+rerouted, and the clock trees keep release 1.2's arrivals.
 
 The tests of release 1.3 were strengthened afterwards with its layout
 unchanged (run 25, `runs/25_stronger_tests.rst`). The case `queue_order`
@@ -144,9 +189,9 @@ Open points of release 1.3: a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
 or stronger); a change of the minor number from 3 to 4 moves three tie nets;
-41 gates of the
-input stage's prefix adder, which its RTL keeps by attribute, drive nothing in
-both layouts; the carried register input leaves one old gate without a
+40 gates that the RTL keeps by attribute (16 of the input stage's prefix
+adders and 24 of the Viterbi decoder's ACS adders, not 41 of the input stage
+as written before run 28) drive nothing in both layouts; the carried register input leaves one old gate without a
 load. The top-level testbench has no case with a 6-repetition header on
 channel 0 or 3, a short header block or a blanked sample that starts a cut
 symbol, and the cases' decoding margin hides one wrong soft value in eight and
@@ -161,44 +206,45 @@ cells (run 19) had moved clock nets and made them 3.857 ns and 0.306 ns.
 
 ## Targets and results
 
-The figures come from run 16 (`make signoff SIGNOFF_OPTIONS="--record -j 14"`
-on the release 1.2 layout) unless the last column names another source.
+The figures are those of the base layout (run 30, `signoff run
+signoff/plcrx_lane.toml --record` on a clean clone) unless the last column
+names another source. Release 1.2's figures (run 16) stand in parentheses.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.613 ns, before any ECO round +0.576 ns | run 16 |
-| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 16 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.343 ns (ss), +0.063 ns (ff) | run 16 |
-| Scan shift at 20 MHz | met | setup +21.44 ns, hold +0.063 ns | run 16 |
-| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; port registers within 0.16 ns of the mean arrival | run 16 |
-| Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | 14.72 mW; 1.1: 19.93 mW, 1.0: 19.75 mW | run 16 |
-| clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **3.853 ns (missed, pending)**; 1.1: 3.587 ns, 1.0: 5.632 ns | run 16 |
-| clk skew over the flops at ss | <= 0.30 ns | 0.281 ns; 1.1: 0.315 ns, 1.0: 0.560 ns | run 16 |
-| clk mean insertion and skew at ss on release 1.3's ECO layout | no worse than 1.2; <= 0.30 ns | 3.853 ns, 0.281 ns (run 19's first cone: 3.857 ns, 0.306 ns) | run 23 |
-| hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **1.632 ns, 0.205 ns (missed)** | run 16 |
-| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 16 (estimate: SRAMs at 8 mW each) |
-| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 16 |
-| Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | equal (`frozen` check against 1.0 rebuilt from de8f75d) | run 16 |
-| Starting utilization | 45% | 45.0% at the freeze, 45.9% of the fixed core now | `make check` |
+| clk at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.82 ns (78 MHz) | setup slack +0.172 ns (1.2: +0.613 ns) | run 30 |
+| hclk, 0.6 ns setup uncertainty | 20 ns (50 MHz) | met (worst slack is on clk) | run 30 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps | >= 0 | +0.096 ns at the worst corner (1.2: +0.063 ns) | run 30 |
+| Port budgets (5.1/5.8 ns front end and byte stream, 11/10 ns AHB, 10 ns scan) | as specified | sdc, constrained and clocks checks pass; clk port registers within 0.187 ns of the mean arrival | run 30 |
+| Logic power on the workload (`logic_power_mw`) | <= 16.0 mW | **16.51 mW (missed, pending)**; 1.2 and 1.3: 14.72 mW, 1.1: 19.93 mW, 1.0: 19.75 mW | run 30 |
+| clk mean insertion at ss (timing summary, sign-off's parasitics) | <= 3.5 ns | **4.608 ns (missed, pending)**; 1.2: 3.853 ns, 1.1: 3.587 ns, 1.0: 5.632 ns | run 30 |
+| clk skew over the flops at ss | <= 0.30 ns | 0.282 ns (1.2: 0.281 ns) | run 30 |
+| hclk insertion at ss, mean and skew | as in 1.1 (1.602 ns, 0.102 ns) | **2.196 ns, 0.130 ns (missed)**; 1.2: 1.632 ns, 0.205 ns | run 30 |
+| Static IR drop, each rail | <= 3% | 0.47% (8.5 mV) | run 30 (estimate: SRAMs at 8 mW each) |
+| Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 30 |
+| Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | equal (`frozen` check against 1.0 rebuilt from de8f75d) | run 30 |
+| Starting utilization | 45% | 45.0% at the freeze, 45.8% of the fixed core now | `make check` |
 | Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
 | 256-point FFT | <= 1,100 cycles, as specified | 1,033 (512-point 2,313) | `make latencies` (`fft_tb`) |
 | AHB read and write | as section 11.1 of the specification derives | 8 to 9 `hclk` cycles | `make latencies` (`reset_sweep`) |
 | G3 frame, last sample to last byte | 8,988 to 9,052 cycles (section 13.1) | 9,033 | `make latencies` (`workload`) |
-| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 16 |
-| Size | about 35,000 cells | 37,984 synthesized cells (`ACS_UNITS` = 8) | run 16 |
+| Sample rate, four FCC channels | >= 4.8 MS/s | 11.61 MS/s | bench `workload`, run 30 |
+| Size | about 35,000 cells | 37,740 synthesized cells (`ACS_UNITS` = 8) | run 30 |
 | Clock gating | throughout | 99.9% of the flops behind a gate (all but 8 synchronizer flops) | `make gating` |
 | Clock gate enables low without work | every gate | 0 of 165 high in seven idle stretches | `gate_idle_tb` (`make unit`) |
 | No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
 | Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 16 |
-| Coverage | 90% lines and branches | 99.2% lines, 92.6% branches | run 16 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% (ECO 93.3%, 95%; seeds 2 and 3: 86.7%, 85% and 93.3%, 85%, every survivor answered in `make mutant-tests`) | run 16, run 25 |
-| Decoder queue: the waiting header first, else completion order (section 10.1) | as specified | 14 blocks of `queue_order` in order; mutant 109 caught | run 25 |
-| `PARAMS[15:8]` of release 1.3 | 0x13 | 0x13 in every read of the patched testbench; 0x14 fails it | run 23 (bench, faults) |
-| ECO: no start cell moved, removed or resized; ports, pins, outline, tree kept | none | none; 959 cells added (630 spares, 168 cells of the cone after its repair, 161 repair buffers), 735 nets rerouted | run 23 (`frozen`) |
-| ECO: setup and hold within 0.05 and 0.02 ns of 1.2 | >= +0.563 ns, >= +0.043 ns | +0.612 ns, +0.064 ns | run 23 |
-| Spare groups: every register within 250 um | 250 um | 225.4 um farthest, 45 groups of 14 cells | `make eco-revision` (run 23) |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 30 |
+| Coverage | 90% lines and branches | 99.2% lines, 92.7% branches | run 30 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95%, survivors 6, 31 and 91 (seeds 2 and 3 of release 1.3: every survivor answered in `make mutant-tests`) | run 30, run 25 |
+| Decoder queue: the waiting header first, else completion order (section 10.1) | as specified | 14 blocks of `queue_order` in order; mutant 109 caught | run 25, `make mutant-tests` |
+| `PARAMS[15:8]` | the release number of the design's define, 0x13 | 0x13 in every read of the top-level testbench and `ahb_bridge_tb`; unequal defines fail both, and a design at 0x14 fails sign-off's bench (fault) | `make revision-tests`, run 30 |
+| Revision cells | one tie cell a bit, kept | 8 cells give 0x13 in the synthesized netlist, placement, final netlist and DEF | `scripts/check_revision.py` |
+| RTL equal to release 1.3 | every compare point decided | 1,094 of 1,094 proved (spare cells and 40 unloaded kept gates set aside by name) | `make release-1.3-proof`, run 28 |
+| Release 1.3 rebuilt | run 23's ECO DEF | equal SHA-256, and release 1.2's DEF equal to run 17's | `make release-1.3`, run 28 |
+| Spare groups | every register within 100 um (x1 taps) | 221 groups of 14 cells, farthest register 79.1 um, mean 41.5 um | `make spare-check`, run 30 |
+| ECO of release 1.3: no start cell moved, removed or resized | none | none; 959 cells added, 735 nets rerouted | run 23 |
 
 ## Hand-off views
 
@@ -217,7 +263,9 @@ copies that it must reject):
 | SDC of each mode | `plcrx_lane_func.sdc`, `plcrx_lane_shift.sdc` | no |
 
 Each model is written in a session with its one corner loaded, from the SDC
-without driving cells. The committed views are generated files (their headers
+without driving cells. `views/` holds the base layout's views, which
+sign-off holds to a rebuild, and `views/release-1.3` and `views/release-1.2`
+those of the releases, as their release runs signed them off. The committed views are generated files (their headers
 and `views/README.rst` name the generator); sign-off holds them equal to a
 rebuild, and `make views-commit` renews them after a layout change.
 `doc/integration.rst` describes the block as the chip sees it: views, outline
@@ -240,21 +288,23 @@ The test command, which CI runs on a clean clone (`.ci/run`), is
     make ci
 
 It synthesizes the design, takes it through floorplan, scan stitching and
-placement, proves the placed netlist equal to the RTL, runs the early sign-off
-on the placed DEF, holds the placed design to the floorplan and scan targets,
-runs every unit bench, the four-state reset check, the model tests and the
-tests of the project's own checks, then
-`signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`,
-and last the ECO configuration's lock, design and bench checks on the patched
-copy of release 1.3 (`make eco-source`, no layout needed). A clean clone took
-10.9 minutes in all on this machine (commit 1ecee8c, with an empty HOME).
+placement, places the spare groups and shows their check failing on four bad
+copies, proves the placed netlist equal to the RTL, runs the early sign-off
+on the placed DEF, holds the placed design to the floorplan, scan and
+revision targets, runs every unit bench with the bad cases of the idle and
+revision checks, the four-state reset check, the model tests and the tests of
+the project's own checks, then
+`signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`.
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
 sign-off and the project's own scripts, `make mutant-tests` among them (each
 surviving mutant as a patch that its run must fail, with the run passing on
-the RTL as it is); with
-`SIGNOFF_OPTIONS=--release` on a clean checkout it is the release run, and with
-`SIGNOFF_OPTIONS=--record` it renews `runs/signoff.csv`. `make views` builds the hand-off views.
+the RTL as it is), then rebuilds release 1.3 and proves the RTL against it;
+with `SIGNOFF_OPTIONS=--release` on a clean checkout it is the release run.
+`signoff run signoff/plcrx_lane.toml --record` renews `runs/signoff.csv`, in a
+run of its own, since a release run compares with the record. Release 1.0 is
+rebuilt by `make release-1.0` and release 1.3 (with release 1.2 on the way) by
+`make release-1.3`, each from its own commit in `build/`. `make views` builds the hand-off views.
 Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the machine's `signoff` command (the project's sign-off),
