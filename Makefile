@@ -345,7 +345,10 @@ signoff: gds final-picture release-1.0
 ci: check spare-check-cases equivalence early unit gate-idle-tests revision-tests xprop verif-tests model-tests
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-source)
-	$(if $(ECO_NAME),signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench)
+	$(if $(ECO_NAME),signoff run $(ECO_SIGNOFF) --only $(ECO_BENCH_CHECKS) --out $(ECO_BUILD)/bench)
+
+# A list with commas, which the if above would take for its own
+ECO_BENCH_CHECKS := lock,design,bench
 
 model-tests:
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m pytest model/test_model.py -q \
