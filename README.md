@@ -295,6 +295,9 @@ revision targets, runs every unit bench with the bad cases of the idle and
 revision checks, the four-state reset check, the model tests and the tests of
 the project's own checks, then
 `signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`.
+A clean clone took 13.9 minutes in all on this machine (commit 626ec20, with
+an empty HOME), and the bench's twelve runs gave no time note there. An
+ECO named by `ECO_NAME` adds its own lock, design and bench checks.
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
 sign-off and the project's own scripts, `make mutant-tests` among them (each
