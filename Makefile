@@ -269,7 +269,7 @@ check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/cases/bad_floorplan/wider_die.def \
 	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk | grep "FAIL  outline (0.000, 0.000)"
 	python3 scripts/check_revision.py --design design.json $(NETLIST) $(BUILD)/placed.def
-	python3 scripts/check_revision.py --value 0x14 $(BUILD)/placed.def; test $$? -eq 1
+	python3 scripts/check_revision.py --value 0x13 $(BUILD)/placed.def; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)

@@ -24,7 +24,7 @@
   ],
   "inc": [],
   "defines": {
-    "PLCRX_REVISION": "8'h13"
+    "PLCRX_REVISION": "8'h14"
   },
   "clocks": [
     {
@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "defines": {
-      "PLCRX_EXPECTED_REVISION": "8'h13"
+      "PLCRX_EXPECTED_REVISION": "8'h14"
     },
     "data": [
       "tests/cases"

@@ -943,10 +943,11 @@ describes the cells that hold the field.
 
 The RTL takes the field from the top level's parameter ``REVISION``, whose
 value is the define ``PLCRX_REVISION`` of the design file (``design.json``),
-8'h13 at present. Release 1.3 added the field by an engineering change on
-release 1.2's layout. The RTL has held it since, so every layout made from
-the RTL carries it, and a later release sets its number in the define. The
-testbench checks the field against a define of its own (section 18.2).
+8'h14 at present for release 1.4, which is in work. Release 1.3 added the
+field by an engineering change on release 1.2's layout. The RTL has held it
+since, so every layout made from the RTL carries it, and a later release sets
+its number in the define. The testbench checks the field against a define of
+its own (section 18.2).
 
 .. table:: REVISION by release
 
@@ -1480,7 +1481,7 @@ cell of its own, in the wrapper module ``revision_tie`` of the register file
 (instances ``u_register_file.u_revision.g_bit[i].u_cell``, i = 0 to 7). The
 wrapper's parameter VALUE comes from the register file's parameter
 ``REVISION``, which the top level passes down from its own. The top level's
-value is the define ``PLCRX_REVISION`` of the design file (8'h13), and the
+value is the define ``PLCRX_REVISION`` of the design file (8'h14), and the
 RTL has no default for it, so a build without the define stops. Bit i is
 connected to the cell's HI output where VALUE[i] is 1 and to its LO output
 otherwise, and the other output is left open. The cells carry a keep
@@ -1489,7 +1490,7 @@ tie fan-out, repair and legalization keep each one with its name and pins.
 ``scripts/check_revision.py`` reads the synthesized netlist, the placement and
 the final netlist and DEF, and fails unless the eight cells are there and the
 loads on their outputs give the value of the define. It is seen to fail with
-an expected value of 0x14.
+an expected value of 0x13, release 1.3's number.
 
 The testbench checks the field against a define of its own,
 ``PLCRX_EXPECTED_REVISION`` in the bench part of the design file, and never

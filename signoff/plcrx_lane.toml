@@ -266,8 +266,9 @@ build = "make fault-netlist-def THREADS=2"
 needs = ["build/flow/final.def"]
 fails = "crossings:synchroniser/u_ahb_bridge.req"
 
-# The design carries release 0x14 while the testbench expects 0x13 from its
-# own define, so every run fails on its PARAMS read after power-up
+# The design keeps release 1.3's number (0x13) while the testbench expects
+# 0x14 from its own define, so every run fails on its PARAMS read after
+# power-up
 [[fault]]
 patch = "tests/faults/revision_value.patch"
 fails = "bench"
