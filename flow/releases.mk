@@ -39,6 +39,11 @@ release-1.3:
 RELEASE_1_3_PROOF ?= $(RELEASE_1_3_DIR)/proof
 RELEASE_1_3_TECH   = $(RELEASE_1_3_DIR)/src/build/flow/tech
 
+# The RTL is built with release 1.3's number in place of the design file's,
+# so that the proof shows that a later release changes nothing but the number
+RELEASE_1_3_REVISION ?= 8'h13
+RELEASE_1_3_DEFINES   = $(strip $(filter-out PLCRX_REVISION=%,$(RTL_DEFINES)) PLCRX_REVISION=$(RELEASE_1_3_REVISION))
+
 RELEASE_1_3_SPARES      := spare_group_*
 RELEASE_1_3_INPUT_STAGE := _59874_ _59875_ _59877_ _59879_ _59881_ _59883_ _59885_ _59887_ \
                            _59932_ _59937_ _59938_ _59939_ _59940_ _59941_ _59942_ _59943_
@@ -49,12 +54,12 @@ RELEASE_1_3_SET_ASIDE   := $(RELEASE_1_3_SPARES) $(RELEASE_1_3_INPUT_STAGE) $(RE
 
 release-1.3-proof: release-1.3
 	@rm -rf $(RELEASE_1_3_PROOF) && mkdir -p $(RELEASE_1_3_PROOF)
-	@echo "release-1.3-proof: RTL of the checkout with $(RTL_DEFINES), against $(RELEASE_1_3_ECO)/final.odb"
+	@echo "release-1.3-proof: RTL of the checkout with the defines $(RELEASE_1_3_DEFINES) (design file: $(RTL_DEFINES)), against $(RELEASE_1_3_ECO)/final.odb"
 	@echo "release-1.3-proof: set aside by name: $(RELEASE_1_3_SPARES), $(words $(RELEASE_1_3_INPUT_STAGE)) gates of the input stage, $(words $(RELEASE_1_3_VITERBI)) of the Viterbi decoder"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(RELEASE_1_3_PROOF) PROOF_ODB=$(RELEASE_1_3_ECO)/final.odb PROOF_SET_ASIDE='$(RELEASE_1_3_SET_ASIDE)' \
 	    PROOF_HINTS=$(RELEASE_1_3_ECO)/synth/hints TECH_DIR=$(RELEASE_1_3_TECH) TECH_TCL=$(RELEASE_1_3_TECH)/tech.tcl \
-	    RTL_FILES='$(RTL_FILES)' $(PROOF_RUN) > $(RELEASE_1_3_PROOF)/proof.log 2>&1; \
+	    RTL_FILES='$(RTL_FILES)' RTL_DEFINES="$(RELEASE_1_3_DEFINES)" $(PROOF_RUN) > $(RELEASE_1_3_PROOF)/proof.log 2>&1; \
 	status=$$?; echo "release-1.3-proof: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	[ $$status -eq 0 ] || tail -20 $(RELEASE_1_3_PROOF)/proof.log; \
 	$(PROOF_VERDICT) $(RELEASE_1_3_PROOF) && [ $$status -eq 0 ]
