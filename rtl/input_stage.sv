@@ -477,10 +477,14 @@ module input_stage (
     // The added one enters as the carry into bit 0
     compare_generate[0][0] = row_sum_g[0] | row_carry_g[0];
 
+    // Group 0 takes the added one in its generate, so no stage reads its
+    // propagate and it is left out
     for (int stage = 1; stage < 6; stage++) begin
       for (int group = 0; group < (32 >> stage); group++) begin
-        compare_generate[stage][group]  = compare_generate[stage-1][2*group+1] | (compare_propagate[stage-1][2*group+1] & compare_generate[stage-1][2*group]);
-        compare_propagate[stage][group] = compare_propagate[stage-1][2*group+1] & compare_propagate[stage-1][2*group];
+        compare_generate[stage][group] = compare_generate[stage-1][2*group+1] | (compare_propagate[stage-1][2*group+1] & compare_generate[stage-1][2*group]);
+        if (group > 0) begin
+          compare_propagate[stage][group] = compare_propagate[stage-1][2*group+1] & compare_propagate[stage-1][2*group];
+        end
       end
     end
   end
@@ -496,12 +500,13 @@ module input_stage (
   logic [21:0] level_term_up;
   logic [21:0] level_term_down;
   logic [21:0] level_term_magnitude;
-  logic [21:0] level_sum;
+  logic [21:6] level_sum;
 
+  // The carry out of bit 21 is dropped, so the prefix spans bits 0 to 20
   (* keep *) logic [21:0]      level_row_sum;
   (* keep *) logic [21:0]      level_row_carry;
-  (* keep *) logic [5:0][21:0] level_generate;
-  (* keep *) logic [5:0][21:0] level_propagate;
+  (* keep *) logic [5:0][20:0] level_generate;
+  (* keep *) logic [4:0][20:0] level_propagate;
 
   assign level_term_up        = {channel_level, 6'd0};
   assign level_term_down      = ~{6'd0, channel_level};
@@ -509,24 +514,31 @@ module input_stage (
   assign level_row_sum        = level_term_up ^ level_term_down ^ level_term_magnitude;
   assign level_row_carry      = {((level_term_up[20:0] & level_term_down[20:0]) | (level_term_up[20:0] & level_term_magnitude[20:0]) | (level_term_down[20:0] & level_term_magnitude[20:0])), 1'b1};
 
-  // The added one rides in the free bit 0 of the carry row
+  // The added one rides in the free bit 0 of the carry row, so no carry
+  // enters bit 0 and it needs no propagate. A propagate of stage s is read by
+  // stage s + 1 only from bit 2^s up, so only those are formed, and the last
+  // stage forms none.
   always_comb begin
-    level_generate[0]  = level_row_sum & level_row_carry;
-    level_propagate[0] = level_row_sum ^ level_row_carry;
+    level_generate           = '0;
+    level_propagate          = '0;
+    level_generate[0]        = level_row_sum[20:0] & level_row_carry[20:0];
+    level_propagate[0][20:1] = level_row_sum[20:1] ^ level_row_carry[20:1];
     for (int stage = 1; stage < 6; stage++) begin
-      for (int bit_index = 0; bit_index < 22; bit_index++) begin
+      for (int bit_index = 0; bit_index < 21; bit_index++) begin
         if (bit_index >= (1 << (stage - 1))) begin
-          level_generate[stage][bit_index]  = level_generate[stage-1][bit_index] | (level_propagate[stage-1][bit_index] & level_generate[stage-1][bit_index - (1 << (stage - 1))]);
-          level_propagate[stage][bit_index] = level_propagate[stage-1][bit_index] & level_propagate[stage-1][bit_index - (1 << (stage - 1))];
+          level_generate[stage][bit_index] = level_generate[stage-1][bit_index] | (level_propagate[stage-1][bit_index] & level_generate[stage-1][bit_index - (1 << (stage - 1))]);
         end else begin
-          level_generate[stage][bit_index]  = level_generate[stage-1][bit_index];
-          level_propagate[stage][bit_index] = level_propagate[stage-1][bit_index];
+          level_generate[stage][bit_index] = level_generate[stage-1][bit_index];
+        end
+        if (stage < 5 && bit_index >= (1 << stage)) begin
+          level_propagate[stage][bit_index] = level_propagate[stage-1][bit_index] & level_propagate[stage-1][bit_index - (1 << (stage - 1))];
         end
       end
     end
   end
 
-  assign level_sum = level_propagate[0] ^ {level_generate[5][20:0], 1'b0};
+  // Only the bits that the division by 64 keeps
+  assign level_sum = {level_row_sum[21] ^ level_row_carry[21], level_propagate[0][20:6]} ^ level_generate[5][20:5];
 
   // Noise level of each channel, clocked only for its own samples
   for (genvar c = 0; c < 4; c++) begin : g_noise
@@ -549,7 +561,7 @@ module input_stage (
         held_level <= 16'd0;
         held_seen  <= 6'd0;
       end else if (noise_load && !blanked) begin
-        held_level <= level_sum[21:6];
+        held_level <= level_sum;
         if (channel_seen != 6'd63)
           held_seen <= channel_seen + 6'd1;
       end

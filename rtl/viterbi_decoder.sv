@@ -365,11 +365,15 @@ module viterbi_decoder
       assign save_carry = {(operand_a[6:0] & operand_b[6:0]) | (operand_a[6:0] & operand_c[6:0])
                            | (operand_b[6:0] & operand_c[6:0]), 1'b1};
 
-      // Carry into bit 7 by a three-level prefix, kept from becoming a ripple
-      (* keep *) logic [6:0] generate1;
-      (* keep *) logic [6:0] propagate1;
-      (* keep *) logic [6:0] generate2;
-      (* keep *) logic [6:0] propagate2;
+      // Carry into bit 7 by a three-level prefix, kept from becoming a
+      // ripple: bit pairs 1:0, 3:2 and 5:4, then groups 3:0 and 6:4. Only
+      // the terms that the carry reads are kept, since a kept term is built
+      // even where nothing reads it.
+      (* keep *) logic [2:0] pair_generate;
+      (* keep *) logic [2:1] pair_propagate;
+      (* keep *) logic       low_generate;
+      (* keep *) logic       high_generate;
+      (* keep *) logic       high_propagate;
       (* keep *) logic       carry7;
 
       always_comb begin
@@ -377,27 +381,18 @@ module viterbi_decoder
         logic [6:0] propagate0;
         generate0  = save_sum[6:0] & save_carry[6:0];
         propagate0 = save_sum[6:0] ^ save_carry[6:0];
-        for (int i = 0; i < 7; i++) begin
-          if (i % 2 == 1) begin
-            generate1[i]  = generate0[i] | (propagate0[i] & generate0[i-1]);
-            propagate1[i] = propagate0[i] & propagate0[i-1];
-          end else begin
-            generate1[i]  = generate0[i];
-            propagate1[i] = propagate0[i];
-          end
+        for (int pair = 0; pair < 3; pair++) begin
+          pair_generate[pair] = generate0[2*pair+1] | (propagate0[2*pair+1] & generate0[2*pair]);
         end
-        for (int i = 0; i < 7; i++) begin
-          if (i % 4 >= 2) begin
-            generate2[i]  = generate1[i] | (propagate1[i] & generate1[i - i % 4 + 1]);
-            propagate2[i] = propagate1[i] & propagate1[i - i % 4 + 1];
-          end else begin
-            generate2[i]  = generate1[i];
-            propagate2[i] = propagate1[i];
-          end
+        for (int pair = 1; pair < 3; pair++) begin
+          pair_propagate[pair] = propagate0[2*pair+1] & propagate0[2*pair];
         end
+        low_generate   = pair_generate[1] | (pair_propagate[1] & pair_generate[0]);
+        high_generate  = generate0[6] | (propagate0[6] & pair_generate[2]);
+        high_propagate = propagate0[6] & pair_propagate[2];
       end
 
-      assign carry7   = generate2[6] | (propagate2[6] & generate2[3]);
+      assign carry7   = high_generate | (high_propagate & low_generate);
       assign decision = save_sum[7] ^ save_carry[7] ^ carry7;
 
       if (u == 0) begin : g_low
