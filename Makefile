@@ -270,6 +270,14 @@ check: place
 	    --settings flow/settings.mk --tech $(TECH_DIR)/tech.mk | grep "FAIL  outline (0.000, 0.000)"
 	python3 scripts/check_revision.py --design design.json $(NETLIST) $(BUILD)/placed.def
 	python3 scripts/check_revision.py --value 0x13 $(BUILD)/placed.def; test $$? -eq 1
+	python3 scripts/unloaded_cells.py $(NETLIST) --tech $(TECH_DIR)/tech.mk --out $(SYNTH_DIR)/unloaded_cells.txt
+	@mkdir -p $(BUILD)/cases/unloaded_cells
+	awk '/^endmodule/ { print "  sky130_fd_sc_hd__and2_1 unloaded_and (.A(fe_valid), .B(fe_first), .X(unloaded_and_x));"; \
+	                    print "  sky130_fd_sc_hd__inv_1 unloaded_inv (.A(unloaded_and_x), .Y(unloaded_inv_y));" } { print }' \
+	    $(NETLIST) > $(BUILD)/cases/unloaded_cells/netlist.v
+	python3 scripts/unloaded_cells.py $(BUILD)/cases/unloaded_cells/netlist.v --tech $(TECH_DIR)/tech.mk \
+	    > $(BUILD)/cases/unloaded_cells/report.txt; test $$? -eq 1
+	grep "2 drive nothing (1 without a reader, 1 read only by those)" $(BUILD)/cases/unloaded_cells/report.txt
 
 clean:
 	rm -rf $(BUILD)
