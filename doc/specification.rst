@@ -1917,19 +1917,79 @@ Release 1.2 is not rebuilt on its own: ``make release-1.3`` lays it out on the
 way, and checks its routed DEF against the SHA-256 of run 17
 (``runs/release_1_2_final_def.sha256``) as well.
 
-The proof holds the RTL of the checkout, with ``PLCRX_REVISION`` at 8'h13,
-against the netlist of release 1.3's final ECO database, with the equivalence
-checker that proves every placed netlist of the project (see ``tools/``).
+The proof holds the RTL of the checkout against the netlist of release 1.3's
+final ECO database, with the equivalence checker that proves every placed
+netlist of the project (see ``tools/``). The RTL is built with
+``PLCRX_REVISION`` at 8'h13, release 1.3's number, in place of the design
+file's, so that the proof shows that a later release changes no function but
+the number, and the target prints the defines that it used.
 Test mode is off (``scan_en`` at 0, the scan outputs taken off both sides),
 the design starts from reset, and the ten macros are compared at their pins.
 Two kinds of cells of release 1.3 are set aside by name, each only while
 nothing outside the set reads it: the 630 spare cells (``spare_group_*``),
-and the 40 gates that the RTL keeps by attribute and that drive nothing in
-that layout, 16 of the input stage's prefix adders and 24 of the Viterbi
-decoder's ACS adders. Cells that read nothing that reaches a compare point
+and the 40 gates that release 1.3's RTL kept by attribute though nothing read
+them, 16 of the input stage's prefix adders and 24 of the Viterbi decoder's
+ACS adders. The RTL no longer forms these terms (section 18.6), but release
+1.3's netlist still holds them, so the proof still sets them aside there.
+Cells that read nothing that reaches a compare point
 stay in the netlist and are listed in the proof's log. The target passes only
 with the verdict EQUIVALENT, a certificate that the checker's own proof
 checker accepted, and every compare point compared, and it fails on any
 other outcome, an undecided point among them. Run 28 proved all 1,094
 compare points (52 outputs, 547 macro pins and 495 register inputs) in 19 s.
-With the define at 8'h14 the same proof fails at ``hrdata[10]``.
+The RTL of release 1.4, with its number set back to 8'h13, proves equal on
+the same 1,094 points. With the number left at 8'h14 (``make
+release-1.3-proof RELEASE_1_3_REVISION=8'h14``) the proof fails at
+``hrdata[10]``.
+
+18.6 Kept terms without a reader
+--------------------------------
+
+The carry-save rows and prefix adders of the input stage (section 17) and
+the prefix that gives each ACS unit its carry into bit 7 carry a keep
+attribute, so that synthesis holds their structure for timing. Synthesis
+builds every kept term, also one that nothing reads. Release 1.3's RTL formed
+the terms below, and every layout made from it held them as gates that drive
+nothing. The RTL now forms only the terms that are read, with the same prefix
+structure.
+
+.. table:: Kept terms that nothing read
+
+   =====================  ==============================================  ========================================
+   Unit                   Terms                                           Reason
+   =====================  ==============================================  ========================================
+   ``input_stage``        level update: generate and propagate of bit     the carry out of bit 21 is dropped
+                          21 in every stage
+   ``input_stage``        level update: propagates of stage s below bit   stage s + 1 reads them only from bit 2^s,
+                          2^s, and all those of stage 5                   and no stage follows stage 5
+   ``input_stage``        level update: propagate of bit 0                no carry enters bit 0, and the division
+                                                                          by 64 drops bit 0 of the sum
+   ``input_stage``        blanking compare: propagate of group 0 in       group 0's generate holds the added one
+                          every stage
+   ``viterbi_decoder``    each ACS unit: propagate of bits 1:0,           the carry into bit 7 reads only groups
+                          generate and propagate of bits 2:0,             3:0 and 6:4
+                          propagate of bits 3:0
+   =====================  ==============================================  ========================================
+
+``scripts/unloaded_cells.py`` lists the cells of the synthesized netlist on
+which no output port depends, and ``make check`` fails on any. It is seen to
+fail on a copy of the netlist with an and2 and an inverter behind it that
+drive nothing. The table below gives the cells that drive nothing, with the
+cells, area and deepest stage (in cell levels) of the synthesized netlist.
+
+.. table:: Cells that drive nothing in the synthesized netlist
+
+   ============================  =========  ============  ======  ==========  ======
+   RTL                           No reader  Behind those  Cells   Area (um2)  Levels
+   ============================  =========  ============  ======  ==========  ======
+   base layout, REVISION 0x13    42         40            37,750  2,328,130   28
+   REVISION 0x14                 42         41            37,827  2,328,085   30
+   REVISION 0x14, terms removed  0          0             37,966  2,328,631   27
+   ============================  =========  ============  ======  ==========  ======
+
+The 83 cells removed take 544 um2, yet the total rises by 139 cells and
+546 um2, because synthesis draws the whole netlist anew on any change. The
+release number alone moves 77 cells and puts the demapper's deepest stage
+at 30 levels. Beyond the 40 gates of release 1.3, two inverters drove kept
+copies of a generate in two ACS units, which the narrowed vectors no longer
+hold.

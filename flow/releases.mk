@@ -34,8 +34,9 @@ release-1.3:
 # ----------------------------------------------------------------------------
 # The RTL holds the change that the ECO made, so the final netlist of the ECO
 # must prove equal to it. Set aside by name are the spare groups and the
-# gates that the RTL keeps by attribute though nothing reads them: 16 of the
-# input stage's prefix adders and 24 of the ACS adders of the Viterbi decoder.
+# gates that release 1.3's RTL kept by attribute though nothing read them: 16
+# of the input stage's prefix adders and 24 of the ACS adders of the Viterbi
+# decoder. The RTL no longer forms them, but release 1.3's netlist holds them.
 RELEASE_1_3_PROOF ?= $(RELEASE_1_3_DIR)/proof
 RELEASE_1_3_TECH   = $(RELEASE_1_3_DIR)/src/build/flow/tech
 

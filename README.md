@@ -189,9 +189,11 @@ Open points of release 1.3: a fix through a spare
 group that taps an x1 output needs the group within 100 um, which 44.2% of the
 registers have (section 18.4 of the specification, 250 um holds for taps of x2
 or stronger); a change of the minor number from 3 to 4 moves three tie nets;
-40 gates that the RTL keeps by attribute (16 of the input stage's prefix
+40 gates that the RTL kept by attribute (16 of the input stage's prefix
 adders and 24 of the Viterbi decoder's ACS adders, not 41 of the input stage
-as written before run 28) drive nothing in both layouts; the carried register input leaves one old gate without a
+as written before run 28) drive nothing in both layouts, and the RTL of
+release 1.4 no longer forms them (section 18.6 of the specification, `make
+check` fails on a cell that drives nothing); the carried register input leaves one old gate without a
 load. The top-level testbench has no case with a 6-repetition header on
 channel 0 or 3, a short header block or a blanked sample that starts a cut
 symbol, and the cases' decoding margin hides one wrong soft value in eight and
