@@ -13,11 +13,11 @@ corner.
 
 **The head is the base layout of the next release, not a release.** The RTL
 and the testbench hold release 1.3's change: `REVISION` (`PARAMS[15:8]`,
-0x13, so `PARAMS` reads 0x00001308) is a top-level parameter set by the
-define `PLCRX_REVISION` of `design.json`, from one tie cell a bit
-(`rtl/revision_tie.sv`), and the testbenches check it against their own
-define `PLCRX_EXPECTED_REVISION` (`make revision-tests` shows both failing
-when the two differ). A later release changes the two defines and no file
+0x14 for release 1.4, so `PARAMS` reads 0x00001408) is a top-level
+parameter set by the define `PLCRX_REVISION` of `design.json`, from one tie
+cell a bit (`rtl/revision_tie.sv`), and the testbenches check it against
+their own define `PLCRX_EXPECTED_REVISION` (`make revision-tests` shows both
+failing when the two differ). A later release changes the two defines and no file
 of `tb/`. `make release-1.3` rebuilds release 1.3 from its commit (release
 1.2's layout by its own flow, then the ECO) and checks its ECO DEF against
 run 23's SHA-256, and `make release-1.3-proof` proves the RTL equal to
