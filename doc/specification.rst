@@ -245,67 +245,87 @@ of the workload's cycles under a ceiling, and every test enable equal to
 3.4 Clock tree
 --------------
 
-The ``clk`` pin stands at x = 1,053 um on the south edge. Its tree reaches the
-8,867 flops of the ``clk`` domain, the 20 clock pins of the ten macros and the
-165 clock gates. Behind the gates stand 8,863 of the flops, and the four flops
-of the request synchronizer and the reset synchronizer run free (section 3.3).
-``hclk`` reaches the 87 flops of the bridge and of scan chain 7 from its own
-pin.
+The ``clk`` pin stands at x = 1,053 um on the south edge, below the logic
+region that fills the south of the die under the lower row of macros. Its tree
+reaches 161 clock gates, the 20 clock pins of the ten macros and four free
+flops (the request synchronizer and the reset synchronizer, section 3.3).
+Behind the gates stand 8,863 flops. ``hclk`` enters at x = 1,590 um on the
+same edge and reaches four gates of the bridge and 87 flops.
 
-The tree of release 1.0 was built with the tree builder's defaults. In its
-layout three causes of its 16 levels and 263 mm of wire were found:
+Every gate stands at the centre of its registers (``flow/clock_gates.tcl``),
+so the wire of its branch lies behind it and switches only while it is
+enabled. On the workload the median gate is enabled in 7% of the cycles, the
+four FFT gates in 57% to 73% and the three Viterbi control gates in 28%. A
+stage on the free-running part of the tree therefore costs about ten times
+the power of the same stage behind a gate.
 
-- Placement put each gate between the ``clk`` pin and its enable logic, often
-  far from its registers. The demapper's pipeline gate drives 2,228 flops spread
-  over 1.6 mm by 0.7 mm, and the gates of the estimator's entries stood 1 mm
-  from theirs. The tree behind such a gate was 2.4 ns deep.
-- The tree builder delays the free-running flops and the macro pins to the
-  deepest gated branch. The part of the tree that switches on every edge held
-  284 cells and drew 5.5 mW, largely in delay.
-- A buffer stage takes about 0.22 ns at ss_100C_1v60 however lightly it is
-  loaded, and the builder branches by two to four. With a leaf slew of 0.12 ns,
-  8,887 sinks took 16 levels.
+3.4.1 Causes found in earlier trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros' clock pins (6.9 fF each) were no cause, since they arrive within
-the range of the flops.
+Up to the base layout the tree builder built the whole tree in one pass and
+balanced the branches behind the gates against each other by delay on the
+free-running part, in front of the gates:
 
-The tree of release 1.2 is built in four steps, whose settings are listed
-below.
+- The demapper's pipeline gate drives 2,228 flops spread over 1.8 mm by
+  0.7 mm, whose branch is 1.6 to 1.8 ns deep. Most other branches are 0.3 to
+  1.0 ns deep, so the builder put 0.6 to 1.3 ns of delay in front of almost
+  every gate. In the base layout this free-running delay held 111 upper cells
+  and drew 2.19 mW, against 1.00 mW in release 1.2 (run 29).
+- The macros have no tree behind their clock pins. The builder delayed each
+  of the 20 pins to the registers' arrival with chains of clkbuf_16 and
+  clkinv_16 on the free clock (40 cells, 0.50 mW in the base layout).
+- The ECO rounds balanced the extracted skew with a clkbuf_16 on every early
+  leaf net (445 cells, 1.06 mW in the base layout), almost all of them leaves
+  of gates whose whole branch arrived early.
+- The timing repair padded hold not only at the ends that missed it but at
+  every end near the margin: one round that found eight failing ends inserted
+  936 hold buffers.
 
-1. After placement each gate moves to the centre of its registers
-   (``flow/clock_gates.tcl``). The script can give each local group of a
-   gate's registers a copy of the gate, and release 1.1 did so for groups of
-   more than 400 registers or 500 um (232 gates from 132). Every copy puts the
-   tree between the copies on the free-running clock, so its limits now lie
-   above the largest group (2,228 flops) and the die, and every gate of the
-   RTL stays one cell.
-2. The tree builder builds the tree from the pin. The root is a clkbuf_16, and
-   the other levels are inverters, whose stage takes about half that of a
-   buffer, and large buffers. The nets of the upper levels get the builder's
-   non-default rule of double spacing, which lowers their coupling.
-3. Leaves aim at a slew of 0.18 ns at ss_100C_1v60, which extraction takes to
-   0.12 ns at the typical corner, within the 0.15 ns that sign-off allows.
-4. Each ECO round extracts the routed layout as sign-off does
-   (``flow/clock_balance.tcl``). While the ``clk`` flops arrive over a spread
-   wider than 0.28 ns, a gate whose flops arrive more than 0.15 ns after the
-   mean takes its clock from a nearby net that feeds gates and arrives earlier,
-   and a leaf net earlier than the latest arrival by more than 0.28 ns gets a
-   clkbuf_16, unless the timer then puts it past the latest. The layout tool's
-   own extraction puts the arrivals 0.09 to 0.26 ns earlier than sign-off's,
-   so it is not used here.
+The macros' own clock pins (6.9 fF each) are no cause, and neither is the
+leaf slew, which sign-off bounds.
 
-.. table:: Clock tree settings by level
+3.4.2 Plan
+~~~~~~~~~~
 
-   ============  ===========================================  ==========================================
-   Level         Cells                                        Target
-   ============  ===========================================  ==========================================
-   Root          clkbuf_16 at the ``clk`` pin                 drives the upper levels
-   Upper levels  clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     1,000 um between cells, double spacing
-   Gates         sdlclkp_1 to sdlclkp_4, one for each enable  at the centre of its registers
-   Leaves        clkinv_8, clkinv_16, clkbuf_8, clkbuf_16     0.18 ns slew at ss, 64 pins at most
-   Balance       clkbuf_16 on an early leaf net, a late gate  spread of 0.28 ns at ss, late gate 0.15 ns
-                 on an earlier net within 150 um              after the mean
-   ============  ===========================================  ==========================================
+The tree of release 1.4 puts the delay that balances the branches behind the
+gates, where it switches with the gate's enable, and keeps the free-running
+part to the wire and stages that reach the gates. It is built in these steps
+(``flow/cts.tcl``, ``flow/clock_pads.tcl``):
+
+1. Every gate moves to the centre of its registers, as before.
+2. The branches behind the gates are built first, each alone, with a skew
+   bound of 0.35 ns inside the branch.
+3. Each branch's depth from its gate's output to the mean of its registers is
+   measured on the placement estimate. Every branch is padded right behind its
+   gate with clkbuf_2 stages (about 0.17 ns each at ss_100C_1v60) to the
+   deepest branch of its clock, and corrected by a stage where it misses by
+   more than 0.12 ns. A pad that drives a long wire to a distant branch root
+   is taken to clkbuf_8 where its slew passes 0.3 ns.
+4. The macros' clock pins are taken off ``clk``, the branches are held, and the
+   builder builds the free-running part from the two pins to the gates and the
+   free flops. With every branch equally deep, it needs no delay of its own in
+   front of the gates.
+5. Each macro clock pin hangs on the clock net of the nearest gate through a
+   clkbuf_4 at the tap, clkdlybuf4s50_1 delay cells and a clkbuf_4 at the pin,
+   aimed at the registers' mean arrival. A delay cell takes about a tenth of the
+   energy per ns of a clkbuf_16.
+6. A gate whose enable has less than 0.3 ns of setup slack once the tree
+   stands takes some of its pad stages ahead of its clock pin, so that it is
+   clocked later. Two gates need this.
+7. Each ECO round extracts the routed layout as sign-off does. A gate whose
+   leaves all arrive earlier than the latest by more than 0.28 ns takes pad
+   stages right behind it. Only a leaf net that is early alone gets a
+   clkbuf_16, as before. A round that balances leaves its hold repair to the
+   next round, and hold is repaired only at ends that miss the margin.
+
+The deepest branch sets the depth of every branch. Splitting the widest
+register groups by place was measured at the tree stage: eight copies of the
+five widest gates brought the deepest branch from 1.62 to 1.50 ns and put eight
+more gates on the free-running part, which cost as much as the shallower pads
+saved, so every gate of the RTL stays one cell.
+
+3.4.3 Results
+~~~~~~~~~~~~~
 
 The figures of the three trees are compared below, from the tree builder's
 log, the power breakdown and the project's timing summary of the routed layout
