@@ -46,6 +46,7 @@ LAYOUT_BUFFERS_STAGES := --stage "scan stitch=$(BUILD)/scan_stitch.def" \
                          --stage "global placement=$(BUILD)/global_place_timing.def" \
                          --stage "placement=$(BUILD)/repair_design.def" \
                          --stage "drivers=$(BUILD)/drivers.def" \
+                         --stage "spares=$(BUILD)/spares.def" \
                          --stage "clock tree=$(BUILD)/cts.def" \
                          --stage "global route=$(BUILD)/groute.def" \
                          --stage "detailed route=$(BUILD)/routed.def" \
@@ -59,7 +60,8 @@ layout_buffers_case = $(layout_buffers) --clock clk --sdc $(LAYOUT_BUFFERS_CASES
                       $(LAYOUT_BUFFERS_CASES)/$(1) $(LAYOUT_BUFFERS_CASES)/netlist.v > /dev/null \
                       2> $(LAYOUT_BUFFERS_CASES)/$(3).log; test $$? -eq 1 && \
                       grep -q '$(4)' $(LAYOUT_BUFFERS_CASES)/$(3).log
-case_stages = $(foreach stage,placed drivers,--stage $(stage)=$(LAYOUT_BUFFERS_CASES)/$(stage).def)
+case_stage  = --stage $(1)=$(LAYOUT_BUFFERS_CASES)/$(1).def
+case_stages = $(foreach stage,placed drivers spares,$(call case_stage,$(stage)))
 
 layout-buffers: tech
 	$(layout_buffers) $(addprefix --clock ,$(POWER_CLOCKS)) $(LAYOUT_BUFFERS_STAGES) \
@@ -73,5 +75,6 @@ layout-buffers: tech
 	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/lacking.tsv,lacking,have no timing)
 	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cut.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,cut,no complete COMPONENTS section)
 	$(call layout_buffers_case,power.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/short.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,short,are in no stage DEF)
+	$(call layout_buffers_case,power.tsv,$(foreach stage,placed drivers,$(call case_stage,$(stage))) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,nospares,do not first appear in the stage)
 	$(call layout_buffers_case,absent.tsv,$(case_stages) --stage cts=$(LAYOUT_BUFFERS_CASES)/cts.def --timing $(LAYOUT_BUFFERS_CASES)/timing.tsv,absent,cannot read the power table)
 	@echo "layout-buffers: written to $(BUILD)/layout_buffers.rst, and every bad case failed"

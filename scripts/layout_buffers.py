@@ -29,6 +29,9 @@ KINDS = [
     (re.compile(r"(antbuf|antload)\d+$"), "repair_antennas"),
 ]
 
+# Cells of the spare groups, which the layout places unconnected for later fixes
+SPARE = re.compile(r"spare_group_\d+_")
+
 REASONS = ["port", "capacitance", "slew", "wire length", "fanout", "hold", "setup", "untimed", "none"]
 
 TIMING_COLUMNS = ["instance", "driver", "driver_cell", "driver_input_slew", "input_fanout", "input_pin_cap",
@@ -86,8 +89,7 @@ def read_components(path):
 def assign_steps(names, stages):
     step = {}
     seen = set()
-    for label, path in stages:
-        present = read_components(path)
+    for label, present in stages:
         for name in present - seen:
             if name in names:
                 kind = next((title for pattern, title in KINDS if pattern.match(name)), "other")
@@ -97,6 +99,18 @@ def assign_steps(names, stages):
     if missing:
         fail(f"{len(missing)} buffers are in no stage DEF, such as {', '.join(missing[:5])}")
     return step
+
+
+def check_spares(spares, stages, label):
+    """Every spare cell must first appear in the spares stage, else the stages miss it."""
+    first = {}
+    for stage, present in stages:
+        for name in (present & spares) - first.keys():
+            first[name] = stage
+    stray = sorted(name for name in spares if first.get(name) != label)
+    if stray:
+        examples = ", ".join(f"{name} ({first.get(name, 'no stage')})" for name in stray[:5])
+        fail(f"{len(stray)} spare cells do not first appear in the stage {label!r}, such as {examples}")
 
 
 # ----------------------------------------------------------------------------
@@ -368,7 +382,7 @@ def rst_table(caption, headers, rows):
                      + [rule, ""])
 
 
-def report(buffers, rows, args, sources):
+def report(buffers, rows, args, sources, spares):
     by_step = defaultdict(lambda: [0, 0.0])
     by_reason = defaultdict(lambda: [0, 0.0])
     matrix = defaultdict(lambda: [0, 0.0])
@@ -385,7 +399,8 @@ def report(buffers, rows, args, sources):
 
     text = [f".. Written by scripts/layout_buffers.py from {sources}", ""]
     text.append("The buffers and inverters that the layout added on data nets are counted below by the step")
-    text.append("that inserted them, with their power on the workload.")
+    text.append("that inserted them, with their power on the workload. The buffers and inverters of the spare")
+    text.append(f"groups ({len(spares)} cells, {mw(sum(rows[name][1]['total'] for name in spares))} mW) are spare cells and are not counted.")
     text.append("")
     step_rows = [[step, count, mw(power)] for step, (count, power) in sorted(by_step.items(), key=lambda item: -item[1][1])]
     text.append(rst_table("Layout buffers by step", ["Step", "Cells", "mW"], step_rows + [["Total", total[0], mw(total[1])]]))
@@ -413,6 +428,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port, at least one")
     parser.add_argument("--stage", action="append", default=[], metavar="LABEL=DEF",
                         help="stage DEF in flow order; a buffer belongs to the first that holds it")
+    parser.add_argument("--spares", default="spares", metavar="LABEL",
+                        help="the stage that places the spare groups, whose cells are left out")
     parser.add_argument("--timing", help="buffer timing table, else the timer writes one")
     parser.add_argument("--sdc", required=True, help="constraints of the functional mode")
     parser.add_argument("--spef", help="slow-corner parasitics for the timer")
@@ -463,10 +480,14 @@ def main():
                                              loads, outputs)
     breakdown.classify_buffers(cells, kind, clock_cells)
     names = {name for name in cells if kind[name] in ("repair_buffers", "hold_buffers")}
+    spares = {name for name in names if SPARE.match(name)}
+    names -= spares
     if not names:
         fail(f"{args.netlist} holds no layout buffers on data nets")
 
-    step = assign_steps(names, stages)
+    held = [(label, read_components(path)) for label, path in stages]
+    check_spares(spares, held, args.spares)
+    step = assign_steps(names, held)
     if args.timing:
         timing_path = args.timing
     else:
@@ -486,7 +507,7 @@ def main():
         master = cells[name][0]
         buffers[name] = {"step": step[name], "reason": reason(name, master, step[name], timing[name], limits, args)}
 
-    text = report(buffers, rows, args, f"{args.table} and {args.netlist}")
+    text = report(buffers, rows, args, f"{args.table} and {args.netlist}", spares)
     print(text, end="")
     if args.out:
         Path(args.out).write_text(text)

@@ -17,6 +17,8 @@ NETLIST = """module buffer_case (clk, din, dout);
   wire state_slow;
   wire next;
   wire result;
+  wire spare_group_0_low;
+  wire spare_group_0_high;
   sky130_fd_sc_hd__clkbuf_4 clkbuf_0_clk (.A(clk),
     .X(clknet_0_clk));
   sky130_fd_sc_hd__buf_2 input1 (.A(din),
@@ -35,6 +37,10 @@ NETLIST = """module buffer_case (clk, din, dout);
     .X(result));
   sky130_fd_sc_hd__buf_1 output5 (.A(result),
     .X(dout));
+  sky130_fd_sc_hd__conb_1 spare_group_0_tie (.HI(spare_group_0_high),
+    .LO(spare_group_0_low));
+  sky130_fd_sc_hd__inv_2 spare_group_0_0 (.A(spare_group_0_low));
+  sky130_fd_sc_hd__buf_4 spare_group_0_1 (.A(spare_group_0_low));
 endmodule
 """
 
@@ -50,12 +56,16 @@ ROWS = [
     ("_101_", "sky130_fd_sc_hd__nand2_1", 4.0e-8, 6.0e-8, 3.0e-12),
     ("hold4", "sky130_fd_sc_hd__dlygate4sd3_1", 3.0e-8, 2.0e-8, 5.0e-12),
     ("output5", "sky130_fd_sc_hd__buf_1", 6.0e-8, 4.0e-7, 3.0e-12),
+    ("spare_group_0_tie", "sky130_fd_sc_hd__conb_1", 0.0, 0.0, 2.0e-12),
+    ("spare_group_0_0", "sky130_fd_sc_hd__inv_2", 0.0, 0.0, 3.0e-12),
+    ("spare_group_0_1", "sky130_fd_sc_hd__buf_4", 0.0, 0.0, 6.0e-12),
 ]
 
 # Stage by stage, the instances that each stage DEF holds
 STAGES = [
     ("placed", ["clkbuf_0_clk", "u_core.state$_DFF_P_", "_101_", "load_slew2"]),
     ("drivers", ["input1", "output5"]),
+    ("spares", ["spare_group_0_tie", "spare_group_0_0", "spare_group_0_1"]),
     ("cts", ["rebuffer3", "hold4"]),
 ]
 
