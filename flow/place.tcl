@@ -34,41 +34,14 @@ save_stage scan_stitch
 # ============================================================================
 # Timing-driven placement
 # ============================================================================
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# The placer keeps none of its own repair buffers. Of the 5,464 that reached
+# sign-off in the base layout, 3,306 held no limit or path there. Without
+# them the placement holds about 5,700 repair buffers in place of 10,200 to
+# 12,300 (seeds 1 to 3), and repair_design below buffers for slew, load and
+# wire length. Setup is repaired behind the clock tree.
+global_placement -timing_driven -keep_resize_below_overflow 0 \
+    -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 save_stage global_place_timing
-
-estimate_parasitics -placement
-
-# ============================================================================
-# Placer buffers off critical nets
-# ============================================================================
-# The placer's repair buffers heavy nets before their timing is known. Its
-# buffers whose pins all have more than 1 ns of setup slack are taken out,
-# and repair_design then puts back those that slew, load and wire length
-# need. The placement itself stays. Inverters stay as well, because
-# remove_buffers takes buffers only. An empty list would strip every buffer,
-# the clock's included, so the call is guarded.
-set idle_slack 1.0
-set idle_buffers {}
-foreach inst [get_cells rebuffer*] {
-    if {![regexp {__(buf|clkbuf)_[0-9]+$} [get_property $inst ref_name]]} {
-        continue
-    }
-    set slack INF
-    foreach pin [get_pins -of_objects $inst] {
-        set pin_slack [get_property $pin slack_max]
-        if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
-            set slack $pin_slack
-        }
-    }
-    if {$slack eq "INF" || $slack > $idle_slack} {
-        lappend idle_buffers [get_full_name $inst]
-    }
-}
-puts "place: removing [llength $idle_buffers] placer buffers with over $idle_slack ns of setup slack"
-if {[llength $idle_buffers] > 0} {
-    remove_buffers {*}$idle_buffers
-}
 
 estimate_parasitics -placement
 repair_design
