@@ -140,46 +140,50 @@ def max_transition(path, seen=None):
 NUMBERS = re.compile(r"[-+0-9.eE]+")
 
 
-def read_limits(path):
-    """Pin capacitance, output max_capacitance and transition tables of each cell."""
+def read_limits(paths):
+    """Pin capacitance, output max_capacitance and transition tables of each cell.
+
+    A bus's limits and tables stand under the bus name, for every bit of it."""
     cells = {}
-    cell = pin = None
-    table = None
-    rows = []
-    for line in read_text(path, "Liberty file").splitlines():
-        text = line.strip()
-        match = re.match(r'cell\s*\(\s*"?([^")]+)"?\s*\)', text)
-        if match:
-            cell = cells.setdefault(match.group(1), {"caps": {}, "max_cap": {}, "tables": {}})
-            pin = None
-            continue
-        if cell is None:
-            continue
-        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text)
-        if match:
-            pin = match.group(1)
-            continue
-        if pin is None:
-            continue
-        match = re.match(r"(max_capacitance|capacitance)\s*:\s*([-+0-9.eE]+)\s*;", text)
-        if match:
-            key = "max_cap" if match.group(1) == "max_capacitance" else "caps"
-            cell[key].setdefault(pin, float(match.group(2)))
-            continue
-        if re.match(r"(rise|fall)_transition\s*\(", text):
-            table = {"index_1": None, "index_2": None}
-            rows = []
-            continue
-        if table is not None:
-            match = re.match(r'(index_1|index_2)\s*\(\s*"([^"]*)"', text)
+    for path in paths:
+        cell = pin = None
+        table = None
+        rows = []
+        for line in read_text(path, "Liberty file").splitlines():
+            text = line.strip()
+            match = re.match(r'cell\s*\(\s*"?([^")]+)"?\s*\)', text)
             if match:
-                table[match.group(1)] = [float(value) for value in NUMBERS.findall(match.group(2))]
-            elif text.startswith("values") or rows:
-                rows += [[float(value) for value in NUMBERS.findall(part)] for part in re.findall(r'"([^"]*)"', text)]
-                if text.endswith(");"):
-                    if table["index_1"] and table["index_2"] and len(rows) == len(table["index_1"]):
-                        cell["tables"].setdefault(pin, []).append((table["index_1"], table["index_2"], rows))
-                    table = None
+                cell = cells.setdefault(match.group(1), {"caps": {}, "max_cap": {}, "tables": {}})
+                pin = None
+                continue
+            if cell is None:
+                continue
+            match = re.match(r'(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', text)
+            if match:
+                pin = re.sub(r"\[[0-9:]+\]$", "", match.group(2))
+                continue
+            if pin is None:
+                continue
+            match = re.match(r"(max_capacitance|capacitance)\s*:\s*([-+0-9.eE]+)\s*;", text)
+            if match:
+                key = "max_cap" if match.group(1) == "max_capacitance" else "caps"
+                cell[key].setdefault(pin, float(match.group(2)))
+                continue
+            if re.match(r"(rise|fall)_transition\s*\(", text):
+                table = {"index_1": None, "index_2": None}
+                rows = []
+                continue
+            if table is not None:
+                match = re.match(r'(index_1|index_2)\s*\(\s*"([^"]*)"', text)
+                if match:
+                    table[match.group(1)] = [float(value) for value in NUMBERS.findall(match.group(2))]
+                elif text.startswith("values") or rows:
+                    rows += [[float(value) for value in NUMBERS.findall(part)]
+                             for part in re.findall(r'"([^"]*)"', text)]
+                    if text.endswith(");"):
+                        if table["index_1"] and table["index_2"] and len(rows) == len(table["index_1"]):
+                            cell["tables"].setdefault(pin, []).append((table["index_1"], table["index_2"], rows))
+                        table = None
     return cells
 
 
@@ -347,7 +351,7 @@ def reason(name, master, step, row, limits, args):
     merged_length = (row["input_wire_cap"] + row["output_wire_cap"]) / args.wire_cap
     driver = limits.get(row["driver_cell"])
     if driver is not None:
-        pin = row["driver"].rsplit("/", 1)[-1]
+        pin = re.sub(r"\[[0-9]+\]$", "", row["driver"].rsplit("/", 1)[-1])
         max_cap = driver["max_cap"].get(pin)
         if max_cap is not None and merged_cap > max_cap:
             return "capacitance"
@@ -497,7 +501,8 @@ def main():
             fail(f"cannot read the parasitics {args.spef}")
         timing_path = run_timer(args, names, Path(args.work))
     timing = read_timing(timing_path, names)
-    limits = read_limits(args.liberty_slow)
+    # The macros have typical views only, which the flow times at every corner
+    limits = read_limits([args.liberty_slow] + args.macro_lib)
     unknown = sorted({cells[name][0] for name in names if cells[name][0] not in limits})
     if unknown:
         fail(f"no slow-corner Liberty cell for {', '.join(unknown[:5])}")
