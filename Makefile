@@ -18,7 +18,7 @@ STAMP     := python3 scripts/stamp.py
 export DESIGN_TOP THREADS TECH_TCL SDC_FUNC NETLIST PDK_ROOT RTL_DEFINES
 export DIE_AREA CORE_AREA PLACE_DENSITY PLACE_SEED NPC_PADDED
 export SRAM_DRIVER PORT_REGISTERS_MAX CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFER_DISTANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
-export CLOCK_GATE_MAX_REGISTERS CLOCK_GATE_MAX_SPAN
+export CLOCK_GATE_MAX_REGISTERS CLOCK_GATE_MAX_SPAN CTS_GATED_SKEW CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_TOLERANCE CLOCK_PAD_FAR_CELL CLOCK_PAD_SLEW CLOCK_MACRO_CELL CLOCK_MACRO_DELAY_CELL CLOCK_MACRO_DELAY_STEP CLOCK_MACRO_SHORTER_CELLS CLOCK_GATE_ENABLE_MARGIN
 export GRT_ADJUST_MET1 GRT_ADJUST_UPPER GRT_MAX_MISS ECO_SETUP_MARGIN CLOCK_SKEW_TARGET CLOCK_BALANCE_WINDOW
 export FLOW_DIR := $(BUILD)
 export QT_QPA_PLATFORM := offscreen
@@ -129,11 +129,13 @@ spares: drivers
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-CTS_INPUTS := $(BUILD)/spares.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/spares.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_pads.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 
 cts: spares
 	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
-	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(CLOCK_GATE_MAX_REGISTERS) $(CLOCK_GATE_MAX_SPAN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
+	    --values $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(CLOCK_GATE_MAX_REGISTERS) $(CLOCK_GATE_MAX_SPAN) \
+	             $(CTS_GATED_SKEW) $(CLOCK_PAD_CELL) $(CLOCK_PAD_STEP) $(CLOCK_PAD_TOLERANCE) $(CLOCK_PAD_FAR_CELL) $(CLOCK_PAD_SLEW) \
+	             $(CLOCK_MACRO_CELL) $(CLOCK_MACRO_DELAY_CELL) $(CLOCK_MACRO_DELAY_STEP) "$(CLOCK_MACRO_SHORTER_CELLS)" $(CLOCK_GATE_ENABLE_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/cts.odb -- "$(call layout_stage,cts)"
 
 cts: export DONT_USE := $(DONT_USE)
@@ -166,7 +168,7 @@ ECO_DIR    := $(BUILD)/eco
 
 eco: droute
 	@$(STAMP) $(BUILD)/eco.stamp --inputs $(ECO_INPUTS) \
-	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_BALANCE_WINDOW) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
+	    --values $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_BALANCE_WINDOW) $(CLOCK_PAD_CELL) $(CLOCK_PAD_STEP) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) "$(NPC_PADDED)" "$(DONT_USE)" \
 	    --outputs $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v -- \
 	    "rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
 	     for ext in odb def v; do cp $(BUILD)/routed.\$$ext $(ECO_DIR)/round0.\$$ext; done && \

@@ -28,7 +28,7 @@ proc clock_spread {leaves} {
 # The gate behind a leaf net, through the buffers and inverters below it
 proc leaf_gate {net} {
     set db_net [[ord::get_db_block] findNet $net]
-    for {set step 0} {$step < 6 && $db_net ne "NULL"} {incr step} {
+    for {set step 0} {$step < 32 && $db_net ne "NULL"} {incr step} {
         set driver [$db_net getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
@@ -115,6 +115,53 @@ proc balance_clock {leaves target window} {
     set kept [dict remove $leaves {*}$moved]
     set latest [lindex [clock_spread $kept] 2]
     set bound [expr {$latest - $target}]
+
+    # A gate whose leaves are all early takes pad stages right behind it,
+    # where they switch only while it is enabled, in place of a large buffer
+    # on each leaf. The stages stop where the next would put its latest leaf
+    # past the latest arrival.
+    set branches [dict create]
+    dict for {net times} $kept {
+        set gate [leaf_gate $net]
+        if {$gate ne "NULL"} { dict lappend branches $gate $net }
+    }
+    set padded 0
+    set padded_gates 0
+    set pad_nets {}
+    dict for {gate nets} $branches {
+        if {[llength [dict get $members $gate]] != [llength $nets]} continue
+        set means [lmap net $nets {
+            set times [dict get $kept $net]
+            expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+        }]
+        if {[tcl::mathfunc::min {*}$means] >= $bound} continue
+        set count [expr {int(ceil(($bound - [tcl::mathfunc::min {*}$means]) / $::env(CLOCK_PAD_STEP)))}]
+        set stages 0
+        for {set index 0} {$index < $count} {incr index} {
+            begin_trial
+            insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $::env(CLOCK_PAD_CELL) \
+                -buffer_name clk_pad -net_name clk_pad
+            set last 0.0
+            foreach net $nets {
+                foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+                    set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+                }
+            }
+            if {$last > $latest} {
+                end_trial -undo
+                break
+            }
+            end_trial -keep
+            incr stages
+        }
+        if {$stages > 0} {
+            incr padded $stages
+            incr padded_gates
+            lappend pad_nets [[[$gate findITerm GCLK] getNet] getName]
+            set kept [dict remove $kept {*}$nets]
+        }
+    }
+    puts "clock balance: $padded pad stages behind $padded_gates gates whose leaves were all early"
     set delayed 0
     set kept_back 0
     dict for {net times} $kept {
@@ -133,7 +180,8 @@ proc balance_clock {leaves target window} {
             incr delayed
         }
     }
+    set ::clock_balance_changes [expr {$delayed + $padded + [llength $rewired] / 2}]
     puts [format "clock balance: %d late gates on new taps, %d leaf nets before %.3f ns delayed, %d left as a stage would pass %.3f ns (clk from %.3f ns, mean %.3f ns)" \
               [expr {[llength $rewired] / 2}] $delayed $bound $kept_back $latest $earliest $mean]
-    return [lsort -unique $rewired]
+    return [lsort -unique [concat $rewired $pad_nets]]
 }

@@ -30,19 +30,46 @@ source flow/clock_gates.tcl
 # extraction takes to about 0.12 ns at the typical corner where sign-off
 # allows 0.15 ns. Skew is bounded, or the tree builder would spend it on data
 # paths and move the port registers off the mean arrival.
+source flow/clock_pads.tcl
 set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
-clock_tree_synthesis \
+set cts_cells [list \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-    -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)]
+
+# Gated branches, each on its own. Their skew counts inside the whole
+# tree's, which the ECO rounds balance on the extracted layout.
+set gates [clock_gate_cells]
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+clock_tree_synthesis -clk_nets $gated_nets {*}$cts_cells -max_skew $::env(CTS_GATED_SKEW)
+report_cts -out_file $reports/cts_gated.rpt
+set pad_stages [pad_branches $gates $reports/cts_pads.rpt]
+detailed_placement
+
+# The free-running part from the pins. The builder would size the branches
+# behind the gates again for their new loads, so they are held.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk* [$inst getName]] || [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend held [$inst getName]
+    }
+}
+set_dont_touch [get_cells $held]
+set macro_pins [detach_macro_clocks clk]
+set root_nets [lmap port {clk hclk} {[[[ord::get_db_block] findBTerm $port] getNet] getName}]
+clock_tree_synthesis -clk_nets $root_nets {*}$cts_cells -max_skew $::env(CTS_MAX_SKEW)
+unset_dont_touch [get_cells $held]
+hang_macro_clocks clk $macro_pins $gates
+detailed_placement
 report_cts -out_file $reports/cts.rpt
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+lead_late_gates $gates $pad_stages
+detailed_placement
 
 # ============================================================================
 # Timing repair
@@ -50,7 +77,13 @@ set_propagated_clock [all_clocks]
 # Limits keep a margin for what extraction adds to the estimates
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+# Setup is repaired on the failing paths alone, since a repair of the whole
+# netlist sizes up thousands of cells on paths that meet
+repair_timing -setup -few_cells
+# Hold is padded only where it misses the margin. By default the repair also
+# pads ends that already meet it, which took 936 buffers for eight failing
+# ends in one ECO round.
+repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN)
 repair_limits
 global_connect
 detailed_placement

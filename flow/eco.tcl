@@ -60,11 +60,22 @@ if {[misses before] == 0 && !$skewed} {
     remove_fillers
     global_route -start_incremental
     set rewired {}
+    set balanced 0
     if {$skewed} {
         set rewired [balance_clock [clock_leaves] $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_BALANCE_WINDOW)]
+        set balanced [expr {$::clock_balance_changes > 0 && $round eq "round1"}]
     }
+    # The first round, if it balances the tree, repairs no hold: the next
+    # round repairs it on the extraction of the balanced tree. Repaired
+    # together with the balance on estimated wires, hold took about 1,000
+    # buffers. Setup is repaired on the paths under the margin alone.
     repair_limits
-    repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -setup -few_cells -setup_margin $::env(ECO_SETUP_MARGIN)
+    if {!$balanced} {
+        repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN)
+    } else {
+        puts "eco: hold is repaired in the next round, on the balanced tree's extraction"
+    }
     set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
     detailed_placement
 

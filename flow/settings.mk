@@ -106,6 +106,30 @@ CTS_MAX_SLEW        := 0.18
 # logic power on the workload against 0.2 ns of mean insertion.
 CLOCK_GATE_MAX_REGISTERS := 3000
 CLOCK_GATE_MAX_SPAN      := 3000
+# The gated branches are built first with this skew bound, and each is
+# padded right behind its gate to the deepest branch of its clock, in stages
+# of this cell, which take about this long at ss_100C_1v60 on a short wire.
+# A branch is corrected by a stage where it misses by more than the
+# tolerance, in ns.
+CTS_GATED_SKEW      := 0.35
+CLOCK_PAD_CELL      := sky130_fd_sc_hd__clkbuf_2
+CLOCK_PAD_STEP      := 0.17
+CLOCK_PAD_TOLERANCE := 0.12
+# A pad or macro chain stage whose output slew passes this, in ns at
+# ss_100C_1v60, becomes this cell
+CLOCK_PAD_FAR_CELL  := sky130_fd_sc_hd__clkbuf_8
+CLOCK_PAD_SLEW      := 0.3
+# The macros' clock pins hang on the nearest gate's clock net through delay
+# cells of about this delay at ss_100C_1v60, in ns, between two buffers
+CLOCK_MACRO_CELL       := sky130_fd_sc_hd__clkbuf_4
+CLOCK_MACRO_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s50_1
+CLOCK_MACRO_DELAY_STEP := 1.0
+# A chain that arrives late takes the next of these in place of its last
+# delay cell, and drops it after the last
+CLOCK_MACRO_SHORTER_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+# A gate whose enable has less setup slack than this, in ns, once the tree
+# stands takes pad stages ahead of its clock pin
+CLOCK_GATE_ENABLE_MARGIN := 0.3
 HOLD_MARGIN         := 0.05
 # Percent of the slew and load limits kept for what extraction adds to the
 # placement and global route estimates
@@ -124,9 +148,11 @@ GRT_MAX_MISS     := 0.15
 # ECO
 # ----------------------------------------------------------------------------
 # Repair rounds on the extracted layout, and the setup slack that a round aims
-# for above 0, in ns, to cover the wires that it lays again
+# for above 0, in ns. The margin covers the wires that a round lays again and
+# leaves sign-off's setup goal of 0.15 ns, since the repair changes only the
+# cells of paths under it.
 ECO_ROUNDS       := 3
-ECO_SETUP_MARGIN := 0.05
+ECO_SETUP_MARGIN := 0.30
 # Spread of the clk arrivals at ss_100C_1v60 above which a round balances the
 # leaves, and how far after the mean a gate's flops count as late, in ns
 CLOCK_SKEW_TARGET    := 0.28
