@@ -26,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 # A layout stage: its script, with the log kept in the build folder
 layout_stage = $(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all tech synth floorplan place picture drivers spares cts groute droute eco antenna gds final-picture layout-picture
+.PHONY: all tech synth floorplan place picture drivers spares cts groute droute eco antenna gds final-picture layout-picture clock-plan
 .PHONY: early equivalence check quick signoff ci clean
 all: gds final-picture check
 
@@ -236,6 +236,12 @@ layout-picture: antenna
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/layout_full.png PICTURE_WIDTH=1000 \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1
 	magick $(BUILD)/layout_full.png -strip -colors 64 -define png:compression-level=9 doc/layout.png
+
+# The sketch of the clock tree in the specification, written only on request
+clock-plan: cts
+	python3 scripts/clock_plan.py $(BUILD)/cts.def \
+	    $$(sed -n 's/^MACRO_LEF *:= *//p' $(TECH_DIR)/tech.mk | tr ' ' '\n' | sed 's/^/--lef /') \
+	    --title "Clock tree stage of the final layout." --out doc/clock_tree.svg
 
 # ----------------------------------------------------------------------------
 # Early sign-off and equivalence of the placed netlist with the RTL

@@ -153,8 +153,8 @@ def main():
             return at(*pins[args.port])
         return at(cells[cell][1], cells[cell][2])
 
-    lines = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height + 40:.0f}" '
-             f'font-family="sans-serif" font-size="12">',
+    lines = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height + 56:.0f}" '
+             f'font-family="DejaVu Sans, sans-serif" font-size="12">',
              f"<!-- Written by scripts/clock_plan.py from {args.def_file} -->",
              f'<rect x="0" y="0" width="{width:.0f}" height="{height:.0f}" fill="white" stroke="black"/>']
     for name, (master, x, y) in sorted(cells.items()):
@@ -178,11 +178,11 @@ def main():
         lines.append(f'<circle cx="{x:.1f}" cy="{y:.1f}" r="{radius:.1f}" fill="#e06000" fill-opacity="0.6"/>')
     x, y = at(*pins[args.port])
     lines.append(f'<polygon points="{x - 8:.1f},{y:.1f} {x + 8:.1f},{y:.1f} {x:.1f},{y - 12:.1f}" fill="black"/>')
-    lines.append(f'<text x="8" y="{height + 16:.0f}">{args.title} Pin {args.port} (triangle), '
-                 f'free-running cells and wires (blue, darker near the pin), {len(gates)} clock gates '
-                 f'(orange, area by registers behind), macros (grey).</text>')
-    lines.append(f'<text x="8" y="{height + 32:.0f}">{len(edges)} connections, {len(macros)} macros, '
-                 f'{free_flops} free-running flops, {depth + 1} levels.</text>')
+    captions = [f"{args.title} Pin {args.port} (triangle), free-running cells and wires (blue),",
+                f"{len(gates)} clock gates (orange, area by the registers behind), macros (grey).",
+                f"{len(edges)} connections, {len(macros)} macros, {free_flops} free-running flops, {depth + 1} levels."]
+    for index, caption in enumerate(captions):
+        lines.append(f'<text x="8" y="{height + 16 * (index + 1):.0f}">{caption.strip()}</text>')
     lines.append("</svg>")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
