@@ -372,6 +372,7 @@ model-tests:
 
 include tb/sim.mk
 include tb/scan.mk
+include tests/benches/benches.mk
 include flow/views.mk
 include flow/timing.mk
 include flow/gating.mk
