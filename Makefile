@@ -334,6 +334,7 @@ signoff: gds final-picture release-1.0
 	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) mutant-tests || echo "mutant-tests" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -j 2 survivor-tests || echo "survivor-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory gating gating-tests || echo "gating" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory timing-summary || echo "timing-summary" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory spare-check || echo "spare-check" >> $(SIGNOFF_MISSES)
@@ -358,7 +359,7 @@ signoff: gds final-picture release-1.0
 # The flow through placement with its proof, checks and early sign-off, the
 # unit testbenches with the bad cases of the idle and revision checks, and
 # the sign-off bench runs, which need no layout
-ci: check spare-check-cases equivalence early unit gate-idle-tests revision-tests xprop verif-tests model-tests
+ci: check spare-check-cases equivalence early unit gate-idle-tests revision-tests survivor-tests xprop verif-tests model-tests
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-source)
 	$(if $(ECO_NAME),signoff run $(ECO_SIGNOFF) --only $(ECO_BENCH_CHECKS) --out $(ECO_BUILD)/bench)
