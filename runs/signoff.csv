@@ -6,20 +6,20 @@ plcrx_lane,bench_ahb_write_min_hclk_cycles,8
 plcrx_lane,bench_cycles,110103
 plcrx_lane,bench_g3_frame_cycles,9033
 plcrx_lane,bench_sample_rate_msps,11.607
-plcrx_lane,cell_area_um2,633972
+plcrx_lane,cell_area_um2,582456
 plcrx_lane,core_area_um2,5.07994e+06
 plcrx_lane,die_area_um2,5.18222e+06
-plcrx_lane,excepted_endpoints,3776
+plcrx_lane,excepted_endpoints,3772
 plcrx_lane,exceptions,10
-plcrx_lane,hold_slack_ns,0.09626
-plcrx_lane,logic_power_mw,16.5119
+plcrx_lane,hold_slack_ns,0.050571
+plcrx_lane,logic_power_mw,13.6177
 plcrx_lane,max_delays_ns,62.82
 plcrx_lane,period_ns,12.82
-plcrx_lane,power_mw,126.491
-plcrx_lane,setup_slack_ns,0.172475
-plcrx_lane,synth_cells,37740
-plcrx_lane,timed_endpoints,40438
-plcrx_lane,wire_length_um,2.80272e+06
+plcrx_lane,power_mw,123.589
+plcrx_lane,setup_slack_ns,0.159959
+plcrx_lane,synth_cells,37956
+plcrx_lane,timed_endpoints,40437
+plcrx_lane,wire_length_um,2.69961e+06
 plcrx_lane_eco,bench_ahb_read_max_hclk_cycles,9
 plcrx_lane_eco,bench_ahb_read_min_hclk_cycles,8
 plcrx_lane_eco,bench_ahb_write_max_hclk_cycles,9
