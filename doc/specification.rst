@@ -318,6 +318,40 @@ part to the wire and stages that reach the gates. It is built in these steps
    clkbuf_16, as before. A round that balances leaves its hold repair to the
    next round, and hold is repaired only at ends that miss the margin.
 
+The settings are listed below (``flow/settings.mk``).
+
+.. table:: Clock tree settings by part
+
+   ================  ==========================================  ==========================================
+   Part              Cells                                       Target
+   ================  ==========================================  ==========================================
+   Free-running      clkbuf_16 root, clkinv_8, clkinv_16,        skew 0.2 ns, 1,000 um between cells,
+                     clkbuf_8, clkbuf_16                         double spacing on the upper nets
+   Gates             sdlclkp_1 to sdlclkp_4, one for each        at the centre of its registers
+                     enable
+   Pads              clkbuf_2 behind the gate, clkbuf_8 where    the deepest branch of the clock,
+                     its slew passes 0.3 ns                      within 0.12 ns
+   Branches          clkinv_8, clkinv_16, clkbuf_8, clkbuf_16    skew 0.35 ns, leaf slew 0.18 ns at ss,
+                                                                 64 pins at most
+   Macro pins        clkbuf_4, clkdlybuf4s50_1 (then s25, s18),  the registers' mean arrival, within
+                     clkbuf_2, clkbuf_4                          0.12 ns
+   Late enables      clkbuf_2 stages moved ahead of the gate     0.3 ns of setup slack at the enable
+   ECO balance       clkbuf_2 behind a gate whose leaves are     spread of 0.28 ns at ss
+                     all early, else clkbuf_16 on a leaf net
+   ================  ==========================================  ==========================================
+
+The sketch below shows the free-running part of the final layout's tree at
+the clock tree stage (``make clock-plan``, which writes
+``doc/clock_tree.svg`` with ``scripts/clock_plan.py``). The trunk runs north
+from the pin to the middle of the logic region, where it branches to the
+gates of the south region; two branches climb the channels between the
+macro columns to the gates of the middle channel. The long wires to the
+macros' corners are the macro pins' chains, which start at the nearest gate.
+
+.. figure:: clock_tree.svg
+
+   Free-running part of the ``clk`` tree over the floorplan
+
 The deepest branch sets the depth of every branch. Splitting the widest
 register groups by place was measured at the tree stage: eight copies of the
 five widest gates brought the deepest branch from 1.62 to 1.50 ns and put eight
