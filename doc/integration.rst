@@ -2,39 +2,33 @@
 plcrx_lane: integration notes
 ===================================
 
-.. The figures below come from the routed layout of run 16 (release 1.2)
+.. The figures below come from the routed layout of run 33 (release 1.4)
    unless a table says otherwise.
 
 1 Block
 =======
 
-This note describes release 1.3 of ``plcrx_lane``, an engineering change on the
-routed layout of release 1.2. It adds the REVISION field of PARAMS and 45
-groups of spare cells (section 11). Its sign-off configuration holds its
-ports, pins, pin order, outline, placement and clock tree to release 1.2's
-layout. Its release run (run 24, on a clean checkout of commit b2675e0) gave
-SIGNOFF PASS, so release 1.3 is signed off. The figures of sections 3 to 9 come from release 1.2
-(run 16). On release 1.3's layout the timing summary of run 23 measured the
-same clock arrivals (``clk`` at ss: mean 3.853 ns, skew 0.281 ns; ``hclk``
-mean 1.633 ns against 1.632 ns) and the same worst setup and hold within
-1 ps, and its models differ from release 1.2's by at most 4.3 ps; the other
-figures have not been measured again.
+This note describes release 1.4 of ``plcrx_lane``, a power and area release
+that replaces release 1.3 in the chip as it stands: the outline, pins, pin
+order, power hook-up, scan chains and function are release 1.3's, with the
+revision field of PARAMS at 0x14 (``PARAMS`` reads 0x00001408). Its release
+run is recorded in ``runs/`` and named in the README; the chip takes release
+1.4 only once that run has given SIGNOFF PASS, and until then release 1.3
+(commit b2675e0), whose views stand in ``views/release-1.3``.
 
-The RTL has since taken in release 1.3's change, and the base layout made
-from it (run 29) carries the same revision cells from synthesis on and 221
-spare groups placed before the clock tree. It is the start of the next
-release and not a release itself, so the chip keeps taking release 1.3. Its
-views stand in ``views/`` (section 2), and its outline, pins and pin order
-are those of release 1.0, as sign-off checks. Its timing and power differ from
-release 1.3's and are given in its run record, not in this note.
+What the chip sees change against release 1.3:
 
-Release 1.2 replaces release 1.0 without a change to the outline, pins, power
-hook-up, scan chains or function. What the chip sees change is the clock timing
-and the power. Every register but the synchronizers is now clocked through a
-gate, which lowers the logic power on the workload from 19.75 mW (1.0) and
-19.93 mW (1.1) to 14.72 mW. The mean ``clk`` arrival at ss is about 3.7 ns,
-against about 5.4 ns in release 1.0 and 3.4 ns in release 1.1 (section 6), so
-the chip's clock tree must be balanced anew on the figures below.
+- the clock arrivals at the registers (section 6): ``clk`` about 0.45 ns
+  later at ss and 0.13 ns later at ff on the mean, ``hclk`` about 0.03 ns
+  later at ss, so the chip's clock tree must be balanced anew on the figures
+  below;
+- the logic power on the workload, 13.62 mW against 14.72 mW;
+- the order of the flops within each scan chain (section 9), which the
+  chip's test patterns must follow;
+- the timing models' least margins (section 7), which are smaller, since the
+  layout keeps less setup slack in hand (+0.160 ns at ss against +0.612 ns);
+- 201 groups of spare cells placed in the layout (release 1.3: 45), so that a
+  later metal-only fix finds a group within 100 um of every register.
 
 ``plcrx_lane`` is placed in the chip as one hard block of class BLOCK, 2783.005
 um wide and 1862.095 um high, with its long edge south. All 166 signal pins sit
@@ -50,10 +44,10 @@ transfers and registers are specified in the interface document
 =======
 
 The views below are built by ``make views`` from the routed layout into
-``build/views``. The LEF and the four Liberty models of release 1.3, which
-the chip takes, are committed in ``views/release-1.3``, those of release 1.2
-in ``views/release-1.2``, and those of the base layout in ``views/``. Sign-off
-holds the base layout's set equal to a rebuild. The sets of the releases are
+``build/views``. The LEF and the four Liberty models of release 1.4 are
+committed in ``views/``, those of release 1.3 in ``views/release-1.3`` and
+those of release 1.2 in ``views/release-1.2``. Sign-off holds release 1.4's
+set equal to a rebuild. The sets of the releases are
 kept as their release runs signed them off, and ``make release-1.3`` rebuilds
 release 1.3's layout from its commit.
 
@@ -148,35 +142,31 @@ the south-edge pins and the strap ends.
 
 The port budgets count from the mean clock arrival at the block's registers, so
 the chip clocks the registers that face the block's ports at that arrival. The
-arrivals of each clock at both corners are listed below: the mean from
-sign-off, and the least and greatest tree path of the timing models at the
-transition that a clkbuf_8 gives at the clock pin. The figures are the same in
-both modes.
+arrivals of each clock at both corners are listed below: the least, mean and
+greatest late arrival at the flop clock pins from the project's timing summary
+on sign-off's parasitics, derates included, and the least and greatest tree
+path of the timing models, read at clock-pin transitions of 0.01 to 0.22 ns.
+The figures are the same in both modes.
 
-.. table:: Clock arrival at the registers (run 16)
+.. table:: Clock arrival at the registers (run 33)
 
-   ========  ============  ===============  =============  ================  ========
-   Clock     Corner        Mean (sign-off)  Least (model)  Greatest (model)  Spread
-   ========  ============  ===============  =============  ================  ========
-   ``clk``   ss_100C_1v60  3.668 ns         3.066 ns       3.608 ns          0.542 ns
-   ``clk``   ff_n40C_1v95  1.411 ns         1.185 ns       1.371 ns          0.186 ns
-   ``hclk``  ss_100C_1v60  1.554 ns         1.264 ns       1.440 ns          0.176 ns
-   ``hclk``  ff_n40C_1v95  0.575 ns         0.455 ns       0.536 ns          0.081 ns
-   ========  ============  ===============  =============  ================  ========
+   ========  ============  ======================  ======  ======================
+   Clock     Corner        Flops, least to most    Mean    Model, least to most
+   ========  ============  ======================  ======  ======================
+   ``clk``   ss_100C_1v60  4.185 to 4.465 ns       4.312   3.592 to 4.023 ns
+   ``clk``   ff_n40C_1v95  1.531 to 1.691 ns       1.610   1.338 to 1.482 ns
+   ``hclk``  ss_100C_1v60  1.579 to 1.694 ns       1.664   1.354 to 1.548 ns
+   ``hclk``  ff_n40C_1v95  0.580 to 0.632 ns       0.618   0.495 to 0.562 ns
+   ========  ============  ======================  ======  ======================
 
-The model's tree paths count from the clock pin. The means of sign-off count
-from the clock source, so they also hold the delay that the clkbuf_8 driver
-adds for the load of the pin, which puts the means above the model's greatest
-paths. Sign-off's clock skew of ``clk``, taken on derated arrivals, is
-0.267 ns (release 1.1: 0.300 ns, release 1.0: 0.532 ns). The registers at the
-ports lie within 0.159 ns of the mean (release 1.1: 0.105 ns). The front-end
-pin registers, ``fe_ready`` and the bridge's response registers now stand
-behind gates of their own. The ``clk`` pin drives one clkbuf_16 (36.2 fF in
-the ss model, 22.6 fF in release 1.1, 75 fF in release 1.0), which a clkbuf_8
-drives with a transition of about 0.12 ns at ss (0.23 ns at the ``hclk`` pin),
-and the model's bounds above are read at those transitions. In release 1.1 the same table read
-3.416 ns (``clk``, ss), 1.294 ns (``clk``, ff), 1.525 ns and 0.571 ns
-(``hclk``), and in release 1.0 5.362 ns, 1.992 ns, 1.849 ns and 0.695 ns.
+Release 1.3 gave a mean of 3.853 ns (``clk``, ss), 1.481 ns (``clk``, ff) and
+1.633 ns (``hclk``, ss) on the same summary. The skew over the ``clk`` flops
+is 0.279 ns at ss and 0.160 ns at ff, that over the ``hclk`` flops 0.116 ns and
+0.052 ns. The registers at the ports lie within 0.148 ns (``clk``) and
+0.115 ns (``hclk``) of each other at ss. The macros' clock pins arrive from
+4.112 to 4.390 ns at ss. The model's tree paths count from the clock pin and
+the summary's arrivals from the clock source, so the summary's figures also
+hold the pin's own driver and wire.
 
 7 Port timing
 =============
@@ -188,16 +178,19 @@ less the least tree path, must fit the period less the port's delay and the
 setup uncertainty. Hold must fit the 0 ns minimum delays at both corners. The
 least margins that the check found are listed below.
 
-.. table:: Least margins of the timing models (run 16, make views)
+.. table:: Least margins of the timing models (run 33, make views)
 
    =====  ============  ===================================  ========================
    Mode   Corner        Least budget margin (setup, output)  Least hold margin
    =====  ============  ===================================  ========================
-   func   ss_100C_1v60  0.510 ns, ``scan_out[1]`` output     0.202 ns, ``scan_in[0]``
-   func   ff_n40C_1v95  not judged                           0.029 ns, ``scan_in[0]``
-   shift  ss_100C_1v60  34.837 ns, ``hresetn`` setup         0.202 ns, ``scan_in[0]``
-   shift  ff_n40C_1v95  not judged                           0.029 ns, ``scan_in[0]``
+   func   ss_100C_1v60  0.228 ns, ``scan_in[1]`` setup       0.109 ns, ``fe_q[10]``
+   func   ff_n40C_1v95  not judged                           0.013 ns, ``fe_q[10]``
+   shift  ss_100C_1v60  33.970 ns, ``hsize[0]`` setup        0.109 ns, ``fe_q[10]``
+   shift  ff_n40C_1v95  not judged                           0.013 ns, ``fe_q[10]``
    =====  ============  ===================================  ========================
+
+Release 1.2's models, which release 1.3 kept within 4.3 ps, gave 0.510 ns
+(``scan_out[1]``) and 0.029 ns (``scan_in[0]``).
 
 The check takes the model's tree-path bounds for the chip's clock. Sign-off
 instead launches each input's delay from the late, derated arrival of the SDC's
@@ -250,11 +243,13 @@ synchronizer, which ``test_mode`` = 1 bypasses. Its path is bounded to one
 The block has full scan on eight chains, each clocked by one clock. Shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) runs both clocks at 20 MHz (50 ns).
 ``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
-clock of their chain in both modes. The chains of the run 16 netlist, equal to those of release 1.0, traced by
-``scripts/scan_chains.py`` and shifted through by ``make scan``, are listed
-below.
+clock of their chain in both modes. The chains are stitched by location on
+each placement, so their order of flops changes with the layout; their ports,
+clocks and lengths are those of release 1.0. The chains of the run 33
+netlist, traced by ``scripts/scan_chains.py`` and shifted through by ``make
+scan``, are listed below.
 
-.. table:: Scan chains (run 16)
+.. table:: Scan chains (run 33)
 
    =====  ===========================================  ========  ======
    Chain  Ports                                        Clock     Flops

@@ -361,50 +361,58 @@ saved, so every gate of the RTL stays one cell.
 3.4.3 Results
 ~~~~~~~~~~~~~
 
-The figures of the three trees are compared below, from the tree builder's
-log, the power breakdown and the project's timing summary of the routed layout
-on sign-off's parasitics (late arrival at the flop clock pins with derates).
-Release 1.0 is run 12, release 1.1 is run 14, release 1.2 is run 16 and the
-base layout is run 30.
+The figures of the trees are compared below, from the tree builder's log, the
+power breakdown and the project's timing summary of the routed layout on
+sign-off's parasitics (late arrival at the flop clock pins with derates).
+Release 1.0 is run 12, release 1.1 is run 14, release 1.2 is run 16, the
+base layout is run 30 and release 1.4 is run 33.
 
-.. table:: Clock tree of releases 1.0, 1.1 and 1.2 and of the base layout
+.. table:: Clock tree by release
 
-   ===========================================  ===============  ===============  ===============  ===============
-   Figure                                       Release 1.0      Release 1.1      Release 1.2      Base layout
-   ===========================================  ===============  ===============  ===============  ===============
-   ``clk`` clock cells (builder, balance)       1,814            1,347            971              967 + 445
-   ``clk`` clock gates                          132              232              165              165
-   ``clk`` levels of the tree                   16               11               12               14
-   ``clk`` wire, builder's estimate             263 mm           240 mm           230 mm           228 mm
-   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810   3.740 to 4.021   4.501 to 4.783
-   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns         3.853 ns         4.608 ns
-   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns         0.281 ns         0.282 ns
-   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns         1.481 ns         1.738 ns
-   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns         0.111 ns         0.148 ns
-   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns         1.632 ns         2.196 ns
-   ``hclk`` skew over the flops at ss           0.088 ns         0.102 ns         0.205 ns         0.130 ns
-   Hold buffers                                 1,572            683              1,130            2,168
-   Clock power on the workload                  8.50 mW          8.31 mW          5.17 mW          6.97 mW
-   ===========================================  ===============  ===============  ===============  ===============
+   ===========================================  ===============  ===============  ===============  ===============  ===============
+   Figure                                       Release 1.0      Release 1.1      Release 1.2      Base layout      Release 1.4
+   ===========================================  ===============  ===============  ===============  ===============  ===============
+   ``clk`` clock cells (tree, balance)          1,814            1,347            971              967 + 445        2,189 + 2 [1]_
+   ``clk`` clock gates                          132              232              165              165              165
+   ``clk`` levels of the tree                   16               11               12               14               9 to 13
+   ``clk`` wire, builder's estimate             263 mm           240 mm           230 mm           228 mm           225 mm
+   ``clk`` insertion at ss, min to max          5.347 to 5.907   3.495 to 3.810   3.740 to 4.021   4.501 to 4.783   4.185 to 4.465
+   ``clk`` insertion at ss, mean                5.632 ns         3.587 ns         3.853 ns         4.608 ns         4.312 ns
+   ``clk`` skew over the flops at ss            0.560 ns         0.315 ns         0.281 ns         0.282 ns         0.279 ns
+   ``clk`` insertion at ff, mean                2.091 ns         1.358 ns         1.481 ns         1.738 ns         1.610 ns
+   ``clk`` skew over the flops at ff            0.182 ns         0.117 ns         0.111 ns         0.148 ns         0.160 ns
+   ``hclk`` insertion at ss, mean               1.942 ns         1.602 ns         1.632 ns         2.196 ns         1.664 ns
+   ``hclk`` skew over the flops at ss           0.088 ns         0.102 ns         0.205 ns         0.130 ns         0.116 ns
+   Hold buffers                                 1,572            683              1,130            2,168            169
+   Clock power on the workload                  8.50 mW          8.31 mW          5.17 mW          6.97 mW          4.74 mW
+   ===========================================  ===============  ===============  ===============  ===============  ===============
 
-Release 1.2 meets the skew target of at most 0.30 ns at ss and misses the mean
-insertion target of at most 3.5 ns, at 3.853 ns. A gate at the centre of its
-registers drives a tree of up to 2.0 ns behind it (the demapper's pipeline
-gate, 2,228 flops over 1.6 mm by 0.7 mm), and the builder delays the other
-gates to that branch. Copies of the gates bring the mean down (3.628 ns with
-191 copies on the same netlist) but cost 1.5 mW of logic power, which the
-logic power goal cannot spare. Splitting only the largest groups (one and four
-copies) gave 4.86 and 4.45 ns, and gates of the strongest size 4.14 ns. The
-``hclk`` flops arrive 0.03 ns later on the mean than in release 1.1, because
-the bridge's write data gate is no longer copied, and its four synchronizer
-flops arrive 0.1 ns before the gated ones.
+.. [1] Tree, pad, macro chain and lead cells of both clocks.
 
-The base layout's tree is built by the same steps on a new placement. Its
-root stands in the middle of the die, and the branch to the demapper's
-pipeline gate turns east and back, so that gate's clock pin arrives about
-0.7 ns later than in release 1.2, and the builder delays every other gate to
-it. The mean insertion rises to 4.608 ns, and the clock power on the
-workload to 6.97 mW, which takes the logic power over its goal (run 29).
+The parts of release 1.4's tree that run on the free clock draw 2.12 mW on
+the workload (release 1.2: 2.78 mW, base layout: 4.09 mW), the macro pin
+chains 0.69 mW of it, and the ECO balance 0.03 mW (release 1.2: 0.23 mW). The
+branches behind the gates draw 2.22 mW with their pads (base layout: 1.42
+mW), since each is built alone, but they switch only while their gates are
+enabled.
+
+Release 1.4 meets the skew targets, at most 0.30 ns for ``clk`` and 0.21 ns
+for ``hclk`` at ss, and misses both insertion targets:
+
+- ``clk``: 4.312 ns against at most 3.5 ns. Every branch is padded to the
+  deepest, behind the demapper's pipeline gate (about 1.6 ns behind the
+  gate), and the free part needs about 1.8 ns from the south pin to the
+  gates. Copies of the five widest gates lowered the deepest branch only to
+  1.50 ns and put more gates on the free clock, and one pass without the
+  builder's balance put the deepest branch 4.4 ns from the pin (run 32).
+  Release 1.2 had tried copies of every local group (3.628 ns for 1.5 mW
+  more), copies of the largest groups alone (4.86 and 4.45 ns) and gates of
+  the strongest size (4.14 ns).
+- ``hclk``: 1.664 ns against at most 1.65 ns. The bridge's port registers
+  stand at their pins along the south edge, so the two deepest branches need
+  two levels (0.71 to 0.75 ns behind their gates). Larger leaf clusters left
+  them so, and padding the other branches short of the deepest moved the
+  delay in front of the gates (run 33).
 
 4 Input stage
 =============
@@ -1576,10 +1584,10 @@ section 18.1 holds the changed netlist to it. A change of 0x13 to
 18.3 Spare cells
 ----------------
 
-The base layout carries 221 groups of spare cells for later metal-only fixes,
-placed by the flow before the clock tree (run 29). Release 1.3 had 45 groups,
-added by its ECO. Each group holds the 14 cells below, 3,094 cells in all in
-the base layout. The gates are of drive 2 rather than 1, and the two buf_4
+Release 1.4 carries 201 groups of spare cells for later metal-only fixes,
+placed by the flow before the clock tree on its placement (run 33; the base
+layout had 221, run 29). Release 1.3 had 45 groups, added by its ECO. Each
+group holds the 14 cells below, 2,814 cells in all in release 1.4. The gates are of drive 2 rather than 1, and the two buf_4
 drive the longer wires, because a fix must reach a register some distance
 from its group.
 
@@ -1672,9 +1680,9 @@ group must stand whole, and at least 99.9% of the registers must lie within
 100 um of a group's centre and all of them within 250 um, measured from the
 origin of every register to the centre of its nearest group. ``make
 spare-check-cases`` shows it failing on copies of the placement with a group,
-a flop, every odd group and all groups but one taken out. In run 29 every
-register lies within 100 um, the farthest 79.1 um from its group and the mean
-41.5 um.
+a flop, every odd group and all groups but one taken out. In release 1.4
+(run 33) every register lies within 100 um, the farthest 77.1 um from its
+group and the mean 41.6 um (base layout: 79.1 um and 41.5 um).
 
 18.4 Spare reach
 ----------------
@@ -1904,33 +1912,34 @@ fixes that tap a driver of the out leg table with a reach of 250 um or more
 register output needs its group within 100 um (sdfxtp_1), which 44.2% of the
 registers are today and which the plan covers with 156 groups.
 
-Base layout
-~~~~~~~~~~~
+Base layout and release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tables above were measured on release 1.3's ECO layout, with 45 groups.
-``make spare-reach`` measures the base layout in the same way (run 30). The
-legs of the test circuit give the same figures. On the layout, the 221
-groups leave every register within 79.1 um of its nearest group (41.5 um on
-the mean), so the 100 um that a fix at an x1 register output needs holds for
-all of them. The shares that the figures below give are of the 8,900 timed
-register D pins.
+``make spare-reach`` measures the base layout (run 30) and release 1.4 (run
+33) in the same way. The legs of the test circuit give the same figures.
+Release 1.4's 201 groups leave every register within 77.1 um of its nearest
+group (41.6 um on the mean), so the 100 um that a fix at an x1 register
+output needs holds for all of them. The shares that the figures below give
+are of the 8,900 timed register D pins.
 
-.. table:: Fixes through the nearest group, base layout against release 1.3
+.. table:: Fixes through the nearest group
 
-   ========================================  ===========  ===========
-   Figure                                    Release 1.3  Base layout
-   ========================================  ===========  ===========
-   Registers within 100 um of a group        44.2%        100.0%
-   D pin driver reaches the group            52.9%        79.0%
-   Register's own output reaches the group   62.5%        100.0%
-   Slack covers T at the group's distance    99.1%        97.9%
-   Worst setup slack at a register D pin     0.868 ns     0.344 ns
-   ========================================  ===========  ===========
+   ========================================  ===========  ===========  ===========
+   Figure                                    Release 1.3  Base layout  Release 1.4
+   ========================================  ===========  ===========  ===========
+   Registers within 100 um of a group        44.2%        100.0%       100.0%
+   D pin driver reaches the group            52.9%        79.0%        77.2%
+   Register's own output reaches the group   62.5%        100.0%       100.0%
+   Slack covers T at the group's distance    99.1%        97.9%        95.1%
+   Worst setup slack at a register D pin     0.868 ns     0.344 ns     0.301 ns
+   ========================================  ===========  ===========  ===========
 
-The D pins have less slack, since the base layout closes with +0.172 ns of
-setup against release 1.3's +0.612 ns. The share of D pins with at least
-1.53 ns falls from 97.7% to 96.1%, lowest in the input stage (77.4%) and the
-FFT (92.4%).
+The D pins have less slack than in release 1.3, since release 1.4 closes with
++0.160 ns of setup (base layout +0.172 ns) against +0.612 ns, and its repair
+sizes only the cells of failing paths. The share of D pins with at least
+1.53 ns falls from 97.7% to 93.1%, lowest in the input stage (74.4%), the
+demapper (86.5%) and the FFT (90.3%).
 
 Limits of the figures
 ~~~~~~~~~~~~~~~~~~~~~
