@@ -10,8 +10,9 @@ passes: normal operation across the units, limits, errors and mode changes, and
 budgets recomputed from the kit's views. A second review added the cases R2-1
 to R2-3, and a review of the clock gating of release 1.2, by reading and by
 short simulations, added R4-1 to R4-7, the stronger tests of release 1.3
-added R6-1 to R6-3, and the fold-in of release 1.3 into the RTL added R7-1 to
-R7-4. Each row below gives the failing case,
+added R6-1 to R6-3, the fold-in of release 1.3 into the RTL added R7-1 to
+R7-4, and the runs of release 1.4 (runs 32 and 33) found R8-1 to R8-3. Each
+row below gives the failing case,
 its severity, the fix in the specification, and the test or run that covers
 it. Tests named ``tb:NAME`` are
 runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
@@ -149,6 +150,17 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
    R7-4  note      The added PARAMS read moved the bench's timing,   ``make mutant-tests`` lists the mutant under    ``make mutant-tests``
                    and ``m103_queue_channel`` had been caught only   the ``queue_order`` run, which caught it at     (runs 28 to 30)
                    by the long-stall run's timing.                   every seed tried.
+   R8-1  note      The placer's own repair left 5,464 cells, 3,306   The timing-driven placer keeps none of its      ``make layout-buffers``
+                   of them needed by no limit or path at sign-off,   repair buffers; placement's repair_design and   (run 33)
+                   and 3,082 of those were inverters, which the      the repairs behind the tree buffer what limits
+                   removal of idle placer buffers could not take.    and setup need.
+   R8-2  note      ``make layout-buffers`` counted the spare         The spares stage is one of the script's stages  ``make layout-buffers``,
+                   groups' 884 buffers and inverters as clock tree   and the spare cells are counted apart.          its bad case without the
+                   buffers on untimed nets.                                                                          spares stage
+   R8-3  serious   Sign-off's mutant draw on the rewritten ACS       A bench beside the locked ones checks every     ``make survivor-tests``
+                   compare left survivor 4 (a wrong carry into       ACS decision against the sign of its            (tests/benches)
+                   bit 2 on near-ties), which the top-level bench    candidates' difference in every cycle.
+                   does not see.
    ====  ========  ================================================  ==============================================  =============================
 
 2 Checked and found to hold
