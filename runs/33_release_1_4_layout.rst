@@ -184,6 +184,43 @@ route's. The timing repair of the tree stage, which inserted 3,528 buffers
 and sized up 12,534 cells on the base layout, now changes the cells of the
 failing paths alone; with the placer's repair buffers gone it inserts none.
 
+The base layout's buffers that no limit needs (7,811 cells, 1.029 mW, once
+the macros' load limits are read) and those on untimed nets (787, once the
+spare cells are counted apart) are split below by the step that added them
+and the net they sit on, traced from its root driver through every layout
+buffer to its sinks (cells / mW).
+
+.. table:: Base layout's unneeded and untimed buffers by step and net
+
+   ======================  ============  =============  =============  =============  ===================  ===========  ============
+   Net                     Placer        Placement      Tree           Tree           Global               SRAM         Total
+                           repair        repair_design  repair_timing  repair_design  route repair_timing  pin drivers  [3]_
+   ======================  ============  =============  =============  =============  ===================  ===========  ============
+   SRAM inputs             789 / 0.168   99 / 0.034     157 / 0.024    2 / 0.001      0                    192 / 0.035  1250 / 0.264
+   SRAM read data          46 / 0.026    13 / 0.005     37 / 0.022     0              0                    0            96 / 0.053
+   Fanout of 16 or more    584 / 0.146   196 / 0.030    483 / 0.107    15 / 0.004     42 / 0.017           0            1320 / 0.303
+   Long data net           477 / 0.065   40 / 0.007     248 / 0.019    21 / 0.000     6 / 0.006            0            819 / 0.097
+   Local data net          1258 / 0.099  659 / 0.061    1421 / 0.085   487 / 0.031    73 / 0.005           0            3905 / 0.283
+   Ports, enables, resets  152 / 0.004   140 / 0.004    101 / 0.014    44 / 0.008     0                    0            444 / 0.030
+   scan_en, test_mode      347 / 0       27 / 0         190 / 0        153 / 0        0                    0            764 / 0
+   Total                   3653 / 0.508  1174 / 0.142   2637 / 0.270   722 / 0.045    121 / 0.028          192 / 0.035  8598 / 1.031
+   ======================  ============  =============  =============  =============  ===================  ===========  ============
+
+.. [3] With 99 antenna, ECO and scan cells (0.003 mW) in no column.
+
+The placer's own repair was the largest source: 3,306 of its 5,464 cells
+that reached sign-off held nothing there, 3,082 of them inverters, which the
+removal of idle placer buffers (buffers only) could not take out, and 2,927
+of those had more than 1 ns of slack already at placement. The placer now
+keeps none of its repair cells, and the tree stage's timing repair, which
+added 2,637 of the others, changes only the cells of failing paths. The
+SRAM inputs' medians are 3 sinks over 1,168 um with 9.7 ns of slack, those of
+the nets of fanout 16 or more 25 sinks over 576 um with 4.3 ns, and the
+local nets' 2 sinks over 52 um. Placement's ``repair_design`` still leaves
+cells that no limit needs on the final layout, and the 192 SRAM pin drivers
+stay, since they set the macros' input slew (section 14 of the
+specification); neither was removed here.
+
 Hold buffers fell from 2,168 to 169 delay cells (by step, 26 inserted at
 the tree, 49 at global route and 46 in the ECO's second round). The repair pads only the
 ends that miss the margin, and the ECO's first round, which balanced 67
