@@ -129,7 +129,7 @@ spares: drivers
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-CTS_INPUTS := $(BUILD)/spares.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_pads.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/spares.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_pads.tcl flow/repair.tcl $(LAYOUT_HOOKS) flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 
 cts: spares
 	@$(STAMP) $(BUILD)/cts.stamp --inputs $(CTS_INPUTS) \
@@ -143,7 +143,7 @@ cts: export DONT_USE := $(DONT_USE)
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-GROUTE_INPUTS := $(BUILD)/cts.odb flow/groute.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
+GROUTE_INPUTS := $(BUILD)/cts.odb flow/groute.tcl flow/repair.tcl $(LAYOUT_HOOKS) flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 DROUTE_INPUTS := $(BUILD)/groute.odb flow/droute.tcl flow/repair.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILES)
 
 groute: cts
@@ -162,7 +162,7 @@ groute droute: export DONT_USE := $(DONT_USE)
 # ----------------------------------------------------------------------------
 # Each round extracts the layout at both RC corners and repairs it only where
 # that shows a miss. Rounds stop at the first that changes nothing.
-ECO_INPUTS := $(BUILD)/routed.odb flow/extract_def.tcl flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl flow/corners.tcl \
+ECO_INPUTS := $(BUILD)/routed.odb flow/extract_def.tcl flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl $(LAYOUT_HOOKS) flow/corners.tcl \
               flow/checks.tcl $(SDC_FILES)
 ECO_DIR    := $(BUILD)/eco
 

@@ -5,6 +5,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/repair.tcl
+source $::env(LAYOUT_HOOKS)
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -79,11 +80,11 @@ estimate_parasitics -placement
 repair_limits
 # Setup is repaired on the failing paths alone, since a repair of the whole
 # netlist sizes up thousands of cells on paths that meet
-repair_timing -setup -few_cells
+repair_setup_paths
 # Hold is padded only where it misses the margin. By default the repair also
 # pads ends that already meet it, which took 936 buffers for eight failing
 # ends in one ECO round.
-repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN)
+repair_hold_ends $::env(HOLD_MARGIN)
 repair_limits
 global_connect
 detailed_placement

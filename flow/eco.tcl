@@ -5,6 +5,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/repair.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/clock_balance.tcl
 
 set flow_dir $::env(FLOW_DIR)
@@ -70,9 +71,9 @@ if {[misses before] == 0 && !$skewed} {
     # together with the balance on estimated wires, hold took about 1,000
     # buffers. Setup is repaired on the paths under the margin alone.
     repair_limits
-    repair_timing -setup -few_cells -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_setup_paths -setup_margin $::env(ECO_SETUP_MARGIN)
     if {!$balanced} {
-        repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN)
+        repair_hold_ends $::env(HOLD_MARGIN)
     } else {
         puts "eco: hold is repaired in the next round, on the balanced tree's extraction"
     }

@@ -5,6 +5,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/repair.tcl
+source $::env(LAYOUT_HOOKS)
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -33,8 +34,8 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
-repair_timing -setup -few_cells
-repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN)
+repair_setup_paths
+repair_hold_ends $::env(HOLD_MARGIN)
 repair_limits
 set_placement_padding -masters $::env(NPC_PADDED) -left 1 -right 1
 detailed_placement
