@@ -10,11 +10,11 @@ plcrx_lane: integration notes
 
 This note describes release 1.4 of ``plcrx_lane``, a power and area release
 that replaces release 1.3 in the chip as it stands: the outline, pins, pin
-order, power hook-up, scan chains and function are release 1.3's, with the
-revision field of PARAMS at 0x14 (``PARAMS`` reads 0x00001408). Its release
-run is recorded in ``runs/`` and named in the README; the chip takes release
-1.4 only once that run has given SIGNOFF PASS, and until then release 1.3
-(commit b2675e0), whose views stand in ``views/release-1.3``.
+order, power hook-up and function are release 1.3's, with the revision
+field of PARAMS at 0x14 (``PARAMS`` reads 0x00001408). Its release run on a
+clean checkout of commit 0dfdf20 (run 34) gave SIGNOFF PASS, so release 1.4
+is signed off and the chip takes it in place of release 1.3 (commit b2675e0),
+whose views stay in ``views/release-1.3``.
 
 What the chip sees change against release 1.3:
 

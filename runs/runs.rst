@@ -45,6 +45,9 @@ timing views and are estimates.
    29   ``29_base_layout``          full sign-off  +0.172    0         +0.096     0         0           0.634 mm2 [2]_
    30   ``30_base_record``          full sign-off  +0.172    0         +0.096     0         0           0.634 mm2 [2]_
    31   ``31_release``              release bars   +0.172    0         +0.096     0         0           0.634 mm2 [2]_
+   32   ``32_clock_tree_trials``    trials, part   +0.160    0         +0.051     0         not run     not measured
+   33   ``33_release_1_4_layout``   full sign-off  +0.160    0         +0.051     0         0           0.582 mm2 [2]_
+   34   ``34_release``              release bars   +0.160    0         +0.051     0         0           0.582 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -95,4 +98,11 @@ groups placed before the clock tree, and its sign-off failed on a slew that
 the antenna stage caused, which the flow now avoids, and on the logic power
 goal. Run 30 renewed ``runs/signoff.csv`` from the base layout on a clean
 clone, with only the logic power goal open. Run 31 ran the release bars on a clean checkout
-of 8436528, and failed on the pending logic power goal alone.
+of 8436528, and failed on the pending logic power goal alone. Run 32
+measured the base tree's causes at the tree stage, wrote the plan of section
+3.4 of the specification, and tried it on six trial layouts, the last at
+13.62 mW. Run 33 laid out release 1.4 from commit a936f67 and renewed
+``runs/signoff.csv`` on a clean clone; every goal passed, and the clock
+insertion targets of ``clk`` and ``hclk`` stay pending. Run 34 ran the release
+bars on a clean checkout of 0dfdf20: SIGNOFF PASS, and every project part of
+the target passed, so release 1.4 is commit 0dfdf20.
