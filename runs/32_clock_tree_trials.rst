@@ -5,8 +5,10 @@ Run 32: clock tree trials for release 1.4
 The base layout (runs 29 to 31) drew 16.51 mW of logic power on the
 workload, 2.5 mW over the goal of release 1.4 (at most 14.0 mW), and almost
 all of the rise over release 1.2 was in the ``clk`` tree. This run measured
-the tree's causes on the base placement, wrote the plan of section 3.4 of the
-specification from them, and tried the plan on six scratch layouts. None of
+the tree's causes on the base placement, tried remedies at the tree stage and
+on four trial layouts, and wrote the plan of section 3.4 of the
+specification from what they showed, after those trials and before the
+candidate of run 33 was laid out. None of
 the trial layouts is kept; the figures below come from their logs and from
 sign-off runs limited to ``size,slack,electrical,power,goals``. The candidate
 that run 33 lays out is the last trial's flow.

@@ -77,10 +77,36 @@ Power by class, from the power breakdown of the sign-off table (mW, cells):
    Logic in all    14.718            16.513            13.618
    ==============  ================  ================  ================
 
-By unit, the largest changes from the base layout are the FFT engine (7.31
-to 6.55 mW), the tree above the gates (``shared``, 3.08 to 1.25 mW) and the
-demapper (2.08 to 1.92 mW). The macro units' own clock cells (0.06 to 0.09
-mW each) are their pin chains.
+By unit, from the same breakdown (mW, logic only; a flat-named cell takes
+the unit of the sinks, readers or drivers named in the breakdown, and the tree
+above the gates is ``shared``):
+
+.. table:: Logic power by unit
+
+   ========================================  ===========  ===========
+   Unit                                      Base layout  Release 1.4
+   ========================================  ===========  ===========
+   ``u_fft_engine``                                7.312        6.554
+   ``u_demapper``                                  2.077        1.918
+   ``u_viterbi_decoder``                           1.168        0.998
+   ``u_channel_estimator``                         0.591        0.547
+   ``u_input_stage``                               0.519        0.455
+   ``u_deinterleaver``                             0.360        0.316
+   ``u_ahb_bridge``                                0.309        0.194
+   ``u_rs_decoder``                                0.142        0.120
+   ``u_register_file``                             0.208        0.088
+   ``u_robo_combiner``                             0.064        0.057
+   ``u_reset_sync``                                0.007        0.031
+   ``u_byte_output``                               0.013        0.013
+   ``u_header_parser``                             0.013        0.013
+   ``shared``                                      3.079        1.246
+   macro units, own clock and pin cells            0.653        1.064
+   Logic in all                                   16.513       13.617
+   ========================================  ===========  ===========
+
+The macro units rise because their clock pins' chains of delay cells and
+buffers (0.69 mW) now count with them, where the builder's chains of the base
+layout counted with ``shared``. Release 1.2's split by unit is in run 16.
 
 2 The clock tree
 ================
@@ -174,6 +200,28 @@ met. Two insertion targets are missed and stay in ``tb/pending``:
    Total        13,565 / 2.646  16,797 / 2.703   9,101 / 2.126
    ===========  ==============  ==============  ==============
 
+.. table:: Release 1.4's layout buffers by step (cells / mW)
+
+   =================================  =====  =====
+   Step                               Cells     mW
+   =================================  =====  =====
+   placement, repair_design            5552  1.696
+   global route, repair_design          978  0.187
+   clock tree, repair_design           1726  0.131
+   drivers, port buffers                121  0.043
+   drivers, SRAM pin drivers            192  0.035
+   ECO round1, repair_design            156  0.026
+   global route, repair_antennas         26  0.004
+   global route, repair_timing, hold     49  0.002
+   detailed route, repair_antennas       26  0.001
+   clock tree, repair_timing, hold       26  0.000
+   ECO round2, repair_timing, hold       46  0.000
+   ECO round2, repair_design              8  0.000
+   scan stitch, scan_en tree            194  0.000
+   ECO round1, repair_antennas            1  0.000
+   Total                               9101  2.126
+   =================================  =====  =====
+
 The script now judges drivers of the macros' read data by the macros' own
 load limit (27.6 fF), which moves about 100 buffers from none to capacitance,
 and counts the spare groups' cells apart (884 of the base layout's untimed
@@ -220,6 +268,14 @@ local nets' 2 sinks over 52 um. Placement's ``repair_design`` still leaves
 cells that no limit needs on the final layout, and the 192 SRAM pin drivers
 stay, since they set the macros' input slew (section 14 of the
 specification); neither was removed here.
+
+Before any ECO round, the routed layout on the flow's extraction met setup
+(+0.219 ns at ss) and hold (+0.029 ns), and every stage before it met setup
+(+0.230 ns after the tree, +0.141 ns at global route) with no slew or load
+miss at the placement estimates. The extraction showed two pins over the
+0.5 ns slew limit by under 5 ps (slack -0.00 ns) on a buffer pair of the
+``scan_en`` tree, which the flow judges with the test ports' case lifted;
+the first ECO round mended them.
 
 Hold buffers fell from 2,168 to 169 delay cells (by step, 26 inserted at
 the tree, 49 at global route and 46 in the ECO's second round). The repair pads only the

@@ -100,7 +100,7 @@ goal. Run 30 renewed ``runs/signoff.csv`` from the base layout on a clean
 clone, with only the logic power goal open. Run 31 ran the release bars on a clean checkout
 of 8436528, and failed on the pending logic power goal alone. Run 32
 measured the base tree's causes at the tree stage, wrote the plan of section
-3.4 of the specification, and tried it on six trial layouts, the last at
+3.4 of the specification after tree-stage trials and four trial layouts, the last at
 13.62 mW. Run 33 laid out release 1.4 from commit a936f67 and renewed
 ``runs/signoff.csv`` on a clean clone; every goal passed, and the clock
 insertion targets of ``clk`` and ``hclk`` stay pending. Run 34 ran the release

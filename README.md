@@ -59,7 +59,8 @@ Against the base layout of the RTL (runs 29 to 31) and release 1.3:
   release 1.4 changes no function but the number.
 
 The run records: run 32 (`runs/32_clock_tree_trials.rst`) measured the
-base tree's causes and tried the plan on six trial layouts, run 33 laid out
+base tree's causes, tried remedies at the tree stage and on four trial
+layouts and then wrote the plan of section 3.4 of the specification, run 33 laid out
 release 1.4 and renewed `runs/signoff.csv`, and run 34
 (`runs/34_release.rst`) is its release run on a clean checkout.
 
