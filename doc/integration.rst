@@ -301,17 +301,16 @@ corners under a 10% derate, so the SRAM figures are estimates.
 =================================
 
 Software reads the release of the layout from PARAMS (offset 0x004). Bits
-[15:12] hold the major number and [11:8] the minor number, so release 1.3 reads
-0x00001308 with its 8 ACS units in [7:0]. Releases 1.0, 1.1 and 1.2 read 0 in
+[15:12] hold the major number and [11:8] the minor number, so release 1.4 reads
+0x00001408 with its 8 ACS units in [7:0]. Releases 1.0, 1.1 and 1.2 read 0 in
 [15:8] (0x00000008). Software that compares the whole word with 0x00000008
 must compare [7:0] only. The interface document (section 3.3) lists the values
 of every release.
 
 The layout holds eight tie cells that drive REVISION
-(``u_register_file.u_revision.g_bit[i].u_cell``) and 45 groups of 14 spare
+(``u_register_file.u_revision.g_bit[i].u_cell``) and 201 groups of 14 spare
 cells (``spare_group_N_*``), so that a later fix or release number needs a
-change of metal only (section 18 of the specification). The base layout holds
-the same tie cells and 221 groups. The chip-level flow
+change of metal only (section 18 of the specification). The chip-level flow
 must not remove, move, resize or re-tie any of them. This holds as long as the
 chip takes the block's GDS as it is. A flow that reads the block's netlist must
 keep these cells as they are. The spare flops (``spare_group_N_flop``) are no

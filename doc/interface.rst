@@ -55,7 +55,12 @@ what it leaves free, which no testbench may depend on.
                                taken without loss, at the sustained rate of
                                section 13 of the specification
    256-point symbols without   ``fe_ready`` is low for at most 1,132 cycles at a   the length of each wait up to that bound
-   gaps, ``dec_ready`` high    time (section 4.1 of the specification)
+   gaps, ``dec_ready`` high,   time (section 4.1 of the specification)
+   in traffic in which the
+   sequencer does not stall
+   (section 8 of the
+   specification), such as
+   real-time traffic
    Symbol that is dropped      the outcome of section 4.1 of the specification     whether a sample of a symbol that the input stage
                                                                                    drops waits in the same cases as a sample of a
                                                                                    good symbol; the last sample of such a symbol may
@@ -118,7 +123,12 @@ The slave follows AHB-Lite with these limits: transfers are 32 bits
    any transfer while the clk domain is in     two-cycle ERROR, no access
    reset
    transfer waiting when the clk domain        two-cycle ERROR; a write may have been done
-   enters reset                                before the reset cleared the register
+   enters reset                                before the reset cleared the register. A
+                                               transfer whose acknowledge had already
+                                               risen when ``rst_n`` fell ends OKAY within
+                                               the 3 ``hclk`` cycles that the bridge takes
+                                               to see the reset, and a read then returns
+                                               the value from before the reset
    ==========================================  ==========================================
 
 The data phase of a mapped transfer lasts until its request has passed the
@@ -169,11 +179,11 @@ every release are listed below.
    1.1      0        0        8       0x00000008
    1.2      0        0        8       0x00000008
    1.3      1        3        8       0x00001308
+   1.4      1        4        8       0x00001408
    =======  =======  =======  ======  ==========
 
-The base layout made from the RTL after release 1.3 (run 29) carries the
-same function and reads 0x00001308. It is no release, and the next release
-sets its own number.
+The base layout made from the RTL after release 1.3 (run 29) is no release
+and reads 0x00001308.
 
 REVISION is a constant of the layout and has no reset. Every read of PARAMS
 that ends OKAY returns the value of the table, from the first transfer after
@@ -212,10 +222,10 @@ period before the first shift edge of a load to the last edge of the unload.
 The block is delivered as its routed GDS, an abstract LEF with the pin order of
 section 2 of the specification, Liberty timing models of each mode (``func``
 and ``shift``) at ss_100C_1v60 and ff_n40C_1v95, the final netlist, SPEF at
-maximum and minimum RC and the SDC of each mode. ``make eco-views`` builds
-those of release 1.3 from its ECO layout into ``build/eco/views``, and
-``make views`` those of release 1.2 into ``build/views``. The models leave out
-the crossing bounds between ``clk`` and ``hclk``, which are internal paths. The
-LEF and the models of release 1.3 are committed in ``views/``, and those of
-release 1.2 in ``views/release-1.2``. The integration notes describe the block
-as the chip sees it: outline and pins, power hook-up, clocks, resets and scan.
+maximum and minimum RC and the SDC of each mode. ``make views`` builds those
+of release 1.4 from its routed layout into ``build/views``. The models leave
+out the crossing bounds between ``clk`` and ``hclk``, which are internal paths.
+The LEF and the models of release 1.4 are committed in ``views/``, and those
+of releases 1.3 and 1.2 in ``views/release-1.3`` and ``views/release-1.2``.
+The integration notes describe the block as the chip sees it: outline and
+pins, power hook-up, clocks, resets and scan.

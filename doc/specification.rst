@@ -102,6 +102,11 @@ The clocks are asynchronous to each other.
    ``hclk``  hclk    50 MHz (20 ns)     20 MHz (50 ns)      0.05 ns, 0.6 ns
    ========  ======  =================  ==================  ===============
 
+``hclk`` may run at any frequency up to 50 MHz, the rate at which the layout
+is timed. The bridge's hold-off after ``hresetn`` holds while the ``hclk``
+period is above 5/6 of the ``clk`` period, which is up to 93 MHz with
+``clk`` at 78 MHz (section 11.1).
+
 The mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0, and the mode
 ``shift`` has both at 1. Setup is met at ss_100C_1v60 with 5% OCV, and hold at
 ss_100C_1v60 and ff_n40C_1v95.
@@ -141,8 +146,10 @@ running.
   The bridge sees the reset at most 3 ``hclk`` cycles after ``rst_n`` falls and
   until 3 ``hclk`` cycles after the internal reset is released, and every AHB
   transfer in that time ends with ERROR. A transfer that waits for the ``clk``
-  side when its reset asserts ends with ERROR; a write may then have been done
-  before the reset, which clears it anyway.
+  side when its reset asserts ends with ERROR. A write may then have been done
+  before the reset, which clears it anyway. A transfer whose acknowledge had
+  already risen when ``rst_n`` fell ends OKAY within those 3 ``hclk`` cycles,
+  and a read then returns the value from before the reset.
 - After a ``clk`` reset every channel starts in the discarding state of the
   frame sequencer (section 8), so a frame cut by the reset is not decoded.
 - After ``hresetn`` the ``clk`` side completes a request that it had already
@@ -436,20 +443,23 @@ sample N-1, and ``fe_chan`` and ``fe_type`` are the same on every sample.
    3            unused
    ===========  ========
 
-The input stage drops a symbol, and counts it in ``SYM_DROPPED``, when its
+The input stage drops a symbol, and counts it once in ``SYM_DROPPED``, when its
 length is not N, when its channel or kind changes within it, when its kind is
-3, or when ``fe_first`` comes inside it (the new symbol then starts). Samples
-outside any symbol are discarded and counted once for each run of them. A
-dropped symbol sets its channel's resync flag, and the next good symbol of that
-channel makes the sequencer close the channel's open block (section 8).
+3, or when ``fe_first`` comes inside it (the new symbol then starts). A symbol
+longer than N is counted at its sample N, and its samples up to ``fe_last``
+are discarded without another count. A run of samples outside any symbol is
+discarded and counts as one dropped symbol of the channel of its first sample.
+A dropped symbol sets its channel's resync flag, and the next good symbol of
+that channel makes the sequencer close the channel's open block (section 8).
 
 ``fe_ready`` is a register. A sample reaches the FFT 4 cycles after it is
 accepted. ``fe_ready`` falls 2 cycles after the last sample of a symbol reaches
 the FFT while the FFT cannot take the next symbol, and rises 2 cycles after the
 transform's last write. A transform starts only when the previous symbol's
 readout has ended, because the transform owns every port of the FFT memory
-(section 5). For 256-point symbols offered without gaps ``fe_ready`` is
-therefore low for
+(section 5). For 256-point symbols offered without gaps, in traffic in which
+the sequencer does not stall (section 8), such as real-time traffic,
+``fe_ready`` is therefore low for
 
   1,033 + max(0, E - 256) cycles,
 
@@ -481,11 +491,16 @@ cycles. No bench measures this 512-point figure.
 The input stage keeps, for each channel, a noise level (16 bits) and a count of
 samples seen (saturating at 63). For a sample of magnitude
 mag = max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|)/2 (the division truncates), the sample
-is blanked (written as zero, counted in ``SAMPLES_BLANKED``) when the channel's
+is blanked (written as zero, counted in ``BLANKED``) when the channel's
 ``BLANKING.threshold`` is not 0, the count is 63, and
 mag > (level x threshold) / 8. Otherwise the level becomes
 level + floor((min(mag, 65535) - level) / 64), and the count advances. Both
 start at 0 after reset. The level is readable in ``NOISE``.
+
+Only the samples of a symbol update a level, whether the symbol is dropped or
+not, and they update the level of the channel of the symbol's first sample.
+Samples outside any symbol and the discarded rest of a long symbol leave every
+level as it is.
 
 5 FFT
 =====
@@ -704,23 +719,32 @@ for every transformed symbol, whether it is read out and how.
    ===========  ===================================================
 
 - A preamble symbol closes any open block with an aborted record and enters
-  PREAMBLE. The first preamble symbol after another kind restarts the estimate.
+  PREAMBLE, also after a dropped symbol of its channel. The first preamble
+  symbol after another kind or after a dropped symbol of its channel restarts
+  the estimate.
 - A header symbol in PREAMBLE opens a header block (it waits while the
   channel's buffer still holds a block); in HEADER it continues the block. The
-  block closes after its last symbol, and the state becomes WAIT_HEADER.
+  block closes after its last symbol, and the state becomes WAIT_HEADER. A
+  header symbol in PREAMBLE while the channel's ``HEADER`` register holds
+  symbols 0 (its value after reset), reps 3 or mod 3 is dropped, and the
+  channel enters DISCARD.
 - The first payload symbol in WAIT_HEADER waits until the header is decoded.
-  A failed header drops it and enters DISCARD. A header that announces more than
-  2,048 soft values gives an aborted payload record, and the frame's symbols are
-  dropped. Otherwise it opens the payload block, which closes after the
-  announced number of symbols, and the state becomes IDLE.
-- Any other symbol, a symbol whose channel had a dropped symbol before it, and a
-  block that reaches 2,048 soft values before its last symbol close the open
-  block with an aborted record and enter DISCARD. A header block that closes
-  with fewer soft values than it needs is delivered as an aborted record, and
-  its channel enters DISCARD too, so that no payload waits for it.
+  A failed header drops it and enters DISCARD. A header whose payload needs
+  more than 2,048 soft values, r x 2 x (8B + 6) as in section 9.5, gives an
+  aborted payload record, and the frame's symbols are dropped. Otherwise it
+  opens the payload block, which closes after the announced number of symbols,
+  and the state becomes IDLE. A payload within that bound whose R x C passes
+  2,048 is therefore opened and then closed by the 2,048-value rule below.
+- Any other symbol, a symbol other than a preamble whose channel had a dropped
+  symbol before it, and a block that reaches 2,048 soft values before its last
+  symbol close the open block with an aborted record and enter DISCARD. The
+  symbol in which a block reaches 2,048 soft values is not counted as dropped.
+  A header block that closes with fewer soft values than it needs is delivered
+  as an aborted record, and its channel enters DISCARD too, so that no payload
+  waits for it.
 - Only the result of the channel's latest closed header is used; an older
   result that arrives later is taken and dropped. Symbols dropped by the
-  sequencer are counted in ``SYM_DISCARDED``.
+  sequencer are counted in ``SYM_DISCARD``.
 
 No input leaves a block open for ever: a lost symbol closes the block at the
 channel's next symbol, and a payload never waits for a header that was not
@@ -858,7 +882,8 @@ traceback starts from state 0 at step low + 79 and decodes steps low to
 low + 39, so the traceback depth and the decode window are both 40 steps, and a
 new step is written only while fewer than 127 steps are held that a current or
 pending traceback still needs. Blocks are terminated, so the last tracebacks
-start from state 0 at the block's last step. The 8B data bits leave as bytes,
+start from state 0 at the block's last step, once every step is written and
+the regular traceback in progress has ended. The 8B data bits leave as bytes,
 most significant bit first. One block is decoded at a time.
 
 A trellis step takes max(64/ACS_UNITS, 2r) cycles, because the 2r reads of a
@@ -867,24 +892,27 @@ repetitions, and 12 cycles with 6.
 
 The RS decoder computes the syndromes as the bytes arrive, then runs an
 inversionless Berlekamp-Massey algorithm, a Chien search of two positions a
-cycle and Forney's formula, and corrects the bytes as they are read out. A
-255-byte RS(255,239) codeword with 8 errors is corrected 194 cycles after its
-last byte arrives. The corrected count covers every corrected byte of the
-codeword, parity bytes included.
+cycle and Forney's formula, and corrects the bytes as they are read out. The
+corrected count covers every corrected byte of the codeword, parity bytes
+included.
 
 A codeword of n bytes whose syndromes are not all zero is corrected
 
-  4t + U + A + ceil(n/2) + D + 17 cycles
+  4t + U + A + ceil(n/2) + D + E + 17 cycles
 
 after its last byte arrives, until its first corrected byte is offered. The 2t
 Berlekamp-Massey iterations take 2 cycles each and one more for each nonzero
 discrepancy (U of them, 2v for v errors unless a discrepancy happens to be 0).
 Realigning the syndrome ring takes A = 1 cycle for t = 8 and 9 for t = 4. The
-Chien search takes ceil(n/2) cycles and one more for each pair of positions,
-searched together, that are both error positions (D of them). The 17 fixed
-cycles include 8 for Omega and one for the check of the locator's degree. A
-255-byte codeword with 8 errors and D = 0 thus takes 32 + 16 + 1 + 128 + 17 =
-194 cycles, and a 255-byte RS(255,247) codeword with 4 errors and D = 0 takes
+Chien search takes the positions in pairs from the last byte, n-1 with n-2
+first, and byte 0 alone when n is odd. It takes ceil(n/2) cycles and one more
+for each pair whose two positions are both error positions (D of them). The
+search ends only once its last root has left its pipeline, so E is 2 when an
+error lies in the last pair searched, 1 when the error nearest byte 0 lies in
+the pair before it, and 0 otherwise. The 17 fixed cycles include 8 for Omega
+and one for the check of the locator's degree. A 255-byte codeword with 8
+errors and D = E = 0 thus takes 32 + 16 + 1 + 128 + 17 = 194 cycles, and a
+255-byte RS(255,247) codeword with 4 errors and D = E = 0 takes
 16 + 8 + 9 + 128 + 17 = 178 cycles.
 
 10.3 Byte stream
@@ -957,9 +985,17 @@ it sees the acknowledge low.
 
 The request and acknowledge cross through two-flop synchronizers. After
 ``hresetn`` the bridge raises no request for 4 ``hclk`` cycles, because an
-acknowledge for a request that the reset cut short can reach it up to about
-105 ns after the reset asserted; only the first transfer after the reset waits
-longer for it.
+acknowledge for a request that the reset cut short can still reach it. Such a
+request was taken by the first flop of the ``clk`` side's synchronizer before
+the reset, so its acknowledge rises at most 4 Tclk and falls at most 5 Tclk
+after ``hresetn`` falls, and the ``hclk`` side sees it for up to 2 Thclk more,
+about 105 ns at 78 MHz and 50 MHz. A transfer in the first cycle after the
+release raises its request at the fifth ``hclk`` edge after the release and
+looks for its acknowledge from the sixth. With ``hresetn`` low for at least 2
+``hclk`` cycles, that is at least 8 Thclk after ``hresetn`` falls, so the
+hold-off holds while 5 Tclk + 2 Thclk < 8 Thclk, that is while Thclk is above
+5 Tclk / 6 (10.7 ns, 93 MHz, at 78 MHz). Only the first transfer after the
+reset waits longer for the hold-off.
 
 11.2 Register map
 -----------------
@@ -994,8 +1030,9 @@ Every read/write field resets to 0 and unused bits read 0.
    ==============  ============  ======  ============================================
 
 The counters saturate at 0xFFFF, and a write of any value clears one. The
-block counters count a block when its first byte enters the byte output. A
-channel c is 0 to 3.
+block counters count a block when its first byte enters the unit
+``byte_output``, which can be some cycles before ``dec_valid`` offers that
+byte. A channel c is 0 to 3.
 
 REVISION gives the release that the layout carries, its major number in
 PARAMS[15:12] and its minor number in PARAMS[11:8]. The releases before 1.3
@@ -1005,7 +1042,7 @@ describes the cells that hold the field.
 
 The RTL takes the field from the top level's parameter ``REVISION``, whose
 value is the define ``PLCRX_REVISION`` of the design file (``design.json``),
-8'h14 at present for release 1.4, which is in work. Release 1.3 added the
+8'h14 for release 1.4. Release 1.3 added the
 field by an engineering change on release 1.2's layout. The RTL has held it
 since, so every layout made from the RTL carries it, and a later release sets
 its number in the define. The testbench checks the field against a define of
@@ -1020,6 +1057,7 @@ its own (section 18.2).
    1.1      0x00      0x00000008
    1.2      0x00      0x00000008
    1.3      0x13      0x00001308
+   1.4      0x14      0x00001408
    =======  ========  ==========
 
 12 Memories
@@ -1062,7 +1100,8 @@ about 1,300 cycles. The demapper adds 21 cycles to the readout of each symbol
 demapped in about 410 cycles. Even with no overlap, load, transform and readout
 then take about 1,700 cycles, within the 4,160. ``fe_ready`` is low for the
 transform and the rest of the previous readout, at most 1,132 cycles for
-256-point symbols (section 4.1), which is about 70 samples at the line rate.
+256-point symbols while the sequencer does not stall (section 4.1), which is
+about 70 samples at the line rate.
 
 A block of 2,048 soft values needs 1,024 trellis steps, 8,192 cycles at 8 ACS
 units, and the longest payload block of a D8PSK FCC frame (216 soft values a
