@@ -287,6 +287,14 @@ check: place
 	    > $(BUILD)/cases/unloaded_cells/report.txt; test $$? -eq 1
 	grep "2 drive nothing (1 without a reader, 1 read only by those)" $(BUILD)/cases/unloaded_cells/report.txt
 
+# The scan netlist with one chain inverted must fail the tracer and the
+# shift simulation, which expects every chain to keep its polarity
+.PHONY: scan-inverted
+scan-inverted: scan
+	python3 scripts/scan_chains.py $(SCAN_BUILD)/cases/inverted/netlist.v > $(SCAN_BUILD)/cases/inverted/chains.log; \
+	    status=$$?; grep 'inverts' $(SCAN_BUILD)/cases/inverted/chains.log; test $$status -eq 1
+	@$(call scan_shift,$(SCAN_BUILD)/cases/inverted/netlist.v,$(SCAN_BUILD)/cases/inverted/shift.log,FAIL)
+
 clean:
 	rm -rf $(BUILD)
 
@@ -331,7 +339,7 @@ signoff: gds final-picture release-1.0
 	$(MAKE) --no-print-directory gate-idle-tests || echo "gate-idle-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory revision-tests || echo "revision-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory xprop || echo "xprop" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory scan || echo "scan" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory scan-inverted SCAN_DB=$(BUILD)/final.odb SCAN_PREREQ=antenna || echo "scan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory latencies || echo "latencies" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) mutant-tests || echo "mutant-tests" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -j 2 survivor-tests || echo "survivor-tests" >> $(SIGNOFF_MISSES)

@@ -157,7 +157,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--stitch-log", help="log of the stitch step, whose lengths must agree")
-    parser.add_argument("--args", help="plusargs file of lengths and polarities for the testbench")
+    parser.add_argument("--args", help="plusargs file of lengths for the testbench")
     parser.add_argument("--order", help="file listing every chain's flops in shift order")
     options = parser.parse_args()
 
@@ -190,6 +190,10 @@ def main():
         wrong = [flop for flop, source in sources.items() if source != want]
         if wrong:
             failures.append(f"chain {index} holds {len(wrong)} flops not clocked by {want}, such as {wrong[0]}")
+        inverting = [flop for flop, flop_parity in chain if flop_parity]
+        if inverting or parity:
+            where = f"ahead of {inverting[0]}" if inverting else "ahead of its port"
+            failures.append(f"chain {index} inverts {where}")
         ends = f"{chain[0][0]} .. {chain[-1][0]}" if chain else "none"
         clock = "/".join(sorted(str(source) for source in set(sources.values()))) if chain else "-"
         print(f"{index:>5}  {len(chain):>5}  {'yes' if parity else 'no':>8}  {clock:<6}  {ends}")
@@ -223,8 +227,8 @@ def main():
     if options.args:
         words = []
         for index, traced in enumerate(chains):
-            length, parity = (len(traced[0]), traced[1]) if traced else (-1, 0)
-            words.append(f"+length{index}={length} +invert{index}={parity}")
+            length = len(traced[0]) if traced else -1
+            words.append(f"+length{index}={length}")
         Path(options.args).write_text("\n".join(words) + "\n")
     if options.order:
         lines = []

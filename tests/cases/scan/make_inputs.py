@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_inputs.py : netlists with a cut and a bypassed scan link
+# make_inputs.py : netlists with a cut, bypassed and inverted scan link
 # ============================================================================
 
 import argparse
@@ -54,15 +54,24 @@ def main():
         _start, _end, source = scan_input(text, chain[middle])
         start, end, _net = scan_input(text, chain[middle + 1])
         bypass = text[:start] + f".SCD({source})" + text[end:]
+
+        # Inverted: an inverter between the middle flop and its scan input,
+        # declared ahead of the first cell so that the net is known there
+        start, end, source = scan_input(text, chain[middle])
+        inverted = text[:start] + ".SCD(scan_case_inverted)" + text[end:]
+        first_cell = re.search(r"^\s*sky130_\w+\s", inverted, re.M).start()
+        inverter = ("  wire scan_case_inverted;\n"
+                    f"  sky130_fd_sc_hd__inv_1 scan_case_inverter (.A({source}), .Y(scan_case_inverted));\n")
+        inverted = inverted[:first_cell] + inverter + inverted[first_cell:]
     except ValueError as problem:
         print(f"make_inputs: {problem}", file=sys.stderr)
         return 1
 
-    for case, netlist in (("cut", cut), ("bypass", bypass)):
+    for case, netlist in (("cut", cut), ("bypass", bypass), ("inverted", inverted)):
         folder = Path(options.out) / case
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "netlist.v").write_text(netlist)
-    print(f"make_inputs: chain {options.chain} cut and bypassed at {chain[middle]}, "
+    print(f"make_inputs: chain {options.chain} cut, bypassed and inverted at {chain[middle]}, "
           f"flop {middle} of {len(chain)}")
     return 0
 
