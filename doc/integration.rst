@@ -245,11 +245,11 @@ The block has full scan on eight chains, each clocked by one clock. Shift mode
 ``scan_in`` and ``scan_out`` take 10 ns of input and output delay against the
 clock of their chain in both modes. The chains are stitched by location on
 each placement, so their order of flops changes with the layout; their ports,
-clocks and lengths are those of release 1.0. The chains of the run 33
-netlist, traced by ``scripts/scan_chains.py`` and shifted through by ``make
-scan``, are listed below.
+clocks and lengths are those of release 1.0. The chains of the final netlist,
+traced by ``scripts/scan_chains.py`` and shifted through by the simulation
+that ``make signoff`` runs on the final database, are listed below.
 
-.. table:: Scan chains (run 33)
+.. table:: Scan chains of the final netlist (run 35)
 
    =====  ===========================================  ========  ======
    Chain  Ports                                        Clock     Flops
@@ -269,7 +269,8 @@ reaches the flops straight from its pin. It must be held high from at least one
 shift period before the first shift edge of a load to the last edge of the
 unload, because its release is not timed against the shift clocks.
 
-No chain inverts, and the SRAMs are not on a chain. The longest chain holds
+No chain inverts, which the tracer and the simulation both check, and the
+SRAMs are not on a chain. The longest chain holds
 1,267 flops, so a full load takes 1,267 shift cycles (63.4 us at 20 MHz).
 
 10 SRAM views at run time
@@ -289,10 +290,16 @@ listed below.
    LEF      ``ANTENNAGATEAREA 0.06`` on every input pin         the kit's LEF has no antenna data, so the router
                                                                 cannot see the gates behind the pins and a net into
                                                                 them can break the antenna rule in the GDS
-   Liberty  the 0.04 ns ``max_transition`` on the address,      no cell meets it at ss_100C_1v60, so the SDC's
-            mask and select pins is removed                     0.5 ns limit holds them, and sign-off lists them
-                                                                with their measured 62 to 76 ps
+   Liberty  the 0.04 ns ``max_transition`` on the address and   no cell meets it at ss_100C_1v60, so sign-off lists
+            mask pins is removed                                them and holds them to the SDC's 0.5 ns, and the
+                                                                timing summary holds them to 0.10 ns
    =======  ==================================================  ===================================================
+
+The driven address and mask pins reach 62 to 74 ps at ss_100C_1v60 and 28 to
+33 ps at ff_n40C_1v95, with a buf_8 beside each, the worst at
+``u_deint_mem2.u_macro/addr1[4]`` (run 35). The other 29 mask pins are tied.
+The view characterizes the pins' setup and hold only up to 40 ps, so the
+macros' timing at these slews is an estimate.
 
 The Liberty view is the kit's only one (TT, 1.8 V, 25 C). It serves both
 corners under a 10% derate, so the SRAM figures are estimates.

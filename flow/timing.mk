@@ -58,6 +58,10 @@ SUMMARY_SPEF_FF ?= $(BUILD)/signoff/parasitics/ff_n40C_1v95.spef
 summary_extract  = true
 endif
 SUMMARY_CLOCKS   := clk hclk
+# The SRAM address and mask pins are held to this slew here, just above their
+# worst at ss_100C_1v60, because set_max_transition takes no pins and the
+# SDC's design-wide 0.5 ns is all that sign-off can hold them to
+SUMMARY_MACRO_PIN_SLEW ?= 0.10
 
 summary_session = SUMMARY_CORNER=$(1) SUMMARY_SPEF=$(2) SUMMARY_PATHS=$(3) SUMMARY_PATH_COUNT=$(4) \
                   SUMMARY_ODB=$(SUMMARY_ODB) SUMMARY_CLOCKS="$(SUMMARY_CLOCKS)" SUMMARY_OUT=$(SUMMARY_DIR)/$(1).txt \
@@ -71,7 +75,12 @@ timing-summary:
 	$(call summary_session,ff_n40C_1v95,$(SUMMARY_SPEF_FF),hold,1)
 	python3 scripts/timing_summary.py --layout $(SUMMARY_ODB) --clocks $(SUMMARY_CLOCKS) \
 	    --setup $(SUMMARY_DIR)/ss_100C_1v60.txt --hold $(SUMMARY_DIR)/ff_n40C_1v95.txt \
-	    --out $(SUMMARY_DIR)/summary.txt
+	    --macro-pin-slew $(SUMMARY_MACRO_PIN_SLEW) --out $(SUMMARY_DIR)/summary.txt
+	python3 scripts/timing_summary.py --layout $(SUMMARY_ODB) --clocks $(SUMMARY_CLOCKS) \
+	    --setup $(SUMMARY_DIR)/ss_100C_1v60.txt --hold $(SUMMARY_DIR)/ff_n40C_1v95.txt \
+	    --macro-pin-slew 0.05 --out $(SUMMARY_DIR)/tight_limit.txt > /dev/null 2> $(SUMMARY_DIR)/tight_limit.log; \
+	    test $$? -eq 1 && grep -q 'SRAM pin over 0.050 ns' $(SUMMARY_DIR)/tight_limit.log
+	@echo "timing-summary: a limit of 0.05 ns on the SRAM pins fails as it must"
 
 # The summary must fail without parasitics and on a clock with no sinks
 SUMMARY_CASES := $(TIMING_DIR)/summary_cases

@@ -118,4 +118,26 @@ foreach clock $::env(SUMMARY_CLOCKS) {
     }
     puts $out "clock $clock ports [dict values $ports]"
 }
+
+# ============================================================================
+# SRAM address and mask pins
+# ============================================================================
+# The run-time view has no slew limit on these pins, and the SDC cannot hold
+# a pin to one, so their slews are listed here for the summary to judge
+set macro_pins 0
+foreach cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {![regexp {^(addr0|addr1|wmask0)\[} [get_property $pin lib_pin_name]]} continue
+        set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set source driven
+        if {[llength $drivers] == 1 && [string match *__conb_* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            set source tied
+        }
+        puts $out "macro_pin [get_full_name $pin] [get_property $pin slew_max] $source"
+        incr macro_pins
+    }
+}
+if {$macro_pins == 0} {
+    error "summary: no SRAM address or mask pins"
+}
 close $out

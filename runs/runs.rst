@@ -48,6 +48,7 @@ timing views and are estimates.
    32   ``32_clock_tree_trials``    trials, part   +0.160    0         +0.051     0         not run     not measured
    33   ``33_release_1_4_layout``   full sign-off  +0.160    0         +0.051     0         0           0.582 mm2 [2]_
    34   ``34_release``              release bars   +0.160    0         +0.051     0         0           0.582 mm2 [2]_
+   35   ``35_scan_sram_pins``       checks, part   +0.160    0         +0.051     0         not run     unchanged
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -105,4 +106,7 @@ measured the base tree's causes at the tree stage, wrote the plan of section
 ``runs/signoff.csv`` on a clean clone; every goal passed, and the clock
 insertion targets of ``clk`` and ``hclk`` stay pending. Run 34 ran the release
 bars on a clean checkout of 0dfdf20: SIGNOFF PASS, and every project part of
-the target passed, so release 1.4 is commit 0dfdf20.
+the target passed, so release 1.4 is commit 0dfdf20. Run 35 rebuilt that
+layout and ran the scan shift simulation on its final database and measured
+its SRAM address and mask pins, which the timing summary now holds to
+0.10 ns, since the SDC cannot hold a pin.

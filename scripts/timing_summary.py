@@ -16,13 +16,13 @@ class SummaryError(Exception):
 
 
 def read_corner(path):
-    corner = {"paths": [], "clocks": {}}
+    corner = {"paths": [], "clocks": {}, "macro_pins": {}}
     with open(path) as report:
         lines = report.read().split("\n")
     block = None
     for text in lines + ["end"]:
         words = text.split()
-        if text.startswith("path ") or text == "end" or text.startswith("clock "):
+        if text.startswith(("path ", "clock ", "macro_pin ")) or text == "end":
             if block is not None:
                 corner["paths"].append(parse_path(block[1], block[0]))
                 block = None
@@ -37,6 +37,8 @@ def read_corner(path):
             block = (words[2], [])
         elif text.startswith("clock "):
             corner["clocks"].setdefault(words[1], {})[words[2]] = [float(value) for value in words[3:]]
+        elif text.startswith("macro_pin "):
+            corner["macro_pins"][words[1]] = (float(words[2]), words[3])
         elif block is not None:
             block[1].append(text)
     for key in ("name", "spef", "kind"):
@@ -44,6 +46,8 @@ def read_corner(path):
             raise SummaryError(f"{path}: no {key} line")
     if not corner["paths"]:
         raise SummaryError(f"{path}: no paths")
+    if not corner["macro_pins"]:
+        raise SummaryError(f"{path}: no SRAM address or mask pins")
     return corner
 
 
@@ -73,6 +77,8 @@ def main():
     parser.add_argument("--hold", required=True, help="session output of the fast corner")
     parser.add_argument("--layout", required=True, help="the database that was timed")
     parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
+    parser.add_argument("--macro-pin-slew", type=float, required=True,
+                        help="limit in ns on the slews of the SRAM address and mask pins")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -122,11 +128,31 @@ def main():
         if index == 0:
             lines.append("  ".join("-" * width for width in widths))
 
+    lines += ["", f"Slew at the SRAM address and mask pins, ns, against the limit of {args.macro_pin_slew:.3f}", ""]
+    rows = [("Corner", "Pins", "Tied", "Least driven", "Worst", "Worst pin", "Over the limit")]
+    over = []
+    for corner in corners:
+        slews = {pin: slew for pin, (slew, _source) in corner["macro_pins"].items()}
+        driven = [slew for slew, source in corner["macro_pins"].values() if source == "driven"]
+        worst = max(slews, key=slews.get)
+        above = sorted(pin for pin, slew in slews.items() if slew > args.macro_pin_slew)
+        over += [f"{corner['name']} {pin} {slews[pin]:.3f}" for pin in above]
+        rows.append((corner["name"], str(len(slews)), str(len(slews) - len(driven)),
+                     f"{min(driven):.3f}" if driven else "none", f"{slews[worst]:.3f}", worst, str(len(above))))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    for index, row in enumerate(rows):
+        lines.append("  ".join(value.ljust(width) if column in (0, 5) else value.rjust(width)
+                               for column, (value, width) in enumerate(zip(row, widths))))
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+
     text = "\n".join(lines) + "\n"
     with open(args.out, "w") as out:
         out.write(text)
     print(text, end="")
-    return 0
+    for pin in over:
+        print(f"timing_summary: SRAM pin over {args.macro_pin_slew:.3f} ns: {pin}", file=sys.stderr)
+    return 1 if over else 0
 
 
 if __name__ == "__main__":

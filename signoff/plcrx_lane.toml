@@ -108,12 +108,12 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/flow/tech/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
-# Each of these pins has a buf_8 of its own beside it. Extracted at
-# ss_100C_1v60 their slews are 62 to 76 ps, and no buffer size of the library
-# brought any pin under 40 ps.
+# Each driven pin has a buf_8 of its own beside it, and no buffer size of the
+# library brought any pin under 40 ps. The SDC cannot hold a pin to a limit
+# of its own, so the timing summary holds these pins to 0.10 ns.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the typical-only Liberty limits these pins to 40 ps, which no cell meets at ss_100C_1v60 (measured 62 to 76 ps with a buf_8 beside each pin); the SDC holds them to 0.5 ns"
+reason = "the typical-only Liberty limits these pins to 40 ps, which no cell meets at ss_100C_1v60 (release 1.4, run 35: 62 to 74 ps at the 172 driven pins, with a buf_8 beside each); the SDC holds them to its design-wide 0.5 ns and make timing-summary to 0.10 ns"
 
 # ----------------------------------------------------------------------------
 # Inputs that the logic does not read
