@@ -49,9 +49,10 @@ runs of the top-level testbench, ``unit:NAME`` are unit testbenches in
                    16 paths into scan data pins were                 both modes against their chain's clock.         (CI)
                    unconstrained.
    8     serious   The SRAM address pins cannot meet their 40 ps     A strong driver beside each pin; any pin still  sign-off ``electrical``
-                   slew limit at the slow corner.                    over the limit is listed with its measured      after routing (run 07: a
-                                                                     slew and held to the SDC's limit.               buf_8 beside each pin gives
-                                                                                                                     62 to 76 ps, listed)
+                   slew limit at the slow corner.                    over the limit is listed with its measured      after routing, and the
+                                                                     slew and held to the SDC's limit.               timing summary's 0.10 ns
+                                                                                                                     (run 35: a buf_8 beside each
+                                                                                                                     pin gives 62 to 74 ps)
    9     minor     With 24 ACS units one cycle's decisions fell in   ``ACS_UNITS`` is 8, 16 or 32.                   ``unit:viterbi_tb`` at 8, 16
                    both survivor words of a step.                                                                    and 32
    10    minor     The west end of the middle channel was 77%        The FFT arithmetic moves south of the lower     first placement's density map

@@ -14,7 +14,9 @@ order, power hook-up and function are release 1.3's, with the revision
 field of PARAMS at 0x14 (``PARAMS`` reads 0x00001408). Its release run on a
 clean checkout of commit 0dfdf20 (run 34) gave SIGNOFF PASS, so release 1.4
 is signed off and the chip takes it in place of release 1.3 (commit b2675e0),
-whose views stay in ``views/release-1.3``.
+whose views stay in ``views/release-1.3``. The release run of commit e5ebc91
+(run 37) signed the same layout off again with the scan shift simulation on
+the final database and the limit on the SRAM pins' slews of section 10.
 
 What the chip sees change against release 1.3:
 
@@ -114,19 +116,20 @@ shape of 1.6 um by 1.6 um at the west edge (x = 0) and the east edge
 (x = 2781.405), 68 for VPWR and 68 for VGND, and the chip's met5 straps must
 end on them at both edges. Sign-off feeds the grid at exactly these points.
 
-The static drop of the block, measured by sign-off on its workload with every
-SRAM counted at 8 mW, is given below. It is an estimate, since the SRAM power
-is not taken from a view. The drops of the chip and the block add, so the
-chip's own grid must keep its drop at the strap ends within the share of the
-3% limit that the block leaves.
+The static drop of release 1.4's layout, measured by sign-off on its workload
+with every SRAM counted at 8 mW and the supply fed at the strap ends, is
+given below. It is an estimate, since the SRAM power is not taken from a
+view. The drops of the chip and the block add, so the chip's own grid must
+keep its drop at the strap ends within the share of the 3% limit that the
+block leaves.
 
-.. table:: Static IR drop (run 16, estimate)
+.. table:: Static IR drop (run 37, estimate)
 
    ====  ===============  ========================  ===========================
    Rail  Block's drop     Worst point               Left to the chip
    ====  ===============  ========================  ===========================
-   VPWR  8.28 mV (0.46%)  ``u_deint_mem2``          2.54% of 1.8 V (45.7 mV)
-   VGND  8.49 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
+   VPWR  8.26 mV (0.46%)  ``u_deint_mem2``          2.54% of 1.8 V (45.7 mV)
+   VGND  8.50 mV (0.47%)  ``u_deint_mem0``          2.53% of 1.8 V (45.5 mV)
    ====  ===============  ========================  ===========================
 
 5 Routing over the block

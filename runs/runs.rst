@@ -49,6 +49,8 @@ timing views and are estimates.
    33   ``33_release_1_4_layout``   full sign-off  +0.160    0         +0.051     0         0           0.582 mm2 [2]_
    34   ``34_release``              release bars   +0.160    0         +0.051     0         0           0.582 mm2 [2]_
    35   ``35_scan_sram_pins``       checks, part   +0.160    0         +0.051     0         not run     unchanged
+   36   ``36_release``              release bars   +0.160    0         +0.051     0         0           0.582 mm2 [2]_
+   37   ``37_release``              release bars   +0.160    0         +0.051     0         0           0.582 mm2 [2]_
    ===  ==========================  =============  ========  ========  =========  ========  ==========  ==============
 
 .. [1] Cells and macros at global route, by the layout tool
@@ -109,4 +111,8 @@ bars on a clean checkout of 0dfdf20: SIGNOFF PASS, and every project part of
 the target passed, so release 1.4 is commit 0dfdf20. Run 35 rebuilt that
 layout and ran the scan shift simulation on its final database and measured
 its SRAM address and mask pins, which the timing summary now holds to
-0.10 ns, since the SDC cannot hold a pin.
+0.10 ns, since the SDC cannot hold a pin. Run 36 ran the release bars on
+afe8fd2, which holds both, and failed on the faults check alone, because a
+fault's patch no longer applied to the sign-off configuration. Run 37 ran
+them on e5ebc91, with the patch renewed: SIGNOFF PASS with the same layout,
+and every project part of the target passed.

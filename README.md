@@ -8,6 +8,7 @@
 | 1.3 | b2675e0 | run 24 | SIGNOFF PASS | 14.72 mW | +0.612 ns | 610,952 um2 |
 | base layout, not a release | 8436528 | run 31 | SIGNOFF FAIL (logic power goal) | 16.51 mW | +0.172 ns | 633,972 um2 |
 | 1.4 | 0dfdf20 | run 34 | SIGNOFF PASS | 13.62 mW | +0.160 ns | 582,456 um2 |
+| 1.4, checks renewed (same layout) | e5ebc91 | run 37 | SIGNOFF PASS | 13.62 mW | +0.160 ns | 582,456 um2 |
 
 `plcrx_lane` is one receive lane of a substation data concentrator: the OFDM
 demodulator and FEC decoder for G3-PLC (256-point FFT) and PRIME (512-point
@@ -64,6 +65,17 @@ layouts and then wrote the plan of section 3.4 of the specification, run 33 laid
 release 1.4 and renewed `runs/signoff.csv`, and run 34
 (`runs/34_release.rst`) is its release run on a clean checkout.
 
+Commit e5ebc91 renews two checks of release 1.4 without changing its layout,
+and its release run on a clean checkout (run 37, `runs/37_release.rst`)
+gave SIGNOFF PASS with every project part passed and the same final DEF
+(MD5 3197ba51). `make signoff` now runs the scan shift simulation through
+every chain of the final database, which is handed off, and not of the
+placed one; copies of the final netlist with a chain cut, bypassed or
+inverted fail it. The timing summary holds the SRAM address and mask pins
+to 0.10 ns, which they meet at 62 to 74 ps at ss (run 35). The run before
+it (run 36, on afe8fd2) failed only on sign-off's faults check, whose patch
+of the 512x32 fault no longer applied to the sign-off configuration.
+
 Open in release 1.4, listed in `tb/pending`:
 
 - `clk` mean insertion at ss on sign-off's parasitics: 4.312 ns against at
@@ -77,6 +89,12 @@ Open in release 1.4, listed in `tb/pending`:
   layout 2.196 ns), since the bridge's port registers stand at their pins
   and its deepest branches need two levels; larger clusters and shorter pads
   did not lower it (run 33). The skew, 0.116 ns, meets 0.21 ns.
+- `tool:` the SRAM address and mask pins, which no cell brings under their
+  view's 40 ps, are listed for sign-off, which then holds them to the SDC's
+  limit. The timer's `set_max_transition` takes no pins (STA-0100), so that
+  limit can only be the design-wide 0.5 ns, and a drift of these pins up to
+  0.5 ns would pass sign-off. `make timing-summary`, which `make signoff`
+  runs, holds them to 0.10 ns in its place.
 
 Other weaknesses: the setup slack lies 10 ps over its goal, on a scan
 input path through a hold delay cell; sign-off's mutant draw has a new
@@ -122,7 +140,8 @@ density rules are not run, and the macros are black boxes to DRC and LVS;
 the RTL proof leaves 224 compare points to random simulation, which the
 `equiv` check and the proof of the placed netlist settle; `fe_ready` can
 stay low up to 1,132 cycles, beyond the 1,044 cycles that the architecture
-gives for the transform alone; the bench takes 53 to 58 s on a loaded
+gives for the transform alone, and longer while the sequencer stalls
+(section 8 of the specification); the bench takes 53 to 58 s on a loaded
 machine against a note at 40 s. The run table is `runs/runs.rst`.
 
 ## Targets and results
@@ -146,7 +165,7 @@ in parentheses.
 | hclk mean insertion and skew at ss | <= 1.65 ns, <= 0.21 ns | **1.664 ns (missed, pending)**, 0.116 ns (2.196 ns, 0.130 ns) | run 33 |
 | Clock tree power on the free clock and in the balance | at most release 1.2's (2.78 mW, 0.23 mW) | 2.12 mW, 0.03 mW (4.09 mW, 1.06 mW) | run 33 |
 | Hold buffers | <= 1,130 | 169 (2,168) | run 33 |
-| Static IR drop, each rail | <= 3% | passes (ir check) | run 33 (estimate: SRAMs at 8 mW each) |
+| Static IR drop, each rail | <= 3% | VPWR 0.46% (8.26 mV), VGND 0.47% (8.50 mV) | run 37 (estimate: SRAMs at 8 mW each) |
 | Die area, the freeze outline | 5.17 to 5.19 mm2 | 5.1822 mm2 (2783.0 x 1862.1 um) | run 33 |
 | Drop-in for 1.0: ports, pins, pin order, outline | equal to 1.0 | checked by `frozen` against 1.0 rebuilt from de8f75d | run 34 |
 | Deinterleaver read address to ACS inputs | 5 cycles | 5 | `make latencies` (`deint_path_tb`) |
@@ -159,7 +178,8 @@ in parentheses.
 | Clock gate enables low without work | every gate | 0 of 165 high in seven idle stretches | `gate_idle_tb` (`make unit`) |
 | No 512x32 instance | none | none in the netlists and DEFs; a planted one fails sign-off | `scripts/check_no_512x32.py`, faults |
 | Pins on the south edge in group and bit order | 166 pins | held | `make check`, `make views` |
-| Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk; all continuous | `make scan` |
+| Scan | 8 chains, clk chains within 5% | 1266 to 1267 flops on clk, 87 on hclk, in the final netlist; all continuous and none inverts, and copies with a chain cut, bypassed or inverted fail | `make scan-inverted` in `make signoff`, run 37 |
+| SRAM address and mask pin slew at ss | 40 ps in the view, which no cell meets; held to 0.10 ns | 62 to 74 ps at the 172 driven pins (28 to 33 ps at ff) | timing summary, run 37 |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0 antenna and router violations | run 33 |
 | Coverage | 90% lines and branches | coverage check passes | run 33 |
 | Mutants | 85% of 30, 70% of 20 in control | mutants check passes; survivors 4, 6, 31 and 91 (4 caught by `make survivor-tests`) | run 33 |
@@ -227,7 +247,8 @@ an empty HOME), and the bench's twelve runs took 42 s there, just over the
 ECO named by `ECO_NAME` adds its own lock, design and bench checks.
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
-sign-off and the project's own scripts, `make mutant-tests` and `make
+sign-off and the project's own scripts, the scan shift simulation through
+every chain of the final database, `make mutant-tests` and `make
 survivor-tests` among them (each surviving mutant as a patch that its run
 must fail, with the run passing on the RTL as it is), then rebuilds release
 1.3 and proves the RTL with release 1.3's number against it;
