@@ -241,9 +241,9 @@ the RTL and on sign-off's surviving mutant 4 (`make survivor-tests`), the
 four-state reset check, the model tests and the tests of the project's own
 checks, then
 `signoff run signoff/plcrx_lane.toml --only lock,design,bench,mutants,coverage`.
-A clean clone took 16.5 minutes in all on this machine (commit b735142, with
-an empty HOME), and the bench's twelve runs took 42 s there, just over the
-40 s at which sign-off writes a note. An
+A clean clone took 20.8 minutes in all on this machine (commit 7bb36c0, with
+an empty HOME), and the bench's twelve runs took 47 s there, over the 40 s
+at which sign-off writes a note. An
 ECO named by `ECO_NAME` adds its own lock, design and bench checks.
 
 `make signoff` rebuilds every stage from the checkout to GDS and runs the whole
